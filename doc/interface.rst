@@ -1,0 +1,904 @@
+======================
+Sailfish-PFV interface
+======================
+
+The block ``pfv`` has four interfaces. The field stream enters on the west
+edge and the verdicts leave on the east edge, both on the core clock ``clk``.
+The control ring, on its own clock ``ring_clk``, loads every table and reads
+status on the south edge, where the IEEE 1149.1 test port and the scan ports
+also lie. The design itself is described in the specification
+(*Sailfish-PFV specification*). This document gives what is seen at the ports
+and registers, precisely enough to verify from.
+
+Ports
+=====
+
+Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF. The
+budget is the part of the clock period that lies outside the block, as an
+input or output delay from the named edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 6 6 11 46 18
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+     - budget
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 937.5 MHz
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+     -
+   * - ``fs_valid``
+     - in
+     - 1
+     - ``clk``
+     - a beat is presented
+     - 480 ps
+   * - ``fs_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block takes the presented beat at this edge
+     - 480 ps
+   * - ``fs_data``
+     - in
+     - 256
+     - ``clk``
+     - byte i in bits 8i+7 to 8i, byte 0 first in stream order
+     - 480 ps
+   * - ``fs_bytes``
+     - in
+     - 6
+     - ``clk``
+     - number of valid bytes, from byte 0 up, 1 to 32
+     - 480 ps
+   * - ``fs_sop``
+     - in
+     - 1
+     - ``clk``
+     - first beat of a packet
+     - 480 ps
+   * - ``fs_eop``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a packet
+     - 480 ps
+   * - ``fs_type``
+     - in
+     - 8
+     - ``clk``
+     - bit 7 the protocol (0 DNS, 1 HTTP), bits 6:0 the field type, for every
+       record whose length byte is in this beat
+     - 480 ps
+   * - ``fs_flow``
+     - in
+     - 16
+     - ``clk``
+     - flow tag, taken from the beat with ``fs_sop``
+     - 480 ps
+   * - ``vd_valid``
+     - out
+     - 1
+     - ``clk``
+     - a verdict is presented
+     - 430 ps
+   * - ``vd_ready``
+     - in
+     - 1
+     - ``clk``
+     - the receiver takes the presented verdict at this edge
+     - 430 ps
+   * - ``vd_match``
+     - out
+     - 64
+     - ``clk``
+     - bit g set when rule group g matched a record of the packet
+     - 430 ps
+   * - ``vd_flow``
+     - out
+     - 16
+     - ``clk``
+     - the packet's flow tag
+     - 430 ps
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 200 MHz
+     -
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+     -
+   * - ``ring_in``
+     - in
+     - 8
+     - ``ring_clk``
+     - ring byte from the previous block
+     - 2.5 ns
+   * - ``ring_out``
+     - out
+     - 8
+     - ``ring_clk``
+     - ring byte to the next block
+     - 2.5 ns
+   * - ``ring_id``
+     - in
+     - 3
+     - ``ring_clk``
+     - this copy's ring address, tied at the chip
+     - 2.5 ns
+   * - ``tck``
+     - in
+     - 1
+     -
+     - test clock, 50 MHz
+     -
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - test reset, active low
+     -
+   * - ``tms``
+     - in
+     - 1
+     - ``tck`` rise
+     - TAP mode select
+     - 10 ns
+   * - ``tdi``
+     - in
+     - 1
+     - ``tck`` rise
+     - TAP data in
+     - 10 ns
+   * - ``tdo``
+     - out
+     - 1
+     - ``tck`` fall
+     - TAP data out
+     - 10 ns
+   * - ``tdo_en``
+     - out
+     - 1
+     - ``tck`` fall
+     - high in Shift-IR and Shift-DR
+     - 10 ns
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - scan shift enable, 0 outside ``shift``
+     - 50%
+   * - ``test_mode``
+     - in
+     - 1
+     - ``clk``
+     - test mode, opens every clock gate, 0 in ``func``
+     - 50%
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk``, ``ring_clk``
+     - scan chain inputs, bits 6:0 on ``clk`` and bit 7 on ``ring_clk``
+     - 50%
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk``, ``ring_clk``
+     - scan chain outputs, tied low in the RTL until the chains are stitched
+     - 50%
+
+``tdo`` and ``tdo_en`` are timed against the falling edge of ``tck``. A 50%
+budget is half the period of the port's clock in the mode at hand, which is
+5 ns for the scan ports in ``shift``. ``scan_en`` and ``test_mode`` are
+constant in ``func`` and ``mbist``. ``ring_id`` must be stable whenever
+``ring_rst_n`` is high.
+
+Stream and verdict handshakes
+=============================
+
+A beat is transferred at a rising edge of ``clk`` where ``fs_valid`` and
+``fs_ready`` are both high. ``fs_ready`` comes from a register and does not
+depend on any input in the same cycle. Once the sender raises ``fs_valid`` it
+holds the beat unchanged until it is taken. The block may hold ``fs_ready``
+low for any number of cycles. In steady state it takes one beat a cycle as
+long as each beat holds at most one record start, and a beat with k record
+starts costs k cycles. ``fs_ready`` is low in these cases:
+
+* while ``rst_n`` is low, from the moment it falls, and after the reset
+  until ``CONTROL.enable`` is set
+* while ``CONTROL.enable`` is 0
+* for a few cycles while a ring write to the rule-group table waits for the
+  lookups in flight
+* while the walker waits at a record start for room in a lane's descriptor
+  queue or for a free field-buffer bank
+* while a beat with ``fs_sop`` waits for order-queue room or is held by an
+  MBIST run
+
+A verdict is transferred at a rising edge of ``clk`` where ``vd_valid`` and
+``vd_ready`` are both high. ``vd_ready`` goes straight into a register, and
+no output depends on it in the same cycle. Once ``vd_valid`` is high it stays
+high, with ``vd_match`` and ``vd_flow`` unchanged, until the verdict is taken.
+The one exception is a core reset, which drops ``vd_valid`` at once, and the
+verdict is lost. At most one verdict is presented per cycle, and verdicts can
+follow each other in consecutive cycles.
+
+Stream semantics
+================
+
+These rules define the verdicts, and the reference model computes exactly
+them.
+
+**Beats.** The valid bytes of a taken beat are bytes 0 to ``fs_bytes`` - 1.
+A value of 0 means no bytes, and a value above 32 is taken as 32.
+
+**Packets.** A beat with ``fs_sop`` opens a packet whose flow tag is that
+beat's ``fs_flow``. If a packet is already open, it is first closed as if its
+``fs_eop`` had come (counted in ``sop_closes``). A beat with ``fs_eop``
+closes the open packet after its own bytes. A beat taken while no packet is
+open and without ``fs_sop`` is dropped whole (counted in ``outside_beats``).
+A beat with both flags opens and closes a one-beat packet.
+
+**Records.** When a packet opens, its first byte is a length byte. A record
+is a length byte L followed by L bytes (L from 0 to 255), and the next
+record's length byte follows at once. Records run across beats. The record's
+type is the ``fs_type`` of the beat that holds its length byte, with bank =
+bit 7 and index = bits 6:0. When a packet closes in the middle of a record,
+that record ends at the bytes received (counted in ``cut_records``) and is
+still a record, with the bytes it has. A length byte that would come after
+the packet's last byte does not exist, so no record follows.
+
+**Coverage.** Each record reads the rule-group table entry at its bank and
+index. The entry's bits 15:0 are the lane mask (bits at or above ``LANES``
+are ignored), bits 23:16 the root state and bit 24 the fold flag. Other bits
+are ignored. A record is covered when its mask names at least one lane below
+``LANES``. Uncovered records are dropped (counted in ``dropped_records``),
+and covered ones are kept (counted in ``kept_records``).
+
+**Fold.** When the entry's fold flag is set, record bytes 0x41 to 0x5A get
+0x20 added before they are classified. The length byte is never classified
+or stepped.
+
+**Classes.** Lane l has 15 bounds, bound_l[1] to bound_l[15]. The class of a
+byte b is the largest i from 1 to 15 with b >= bound_l[i], or 0 if there is
+none. The bounds need not ascend, and this rule defines every case.
+
+**DFA.** For each lane l in the mask, the state starts at the root state, and
+for each record byte b the state becomes dfa_l[state][class(b)]. A record
+with L = 0 ends in the root state.
+
+**Accept map.** Where a record ends in a state s of 192 or more, lane l looks
+up accept_l[s - 192]. When its report bit is set, the record reports the
+entry's group (0 to 63) on that lane. Otherwise, and for states below 192,
+the record reports nothing.
+
+**Verdicts.** Every opened packet gets exactly one verdict, in the order the
+packets opened, including packets closed by a later ``fs_sop``. ``vd_flow``
+is the packet's flow tag, and bit g of ``vd_match`` is set when any lane
+reported group g for any kept record of the packet. A packet with no kept
+record gets a verdict with ``vd_match`` = 0. A packet that is still open has
+no verdict until it closes.
+
+Worked example
+--------------
+
+Ring ID 0 is loaded as below, with ``LANES`` = 8. Only lane 0 is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - table
+     - contents
+   * - table bank 1, index 1 (HTTP type 1)
+     - 0x0000_0000_0101_0001 (lane mask 0x0001, root 1, fold 1)
+   * - table bank 0, index 1 (DNS type 1)
+     - 0 (not covered)
+   * - lane 0 bounds 1 to 15
+     - 0x68, 0x69, 0x6F, 0x70, 0x73, 0x74, 0x75, then 0xFF eight times
+   * - lane 0 DFA
+     - state 1 goes to 2 on class 1 ('h'), state 2 to 3 on class 3 ('o'),
+       state 3 to 4 on class 5 ('s'), state 4 to 192 on class 6 ('t'). Every
+       other transition, and every one from states 0 and 192, goes to 0.
+   * - lane 0 accept map
+     - entry 0 (state 192) = 0x45 (report, group 5), the others 0
+   * - ``CONTROL``
+     - enable = 1
+
+The bounds give class 1 to 'h' (0x68), class 3 to 'o', class 5 to 's' and
+class 6 to 't'. The stream then carries these beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 10 10 56
+
+   * - beat
+     - flags
+     - ``fs_type``
+     - ``fs_flow``
+     - bytes
+   * - 1
+     - sop, eop
+     - 0x81
+     - 0x1234
+     - 04 48 6F 73 74 05 48 4F 53 54 53 (``fs_bytes`` = 11)
+   * - 2
+     - sop, eop
+     - 0x81
+     - 0x0042
+     - 06 68 6F 73 74 (``fs_bytes`` = 5)
+   * - 3
+     - none
+     - 0x81
+     - 0x0099
+     - 02 61 62 (``fs_bytes`` = 3)
+   * - 4
+     - sop, eop
+     - 0x01
+     - 0x0043
+     - 03 77 77 77 (``fs_bytes`` = 4)
+
+Beat 1 holds two record starts and is taken in two cycles. Its first record,
+"Host", is folded to "host" and steps 1, 2, 3, 4, 192, so lane 0 reports
+group 5. The second, "HOSTS", reaches 192 after "host" and falls to 0 on the
+last "s", so it reports nothing. Beat 2 has a record with L = 6 that the
+packet's end cuts after four bytes. The cut record "host" still ends in state
+192 and reports group 5. Beat 3 comes while no packet is open and is dropped.
+Beat 4's record has DNS type 1, which is not covered, so it is dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - verdict
+     - ``vd_flow``
+     - ``vd_match``
+   * - 1
+     - 0x1234
+     - 0x0000_0000_0000_0020
+   * - 2
+     - 0x0042
+     - 0x0000_0000_0000_0020
+   * - 3
+     - 0x0043
+     - 0
+
+Afterwards the counters read: packets opened 3, verdicts 3, kept records 3,
+dropped records 1, sop closes 0, outside beats 1, cut records 1.
+
+Control ring
+============
+
+The ring carries one byte per ``ring_clk`` cycle through every block in turn.
+Each block forwards every byte with one register stage, so ``ring_out`` is
+``ring_in`` one cycle later, except for the bytes of an answered read. The
+idle byte is 0x00. Outside a frame, a byte with bit 7 set starts a frame, and
+a frame is exactly 20 bytes.
+
+.. list-table:: Frame format
+   :header-rows: 1
+   :widths: 14 86
+
+   * - byte
+     - meaning
+   * - B0
+     - header. Bit 7 is 1, bit 6 is 1 for a read and 0 for a write, bits 5:3
+       must be 0 (otherwise the frame is for no block), bits 2:0 are the
+       destination ``ring_id``.
+   * - B1
+     - space. 0 control and status, 1 rule-group table, 2 class bounds, 3 DFA
+       row, 4 accept map. Spaces 5 to 7 are ignored.
+   * - B2, B3
+     - address, B2 the low byte
+   * - B4 to B19
+     - data, 16 bytes, B4 = data[7:0] up to B19 = data[127:120]
+
+A frame whose header names this block (bits 5:3 zero and bits 2:0 equal to
+``ring_id``) is acted on. Every other frame passes unchanged. A write
+requests its action once B19 has been received. A read requests its answer
+once B3 has been received, so that the answer can replace the later bytes of
+the same frame.
+
+Writes
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - space
+     - address
+     - data
+   * - 0 control
+     - 0x0001 ``CONTROL``, other addresses ignored
+     - bit 0 = enable, other bits ignored
+   * - 1 table
+     - bit 7 bank, bits 6:0 field type
+     - bits 63:0 = the entry, written whole
+   * - 2 class bounds
+     - bits 3:0 lane
+     - byte k (k = 0 to 14) = bound k + 1, byte 15 ignored
+   * - 3 DFA row
+     - bits 11:8 lane, bits 7:0 state
+     - byte c = next state for class c (c = 0 to 15)
+   * - 4 accept map
+     - bits 11:8 lane, bits 1:0 quarter q
+     - byte k sets the entry of state 192 + 16q + k, with bit 6 = report and
+       bits 5:0 = group
+
+A write that names a lane at or above ``LANES`` is acknowledged and has no
+effect. Every write replaces whole entries, so writing the same frame twice
+has the same effect as writing it once. The table, DFA rows, class bounds and
+accept maps cannot be read over the ring.
+
+For example, this frame writes state 1 of lane 0 in the worked example above,
+sending it to state 2 on class 1 and to 0 on every other class.
+
+.. code-block:: text
+
+   80 03 01 00  00 02 00 00 00 00 00 00 00 00 00 00 00 00 00 00
+
+Reads
+-----
+
+Only space 0 can be read. A read frame for this block asks for the 64-bit
+register at its address. When the answer is there as B11 passes, the block
+replaces B11 by 0x01 and B12 to B19 by the answer, with B12 = data[7:0]. When
+it is not (the core is in reset or the handshake is busy), B11 to B19 pass
+unchanged. The ring master sends B11 as 0x00, so it can tell the two apart.
+A read of spaces 1 to 7 passes unchanged.
+
+The ring-domain counters (0x0020, 0x0021) are answered in the ring domain
+without the handshake, so they are answered even while the core is in reset
+or a request is pending. Every other address goes through the handshake.
+
+Dropped frames
+--------------
+
+A frame for this block whose request comes while the previous request is
+still in its handshake is dropped. It is not acted on, a dropped read passes
+unchanged, and ``frames_dropped`` counts it. Frames sent back to back to one
+block are all acted on, because a handshake takes about 10 ring cycles
+(estimate) and a frame 20. A read right after a write to the same block comes
+only four bytes after the write's B19, so the master leaves at least 10 other
+bytes (idle bytes or frames for other blocks) between them, or retries when
+B11 comes back as 0x00.
+
+After ``ring_rst_n`` is released the master sends at least 20 idle bytes
+before the first frame, so that the tail of a cut frame is never taken as a
+new header.
+
+Ring-to-core handshake
+----------------------
+
+A request crosses from ``ring_clk`` to ``clk`` by a four-phase handshake.
+
+1. The ring side raises ``req`` and holds the request (read flag, space,
+   address, data) stable.
+2. The core side sees ``req`` through a two-flop synchronizer and acts. A
+   write waits for its target to be ready, and a read samples the register
+   into a core register that it holds stable.
+3. The core side raises ``ack``. The ring side sees it through its own
+   synchronizer, uses the read data, and drops ``req``.
+4. The core side sees ``req`` low and drops ``ack``. The ring side is free for
+   the next request once it sees ``ack`` low.
+
+Each side also sees the other's reset through a synchronizer.
+
+* Core reset. When the ring side sees the core in reset while a request is
+  raised or not yet finished, it drops ``req``, abandons the request (counting
+  it in ``writes_abandoned`` if it was a write), and starts no new request
+  until the core is out of reset and ``ack`` is low. After its own reset the
+  core side acts on no request until it has seen ``req`` low.
+* Ring reset. The ring side's request is cleared. While the core side sees
+  the ring in reset it drops ``ack`` and disarms, and it discards a request
+  that its target has not yet accepted.
+
+A write cut by either reset is therefore performed once, before the reset
+takes hold, or not at all, and never after the reset. A write counted in
+``writes_abandoned`` may have been performed, so the master simply writes it
+again. For the resets to be seen on the other side, ``rst_n`` must stay low
+for at least 20 ns and ``ring_rst_n`` for at least four ``ring_clk`` cycles,
+with both clocks running.
+
+Registers and counters
+======================
+
+Space 0 holds the registers below, each read as 64 bits. Counters are 32 bits
+wide, zero-extended, and wrap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 14 14 44
+
+   * - address
+     - name
+     - access
+     - reset value
+     - meaning
+   * - 0x0000
+     - ``ID``
+     - read
+     - constant
+     - bits 23:20 version (1), bits 19:16 ``LANES``, bits 15:0 0x5046, the
+       rest 0. At 8 lanes it reads 0x0000_0000_0018_5046.
+   * - 0x0001
+     - ``CONTROL``
+     - read, write
+     - 0 (core)
+     - bit 0 enable. ``fs_ready`` can be high only while it is 1.
+   * - 0x0002
+     - ``STATE``
+     - read
+     - 0x18 (core)
+     - bit 0 enable, bit 1 MBIST active, bit 2 MBIST done, bit 3 walker
+       idle, bit 4 order queue empty
+   * - 0x0010
+     - ``verdicts``
+     - read
+     - 0 (core)
+     - verdicts released
+   * - 0x0011
+     - ``packets_opened``
+     - read
+     - 0 (core)
+     - packets opened
+   * - 0x0012
+     - ``kept_records``
+     - read
+     - 0 (core)
+     - records kept
+   * - 0x0013
+     - ``dropped_records``
+     - read
+     - 0 (core)
+     - records not covered
+   * - 0x0014
+     - ``sop_closes``
+     - read
+     - 0 (core)
+     - packets closed by a later ``fs_sop``
+   * - 0x0015
+     - ``outside_beats``
+     - read
+     - 0 (core)
+     - beats dropped outside a packet
+   * - 0x0016
+     - ``cut_records``
+     - read
+     - 0 (core)
+     - records cut by the end of their packet
+   * - 0x0020
+     - ``frames_dropped``
+     - read
+     - 0 (ring)
+     - frames for this block dropped while a request was pending
+   * - 0x0021
+     - ``writes_abandoned``
+     - read
+     - 0 (ring)
+     - writes abandoned because of a core reset
+   * - other
+     -
+     - read
+     -
+     - 0
+
+"Core" and "ring" name the reset that clears the register. Walker idle means
+no beat in the pipeline and no packet open. A beat with ``fs_sop`` held in
+the input register does not count.
+
+The tables of spaces 1 to 4 are write-only and no reset touches them. Their
+contents are undefined at power-up and must be written before
+``CONTROL.enable`` is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - table
+     - entries
+     - held in
+     - cleared by
+   * - rule-group table
+     - 2 x 128 x 64 bits
+     - SRAM
+     - an MBIST run of the table group
+   * - DFA rows
+     - ``LANES`` x 256 x 128 bits
+     - SRAM
+     - an MBIST run of the DFA group
+   * - class bounds
+     - ``LANES`` x 15 x 8 bits
+     - flops
+     - nothing
+   * - accept maps
+     - ``LANES`` x 64 x 7 bits
+     - flops
+     - nothing
+
+Test access port
+================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+0b0001. Data shifts in at ``tdi`` into the most significant bit and out at
+``tdo`` from the least significant bit. ``tdo`` and ``tdo_en`` change on the
+falling edge of ``tck``, and ``tdo_en`` is high in Shift-IR and Shift-DR only.
+The block has no boundary-scan register.
+
+.. list-table:: Instructions
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - opcode
+     - instruction
+     - data register
+     - notes
+   * - 0b0010
+     - IDCODE
+     - 32 bits
+     - selected by a TAP reset
+   * - 0b1000
+     - MBIST_CTRL
+     - 4 bits
+     - capture returns the register, Update-DR writes it
+   * - 0b1001
+     - MBIST_STATUS
+     - 16 bits
+     - capture only
+   * - 0b1111
+     - BYPASS
+     - 1 bit
+     - captures 0
+   * - any other
+     - BYPASS
+     - 1 bit
+     - captures 0
+
+.. list-table:: Data registers
+   :header-rows: 1
+   :widths: 18 12 50 20
+
+   * - register
+     - bits
+     - meaning
+     - after ``trst_n``
+   * - IDCODE
+     - 31:0
+     - 0x1504_6001: version 1 (31:28), part 0x5046 (27:12), maker code 0
+       (11:1), bit 0 = 1
+     - constant
+   * - MBIST_CTRL
+     - 0
+     - start
+     - 0
+   * -
+     - 1
+     - DFA group
+     - 0
+   * -
+     - 2
+     - field-buffer group
+     - 0
+   * -
+     - 3
+     - table group
+     - 0
+   * - MBIST_STATUS
+     - 0
+     - done
+     - core domain
+   * -
+     - 1
+     - 0
+     -
+   * -
+     - 11:2
+     - DFA lane 0 to 9 failed (lanes at or above ``LANES`` read 0)
+     - core domain
+   * -
+     - 13:12
+     - field-buffer bank 0, 1 failed
+     - core domain
+   * -
+     - 15:14
+     - table bank 0, 1 failed
+     - core domain
+
+The fail bits read 0 while done reads 0. MBIST_STATUS reflects the core
+domain's result through a synchronizer, so a TAP reset leaves it unchanged
+and a core reset clears it.
+
+Memory BIST
+===========
+
+A run is started and read through the TAP.
+
+1. Write MBIST_CTRL with start = 0, then with start = 1 and the groups to
+   test. The core sees the rising edge of the synchronized start bit and
+   samples the groups. Done and every fail bit clear.
+2. The walker takes no new packet. The next beat with ``fs_sop`` is taken
+   into its input register and held, with ``fs_ready`` low. The ring node
+   starts no new write.
+3. The run waits until the open packet has ended with its ``fs_eop``, every
+   verdict has been taken and no ring write is in progress.
+4. ``CONTROL.enable`` is cleared and ``STATE`` shows MBIST active.
+5. March C- runs on the selected groups in the order DFA SRAMs (all lanes
+   together), field-buffer banks, table banks, with solid backgrounds. It
+   takes about 4,500 ``clk`` cycles for all three groups (estimate).
+6. Done is set and MBIST active clears. Poll MBIST_STATUS until done reads 1.
+7. The ring master rewrites the DFA rows and the table and sets
+   ``CONTROL.enable``. Only then is the held beat processed.
+
+A run with no group selected still stops the stream, clears
+``CONTROL.enable`` and reports done at once. A rising edge of start during a
+run is ignored. Step 3 waits on the stream and on ``vd_ready``, so the run
+does not begin while a packet stays open.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - ring write to a DFA row while its lane steps
+     - The write takes the lane's SRAM for one cycle and the lane steps no
+       byte in that cycle. Each byte uses the row as it stands when that byte
+       is stepped, so a record in flight across the write may use old rows
+       for earlier bytes and new rows for later ones. The master rewrites a
+       lane only while no record for it is in flight.
+   * - ring write to class bounds or an accept map during traffic
+     - Takes effect in the cycle after the write. Bytes classified after it
+       use the new bounds, and records that end after it use the new accept
+       entry.
+   * - ring write to the table during a lookup
+     - The walker takes no new beat and the write waits until no lookup is
+       outstanding. Beats taken before the write use the old entry, and beats
+       taken after it use the new one.
+   * - walker row write and lane read on one field-buffer bank
+     - The write goes first and the read takes the next free cycle. Among
+       lanes that ask in the same cycle the order is round-robin and not
+       visible at the ports. A lane never steps bytes written after its copy
+       of the row was read, since a held row serves only the descriptors that
+       were visible when it was read.
+   * - two lanes need the same row
+     - One read serves both.
+   * - MBIST start during traffic
+     - Packets opened before the start get their verdicts as usual. The next
+       packet is held at its first beat until the run ends and
+       ``CONTROL.enable`` is set again, and its verdict uses the reloaded
+       tables. No stream or verdict transfer happens during the run.
+   * - ring write during an MBIST run
+     - The write waits, without holding up the run, and is performed when the
+       run ends. Frames for this block that follow it are dropped until then.
+       Reads are answered during the run while no write waits.
+   * - frame arriving while a request is pending
+     - Dropped and counted in ``frames_dropped``. A dropped read passes
+       unchanged. Reads of 0x0020 and 0x0021 are never dropped.
+   * - read of a core register while the core is in reset
+     - Not answered, B11 to B19 pass unchanged.
+   * - core reset during a ring write
+     - The write is performed once before the reset takes hold, or not at
+       all. The ring side abandons it and counts it in ``writes_abandoned``.
+   * - ring reset during a pending request
+     - The request is performed if its target had already accepted it,
+       otherwise never.
+   * - ``CONTROL.enable`` cleared during traffic
+     - ``fs_ready`` falls in the next cycle. A packet left open stays open
+       and resumes when enable is set. Verdicts go on for packets already
+       taken.
+   * - order-queue room running out
+     - The next beat with ``fs_sop`` waits with ``fs_ready`` low. The packet
+       in progress always completes.
+   * - verdict presented when ``rst_n`` falls
+     - ``vd_valid`` falls at once and the verdict is lost.
+   * - matches of one packet from several lanes
+     - Combined by OR, so their order is free.
+   * - core reset during an MBIST run
+     - The run stops, the memories under test hold partial March data, and
+       done and the fail bits clear. A start bit still held at 1 does not
+       start a new run, so the TAP writes 0 and then 1.
+   * - TAP reset during an MBIST run
+     - The run completes, and its result stays readable through
+       MBIST_STATUS.
+
+Resets
+======
+
+A reset of one domain leaves the other two running. A port in reset takes no
+transfer from the moment its reset pin asserts, before any clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - at the ports during the reset
+     - afterwards
+   * - ``rst_n``
+     - ``fs_ready`` and ``vd_valid`` low. Ring reads of core registers go
+       unanswered, and a pending ring request is abandoned.
+     - ``fs_ready`` stays low until the ring sets ``CONTROL.enable``. No
+       verdict is given for packets that were in flight. The tables are
+       unchanged.
+   * - ``ring_rst_n``
+     - ``ring_out`` is 0x00, so the ring is cut at this block. The stream and
+       verdicts go on.
+     - Bytes are forwarded again from about the fifth ``ring_clk`` edge after
+       the release. The master sends 20 idle bytes before the next frame.
+   * - ``trst_n``
+     - ``tdo_en`` low at once, with or without ``tck``. The TAP is in
+       Test-Logic-Reset.
+     - IDCODE is selected. The chip holds ``tms`` high while ``trst_n`` is
+       released, and the TAP works from the first ``tck`` edge.
+
+.. list-table:: What each register returns to
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - register or state
+     - after ``rst_n``
+     - after ``ring_rst_n``
+     - after ``trst_n``
+   * - ``CONTROL.enable``
+     - 0
+     - unchanged
+     - unchanged
+   * - ``STATE``
+     - 0x18
+     - unchanged
+     - unchanged
+   * - core counters (0x0010 to 0x0016)
+     - 0
+     - unchanged
+     - unchanged
+   * - ring counters (0x0020, 0x0021)
+     - unchanged
+     - 0
+     - unchanged
+   * - packet sequence, order queue, descriptor and match queues
+     - empty, sequence 0
+     - unchanged
+     - unchanged
+   * - table, DFA rows, class bounds, accept maps, field buffer
+     - unchanged
+     - unchanged
+     - unchanged
+   * - handshake, ring side
+     - request abandoned
+     - idle
+     - unchanged
+   * - handshake, core side
+     - idle, waits for ``req`` low
+     - idle, waits for ``req`` low
+     - unchanged
+   * - TAP controller and instruction
+     - unchanged
+     - unchanged
+     - Test-Logic-Reset, IDCODE
+   * - MBIST_CTRL
+     - unchanged
+     - unchanged
+     - 0
+   * - MBIST done and fail bits
+     - 0
+     - unchanged
+     - unchanged

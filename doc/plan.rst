@@ -1,0 +1,1214 @@
+==========================
+Sailfish-PFV specification
+==========================
+
+Design overview
+===============
+
+Sailfish-PFV (top module ``pfv``) is the protocol-field verifier of one
+200GbE port of the network security processor. The chip places eight copies,
+one per port. Each copy takes the header parser's field stream on its west
+edge, splits it into length-prefixed records, keeps the records that some rule
+group covers, runs every kept record through byte-serial DFAs in parallel
+lanes, and gives one verdict per packet on its east edge, in packet order. It
+is a flat ASAP7 block at 937.5 MHz with 12 SRAMs at the planned eight lanes.
+The customer's targets are in *Sailfish-PFV requirements*.
+
+The core clock is six times the 156.25 MHz port reference. A 256-bit beat
+every cycle is 240 Gb/s, which carries the port with 20% headroom for rescans.
+The walker takes up to 32 bytes and one record start per cycle, and each lane
+steps one byte per cycle.
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - core clock
+     - ``clk``, 937.5 MHz (1.0667 ns)
+   * - field stream
+     - 32 bytes a cycle at most, 240 Gb/s
+   * - record starts
+     - one a cycle
+   * - lanes
+     - ``LANES``, 6 to 10, planned at 8, one byte a cycle each
+   * - memories
+     - one 256x128 DFA SRAM per lane, two 64x256 field-buffer banks, two
+       128x64 rule-group table banks
+   * - verdict
+     - one per packet, a 64-bit rule-group match vector and the 16-bit flow tag
+   * - size
+     - about 52,500 cells at eight lanes from the planning figures below
+       (estimate), against the requirements' estimate of 48,000
+
+Data flow
+---------
+
+Data moves from west to east. The field walker sits in the west third of the
+block, next to the stream pins. It registers each beat, finds the record
+boundaries from the length bytes, and looks each record's field type up in the
+rule-group table. Records that no rule group covers are dropped there. The
+bytes of kept records are case-folded when the table entry asks for it, packed
+into 32-byte rows and written into the field buffer, which lies below the
+middle of the block. For every kept record the walker also queues a
+descriptor (bank, row, offset, length, root state, packet sequence) for each
+lane that the entry names.
+
+The lanes sit in the channels of the DFA macro row along the north edge. A
+lane reads the rows of its records from the field buffer, classifies each
+byte into one of 16 classes, and steps its DFA one byte per cycle. A record
+that ends in a reporting state yields a match (packet sequence and rule
+group). The verdict merge at the east edge collects the matches of each packet
+from all lanes and releases one verdict per packet, in order, once the packet
+has ended and no lane still holds work for it.
+
+Tables are loaded over a daisy-chained byte ring on its own clock. The ring
+node, the TAP and the memory BIST engine lie along the south edge.
+The ports, the stream rules and the registers are specified in the interface
+specification (*Sailfish-PFV interface*).
+
+Clocks, resets and modes
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 18 14 54
+
+   * - clock
+     - frequency
+     - period
+     - drives
+   * - ``clk``
+     - 937.5 MHz
+     - 1.0667 ns
+     - walker, table, field buffer, dispatch, lanes, merge, the core side of
+       the ring node, MBIST
+   * - ``ring_clk``
+     - 200 MHz
+     - 5 ns
+     - ring node (parser, forward register, request side of the handshake)
+   * - ``tck``
+     - 50 MHz
+     - 20 ns
+     - TAP and its data registers
+
+The three clocks are asynchronous to each other. Uncertainty is 32 ps for
+setup and 8 ps for hold in every mode.
+
+Resets
+------
+
+Each domain has its own active-low reset pin. The core and ring resets pass
+through ``pfv_rst_sync``. Its first two flops are cleared asynchronously by
+the pin and give the port gate (``rst_core_port_n``, ``rst_ring_port_n``).
+Two more flops without reset follow and give the internal reset
+(``rst_core_n``, ``rst_ring_n``). The port gate therefore asserts at once,
+even with the clock stopped, and closes the ports of its domain, while the
+internal reset asserts two edges later and releases two edges after the gate.
+The asynchronous assertion reaches only the port gates and never a flop's D
+input. Every other flop in these two domains is reset synchronously from the
+internal reset, because the ASAP7 scan flop has no asynchronous reset, so the
+clock must run for at least three edges while the pin is low.
+
+The TAP is reset by ``trst_n`` directly. Its flops are cleared asynchronously,
+as IEEE 1149.1 asks, so the reset takes effect with ``tck`` stopped. Only the reset
+synchronizers and the TAP use ``DFFASRHQNx1``, and neither is scanned.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 12 14 30 44
+
+   * - domain
+     - pin
+     - port gate
+     - internal reset
+   * - core
+     - ``rst_n``
+     - ``rst_core_port_n`` gates ``fs_ready`` and ``vd_valid``
+     - ``rst_core_n``, synchronous, two edges behind the gate
+   * - ring
+     - ``ring_rst_n``
+     - ``rst_ring_port_n`` forces ``ring_out`` to the idle byte
+     - ``rst_ring_n``, synchronous, two edges behind the gate
+   * - test
+     - ``trst_n``
+     - ``tdo_en`` comes from a flop cleared by ``trst_n``
+     - TAP flops cleared asynchronously
+
+What a reset of one domain alone does is described under `Resets of one
+domain`_ below, and the values that every register returns to are listed in
+the interface specification.
+
+Modes
+-----
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 36 52
+
+   * - mode
+     - clocks
+     - held by case analysis
+   * - ``func``
+     - ``clk`` 1.0667 ns, ``ring_clk`` 5 ns, ``tck`` 20 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``clk`` and ``ring_clk`` at 10 ns from the tester, ``tck`` 20 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+   * - ``mbist``
+     - as ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0, the SRAM wrappers' test select
+       register = 1
+
+Every mode's constraints define all three clocks. In ``mbist`` the test
+select is held so that the at-speed paths through the SRAM test ports are
+timed instead of the functional ones.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - from, to
+     - what
+     - scheme
+   * - ``ring_clk`` to ``clk``
+     - table-write and read request with its data, ring reset indication
+     - four-phase handshake, data qualified by the synchronized request
+   * - ``clk`` to ``ring_clk``
+     - acknowledge with read data, core reset indication
+     - synchronized acknowledge, data qualified by it
+   * - ``tck`` to ``clk``
+     - MBIST start and group select
+     - synchronized start, select qualified by it
+   * - ``clk`` to ``tck``
+     - MBIST done and fail bits
+     - synchronized done, fail bits qualified by it
+   * - pins
+     - ``rst_n``, ``ring_rst_n``, ``trst_n``
+     - reset synchronizers (core, ring), asynchronous clear (TAP)
+   * - pins
+     - ``ring_id``
+     - static, tied at the chip
+
+Every synchronizer is ``pfv_sync`` (two plain flops, not scanned).
+
+Units and pipeline
+==================
+
+Every unit is one module named ``pfv_<unit>`` in its own file. SRAMs, clock
+gates, synchronizers and reset synchronizers sit behind the wrappers
+``pfv_sram_dfa``, ``pfv_sram_fbuf``, ``pfv_sram_rgt``, ``pfv_icg``,
+``pfv_sync`` and ``pfv_rst_sync``. Each SRAM wrapper also holds that memory's
+test port and read comparator.
+
+Field walker
+------------
+
+``pfv_walker`` turns beats into kept records. It has six stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - stage
+     - work
+   * - W0
+     - Input skid register. ``fs_ready`` comes from a register, so the skid
+       register holds the one beat that can arrive while ready falls.
+   * - W1
+     - For every byte position p of the 32-byte window, the start of the
+       record that would follow a length byte at p, which is p + 1 + byte[p]
+       (9 bits).
+   * - W2
+     - The resync loop. The current start offset selects one W1 value through
+       a 32:1 multiplexer, and a skip count carries records that run past the
+       beat. Nothing else is in this loop. One record start is handled per
+       cycle, so a beat with two starts takes two cycles.
+   * - W3
+     - Rule-group table read at ``fs_type`` for the record that starts in the
+       beat.
+   * - W4
+     - Uncovered bytes are dropped, A to Z are folded to a to z when the
+       entry's fold flag is set, and the kept bytes are shifted down.
+   * - W5
+     - Kept bytes are packed into a two-row staging register and written as
+       256-bit rows. Descriptors are issued.
+
+The buffer holds a record's L bytes. Its length byte goes into the descriptor
+and is never stepped. A kept record starts a new row unless it fits in what is
+left of the current one, so a record of up to 32 bytes lies in one row, and a
+longer record starts on a row boundary and fills the rows that follow. The
+SRAM has no byte enables, so rows are written whole. The staging row is
+written when it fills and again whenever a record ends in it, so a finished
+record is never left in the staging register.
+
+At each kept record's start the walker reserves one slot in the descriptor
+queue of every target lane. It waits there, never inside a record, until all
+of them have room. The descriptor becomes visible to the lanes no earlier than
+the cycle after the record's last row is written.
+
+The walker also frames packets. It counts packet sequence numbers (8 bits,
+zero after a core reset, one more per opened packet) and reports opens and
+closes to the merge. It takes a beat with ``fs_sop`` only when the order
+queue has at least eight free entries, and it keeps at most seven opens in
+flight, which covers the delay before the merge's count of free entries
+catches up. A beat with ``fs_sop`` that it may not start is held in the skid
+register with ``fs_ready`` low. This also applies while ``CONTROL.enable`` is
+0 or an MBIST run holds the walker, and such a held beat does not count
+against ``walker_idle``.
+
+Rule-group table
+----------------
+
+``pfv_rgt`` holds two 128x64 banks, bank 0 for DNS and bank 1 for HTTP, each
+indexed by the 7-bit field type. An entry names the target lanes, one root
+state shared by every target lane, and the fold flag. An entry whose mask
+names no lane below ``LANES`` marks the type as not covered. The banks are
+single-ported. A ring write raises ``walker_hold``, so the walker takes no new
+beat, and is performed once the walker reports that no lookup is outstanding
+(``lookup_idle``).
+
+Field buffer
+------------
+
+``pfv_fbuf`` holds two 64x256 banks of 64 rows of 32 bytes. The walker fills
+one bank at a time and moves to the other when the next kept record does not
+fit and the other bank is free. A bank is free once every lane has passed its
+last descriptor in it. A record never straddles banks, but a packet may. The
+lanes read finished records from either bank, so no lane waits for a bank to
+be handed over.
+
+Each bank has one port. The walker's row write takes it first, and lane reads
+use its other cycles, round-robin over the lanes that ask. Every row read is
+offered to every lane whose next bytes lie in that row. A lane keeps a held
+row for exactly the descriptors that were visible to it when the row was read.
+A later record written into the same row (the staging row is written again at
+each record end) needs a fresh read, so no lane steps bytes that were not yet
+written when its copy was taken.
+
+Dispatch
+--------
+
+``pfv_dispatch`` keeps one descriptor queue of depth 16 per lane, the
+reservations behind ``credit_ok``, and a count of outstanding descriptors per
+bank, which gives ``bank_free``.
+
+Lanes
+-----
+
+Each ``pfv_lane`` (instance ``g_lane[i].u_lane``) owns one 256x128 DFA SRAM,
+one row of 16 next states per state.
+
+* The classifier compares the next byte with 15 ring-loaded bounds and
+  registers a one-hot class, one cycle ahead of the step.
+* The step loop is the SRAM read, a one-hot 16:1 multiplexer on the class,
+  and a 3:1 choice of root (record start), held state (no byte) or next
+  state. The choice drives the SRAM address directly, and the state register
+  takes the same value.
+* Three 32-byte row slots. A lane asks for the next row its descriptors need
+  whenever a slot is free, fetching ahead across records.
+* An accept map of 64 entries (a report bit and a 6-bit group for each of
+  states 192 to 255), in flops that are not reset.
+* A match queue of depth 16. Only records that report a group are queued,
+  as a packet sequence and a group.
+
+A lane tells the merge whether it still holds a descriptor (``lane_busy``)
+and the packet sequence of the oldest one (``lane_seq``). A record's match is
+in the match queue no later than the cycle its descriptor stops counting. A
+ring write to a DFA row takes the lane's SRAM for one cycle, and the lane
+steps no byte in that cycle.
+
+Verdict merge
+-------------
+
+``pfv_merge`` keeps the order queue, 128 flow tags deep, with a head, a close
+and an allocation pointer. The head packet is released once it is closed and
+no lane holds a descriptor or a queued match for it. Each cycle the merge
+pops every match for the head packet into an accumulator, so a lane's match
+queue never waits on its own packet, and the head is released with the
+accumulated vector. At most one verdict leaves per cycle, through a skid
+register, and ``vd_ready`` goes straight into a register. The order queue's
+entries are written through clock gates where that saves multiplexers.
+
+Ring node
+---------
+
+``pfv_ring`` has a ring-domain part and a core-domain part. The ring part
+parses frames, forwards every byte through one register stage, substitutes
+read answers, raises requests and keeps the ring-domain counters. The core
+part completes the handshake, holds ``CONTROL.enable`` and the core counters,
+answers status reads, and drives the internal table-write bus
+(``tw_valid``, ``tw_space``, ``tw_addr``, ``tw_data``, with ``tw_ready`` from
+the addressed target). The four-phase handshake keeps the request stable
+until it is acknowledged, and each side sees the other's reset through a
+synchronizer, so a request cut by either reset is abandoned on both sides and
+never performed late. The frame format and the handshake rules are in the
+interface specification.
+
+MBIST
+-----
+
+``pfv_mbist`` runs March C- at ``clk`` on the selected groups, in the order
+DFA SRAMs (all lanes together), field-buffer banks, table banks, through the
+test ports in the SRAM wrappers. A start from the TAP first holds the walker
+at a packet boundary and stops new ring requests, waits until the walker is
+idle, the order queue is empty and no ring request is in progress, clears
+``CONTROL.enable``, and only then runs. March C- takes 10 operations a word,
+so a full run is 2,560 cycles for the DFA SRAMs, 640 for the field buffer and
+1,280 for the table, about 4,500 cycles or 4.8 us (estimate, without the
+drain). March C- leaves the memories cleared, so the stream stays stopped
+until the ring has reloaded the tables and set ``CONTROL.enable`` again. The
+backgrounds are solid words, so coupling between bits of one word is not
+covered.
+
+TAP
+---
+
+``pfv_tap`` is an IEEE 1149.1 controller with a 4-bit instruction register,
+IDCODE, BYPASS and the MBIST control and status registers. ``tdo`` and
+``tdo_en`` change on the falling edge of ``tck``. The instructions and
+registers are in the interface specification.
+
+Scan and clock gating
+---------------------
+
+Scan uses ``SDFHx*`` flops, whose only output is QN, so the stitcher and the
+shift simulation allow for inversions. Chains 0 to 6 hold the core flops,
+balanced by length, and chain 7 holds the ring flops, so no chain mixes
+clocks. TAP flops, reset synchronizers and synchronizer stages are not
+scanned, and no chain ends on a synchronizer. ``scan_out`` is tied low in the
+RTL and connected when the chains are stitched after placement. Clock gates
+are ``ICGx1`` cells through ``pfv_icg``, with their SE pin on ``test_mode``.
+
+Sizes and margins
+=================
+
+Cell budget
+-----------
+
+The planning figures below are estimates. The first synthesis replaces them,
+and ``LANES`` is then set, within 6 to 10, to come nearest 48,000 cells. No
+logic is added or removed to reach a size.
+
+.. list-table:: Planning figures (estimate)
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - unit
+     - contains
+     - memories
+     - cells
+   * - ``pfv_walker``
+     - skid register, window, record boundaries, lookup, fold, drop, packing
+     -
+     - 9,000
+   * - ``pfv_rgt``
+     - table banks and the write port
+     - 2 x 128x64
+     - 400
+   * - ``pfv_fbuf``
+     - banks, bank states, read arbiters
+     - 2 x 64x256
+     - 2,000
+   * - ``pfv_dispatch``
+     - descriptor queues, credits, bank counts
+     -
+     - 1,500
+   * - ``pfv_lane``
+     - classifier, step loop, row slots, accept map, match queue (each)
+     - 1 x 256x128
+     - 3,500
+   * - ``pfv_merge``
+     - order queue of flow tags, release, verdict skid register
+     -
+     - 5,000
+   * - ``pfv_ring``
+     - ring node, handshake, counters, table-write bus
+     -
+     - 2,500
+   * - ``pfv_mbist``
+     - March C- engine
+     -
+     - 3,500
+   * - ``pfv_tap``
+     - controller and data registers
+     -
+     - 600
+   * - total
+     - 24,500 + 3,500 x ``LANES``
+     -
+     - 52,500 at 8 lanes
+
+At 6, 7, 9 and 10 lanes the planning total is 45,500, 49,000, 56,000 and
+59,500 cells, so seven lanes would come nearest 48,000 if these figures held.
+
+The table below is filled from the first synthesis, per unit, and kept up to
+date with its run record.
+
+.. list-table:: Synthesized cells (filled from the first synthesis)
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - unit
+     - instances
+     - cells each
+     - cells
+   * - ``pfv_walker``
+     - 1
+     -
+     -
+   * - ``pfv_rgt``
+     - 1
+     -
+     -
+   * - ``pfv_fbuf``
+     - 1
+     -
+     -
+   * - ``pfv_dispatch``
+     - 1
+     -
+     -
+   * - ``pfv_lane``
+     - ``LANES``
+     -
+     -
+   * - ``pfv_merge``
+     - 1
+     -
+     -
+   * - ``pfv_ring``
+     - 1
+     -
+     -
+   * - ``pfv_mbist``
+     - 1
+     -
+     -
+   * - ``pfv_tap``
+     - 1
+     -
+     -
+   * - wrappers and top level
+     -
+     -
+     -
+   * - total
+     -
+     -
+     -
+
+Resync loop
+-----------
+
+The walker's W2 loop runs from the offset register through the 32:1
+multiplexer and the subtract and compare back to the offset register. The
+delays below are estimates at SS, 0.63 V, 100 C, taking about 20 to 30 ps a
+gate. The skip-count path (compare and subtract on its own register) is
+shorter and is not listed.
+
+.. list-table:: W2 resync loop at SS (estimate)
+   :header-rows: 1
+   :widths: 62 12 26
+
+   * - step
+     - levels
+     - ps
+   * - offset register, clock to output
+     - 1
+     - 55
+   * - buffers for the select bits (each drives 9 x 16 inputs)
+     - 2
+     - 50
+   * - 32:1 multiplexer of the 9-bit next-start values
+     - 5
+     - 140
+   * - next start minus beat length, with compare
+     - 7
+     - 190
+   * - next-offset choice (in beat, skip, cleared at ``fs_sop``, held)
+     - 2
+     - 55
+   * - wire inside the walker
+     -
+     - 60
+   * - 5% OCV on logic and wire
+     -
+     - 25
+   * - offset register setup
+     -
+     - 35
+   * - total
+     - 17
+     - 610
+
+The loop has 1,066.7 - 32 = 1,034.7 ps after uncertainty, which leaves
+about 425 ps (estimate). At 35 ps a gate the loop grows to about 740 ps and
+still closes. The register launches and captures itself, so the clock path
+is common and adds nothing.
+
+Lane step loop
+--------------
+
+The DFA step runs from the SRAM's clock through its read, the class
+multiplexer and the 3:1 choice back to the SRAM address. The SRAM's Liberty
+is typical only, so its clock-to-output of 218 ps carries the 10% derate that
+sign-off applies to such instances, and every figure that rests on it is an
+estimate.
+
+.. list-table:: Lane step loop at SS (estimate)
+   :header-rows: 1
+   :widths: 62 12 26
+
+   * - step
+     - levels
+     - ps
+   * - SRAM clock to output, 218 ps + 10%
+     -
+     - 240
+   * - wire from the macro pins into the channel
+     -
+     - 30
+   * - one-hot 16:1 selection of the 8-bit next state (AND-OR tree)
+     - 4
+     - 110
+   * - 3:1 choice of root, held or next state
+     - 2
+     - 55
+   * - buffer to the SRAM address pins and the state register
+     - 1
+     - 25
+   * - wire to the address pins
+     -
+     - 25
+   * - 5% OCV on logic and wire
+     -
+     - 12
+   * - SRAM address setup
+     -
+     - 50
+   * - total
+     - 7
+     - 547
+
+Against 1,034.7 ps this leaves about 490 ps (estimate). Even if the SRAM
+were 1.5 times slower at SS than its typical view (327 ps), the loop would
+keep about 400 ps. The launch and capture are the same SRAM clock pin, so
+the clock path is common here as well. The classifier's one-hot class comes
+from a register that launches at the same edge and is not on the critical
+path.
+
+Port margins
+------------
+
+The port budgets of the requirements leave the block the rest of each cycle
+after uncertainty. Every port is driven or captured by a register, so these
+margins carry one register and the wire to its edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - ports
+     - outside
+     - clock period
+     - left inside
+   * - ``fs_*`` (both directions)
+     - 480 ps
+     - 1,066.7 ps
+     - 555 ps
+   * - ``vd_*`` (both directions)
+     - 430 ps
+     - 1,066.7 ps
+     - 605 ps
+   * - ``ring_in``, ``ring_out``, ``ring_id``
+     - 2.5 ns
+     - 5 ns
+     - 2.47 ns
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - 10 ns
+     - 20 ns
+     - 9.97 ns
+
+``tdo`` and ``tdo_en`` launch on the falling edge of ``tck``, so their output
+delay is written against the falling edge, which leaves the block and the
+chip half a period each. In ``shift`` the scan ports and every other port get
+half of the 10 ns shift period.
+
+Field-buffer port load and lane step rate
+-----------------------------------------
+
+Each bank's port does one thing a cycle, a walker row write or a lane read,
+so the two banks give two port operations a cycle. A lane steps one byte a
+cycle and needs a new row whenever its next bytes lie in a row it does not
+hold.
+
+**Rows touched.** A record of L bytes that starts at byte o of a row touches
+floor((o + L - 1) / 32) + 1 rows. With offsets spread evenly that is
+1 + (L - 1)/32 rows on average, and up to two for any L from 2 to 32. If
+every lane stepped every cycle on records of its own, N lanes would need
+N x rows / L reads a cycle.
+
+.. list-table:: Reads a cycle with every lane stepping, records at arbitrary offsets
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - L
+     - rows, mean (max)
+     - reads, 8 lanes
+     - reads, 10 lanes
+     - reads at the max, 10 lanes
+   * - 7
+     - 1.19 (2)
+     - 1.36
+     - 1.70
+     - 2.86
+   * - 17
+     - 1.50 (2)
+     - 0.71
+     - 0.88
+     - 1.18
+   * - 31
+     - 1.94 (2)
+     - 0.50
+     - 0.63
+     - 0.65
+
+The walker's placement takes the offset away. A record of up to 32 bytes lies
+in exactly one row, and a longer one touches ceil(L/32) rows from offset 0,
+so N lanes need at most N/L reads a cycle for L up to 32. With the placement,
+7-byte records would need 1.14 reads a cycle at 8 lanes and 1.43 at 10,
+17-byte records 0.47 and 0.59, and 31-byte records 0.26 and 0.32.
+
+**Record rate.** The walker takes one record start a cycle, and N lanes can
+consume N/L records a cycle. The walker writes one row at each record end
+(records of up to 32 bytes never fill a row except at their own end), and
+every read is counted as unshared, which is the worst case.
+
+.. list-table:: Port load with the walker's placement, every record kept for one lane (8 lanes / 10 lanes)
+   :header-rows: 1
+   :widths: 8 17 17 17 17 24
+
+   * - L
+     - records a cycle
+     - lane step rate
+     - writes a cycle
+     - free port cycles
+     - reads needed, unshared
+   * - 7
+     - 1.00 / 1.00
+     - 0.88 / 0.70
+     - 1.00 / 1.00
+     - 1.00 / 1.00
+     - 1.00 / 1.00
+   * - 17
+     - 0.47 / 0.59
+     - 1.00 / 1.00
+     - 0.47 / 0.59
+     - 1.53 / 1.41
+     - 0.47 / 0.59
+   * - 31
+     - 0.26 / 0.32
+     - 1.00 / 1.00
+     - 0.26 / 0.32
+     - 1.74 / 1.68
+     - 0.26 / 0.32
+
+Records of 17 and 31 bytes keep every lane stepping every cycle, and their
+reads take less than half of the port cycles that the writes leave free.
+With 7-byte records the walker limits the rate to one record a cycle, which
+is 8 bytes a cycle of stream (60 Gb/s), and the lanes step 88% of cycles at 8
+lanes and 70% at 10. The port then has no margin if no read is shared. While
+the walker writes one row a cycle into its bank, that bank's port has no free
+cycle, so the lanes can only read the other bank. Four 7-byte records share a
+row, so one read can serve up to four lanes, and each shared read gives the
+margin back. We therefore expect 7-byte records to run somewhat below one a
+cycle, by an amount that depends on how the table spreads them over lanes.
+The testbench's records run measures lane steps per cycle for packed 7-, 17-
+and 31-byte records at the built lane count. The testbench cannot change
+``LANES``, so the 10-lane figures rest on this derivation alone.
+
+**Running dry.** A lane that asks for a row still holds two slots of work. The
+longest wait for a read is about 14 cycles (one walker write, a round-robin
+turn over 10 lanes and about three cycles of read and slot fill, estimate).
+On records of 32 bytes or more the other two slots still hold at least 33
+bytes when the third asks (the worst case is a 33-byte record, whose second
+row holds one byte), so such a lane never runs dry at any lane count up to
+10. Records of L bytes below 32
+leave 2L cycles of work, which covers the wait from L = 7 up.
+
+Order queue
+-----------
+
+The smallest Ethernet packet takes 84 bytes of the line (64 bytes, preamble
+and gap), so the port carries at most 200 Gb/s / 672 bits = 297.6 million
+packets a second, 0.32 packets a cycle at 937.5 MHz. A 255-byte record holds
+its packet at the head of the order queue for about 276 cycles (estimate: 8
+beats in, 6 walker stages, about 4 cycles to the first row, 255 steps and
+about 3 cycles to release). About 88 packets open behind it in that time. The
+walker keeps 8 entries in reserve, so 120 of the 128 entries are usable, which
+covers 120 / 0.32 = 378 cycles of head latency, about 100 cycles more than a
+maximum-length record needs.
+
+Behind a maximum-length record the block therefore carries the full 0.32
+packets a cycle, as long as each lane gets such records no more often than
+one per 255 cycles. If every 32nd packet holds a 255-byte record for the same
+lane, that lane is the limit and the block carries 32 packets per 255 cycles,
+0.125 a cycle. Sequence numbers are 8 bits, twice the queue depth, so the
+merge never confuses two packets in flight.
+
+Match queue
+-----------
+
+A lane's match queue holds 16 matches. Entries belong to packets at or after
+the head, because a lane works through its descriptors in packet order, and
+the merge pops the head's matches every cycle. A lane whose match queue is
+full stops before it finishes the next reporting record, so depth 16 bounds
+how far a lane can run ahead of the head packet to 16 reporting records. The
+descriptor queue (also 16) bounds its lead in records of any kind. When one
+lane steps a 255-byte record of the head packet, the other lanes can go on
+with later packets until one of these bounds is reached, and the walker then
+waits at that lane's next record start. The stall ends when the long record
+finishes, since the lane that holds the head never waits on another lane.
+
+Ring bandwidth and table load times
+-----------------------------------
+
+The ring moves one byte per ``ring_clk`` cycle, 200 MB/s, and a frame is 20
+bytes with 16 data bytes, so 10 million frames a second pass and 80% of the
+bytes are data. Each block adds one register stage, eight stages for the
+eight copies. A write's four-phase handshake takes about 10 ring cycles
+(estimate: two synchronizer crossings each way and a few core cycles to
+act), half the 20 cycles of a frame, so frames sent back to back to one block
+are all acted on.
+
+.. list-table:: Table load per block, frames back to back
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - table
+     - frames at 8 lanes
+     - frames at 10 lanes
+     - time at 8 lanes
+   * - DFA rows (256 per lane)
+     - 2,048
+     - 2,560
+     - 204.8 us
+   * - rule-group table (128 per bank)
+     - 256
+     - 256
+     - 25.6 us
+   * - class bounds (one per lane)
+     - 8
+     - 10
+     - 0.8 us
+   * - accept maps (four per lane)
+     - 32
+     - 40
+     - 3.2 us
+   * - ``CONTROL``
+     - 1
+     - 1
+     - 0.1 us
+   * - total
+     - 2,345
+     - 2,867
+     - 234.5 us
+
+Loading all eight copies over one ring takes 8 x 234.5 us, about 1.9 ms at
+8 lanes (2.3 ms at 10). After an MBIST run only the DFA rows, the table and
+``CONTROL`` need rewriting (2,305 frames, 230.5 us per block), because the
+class bounds and accept maps are flops that the test does not touch.
+
+Resets of one domain
+====================
+
+A reset of one domain alone leaves the other two running. The port outputs of
+a domain in reset allow no transfer from the moment its pin asserts, before
+any clock edge. The register values after each reset are listed in the
+interface specification.
+
+**Core.** ``fs_ready`` and ``vd_valid`` fall as soon as ``rst_n`` falls. Two
+``clk`` edges later the internal reset clears the walker, dispatch, lanes,
+merge, MBIST engine and the core side of the ring node. Packets in flight are
+lost without a verdict, and sequence numbers restart at zero. The memories,
+class bounds and accept maps keep their contents. ``CONTROL.enable`` returns
+to 0, so after the reset the stream stays stopped until the ring sets it
+again. The ring side sees the core reset through its synchronizer, abandons a
+request in progress and counts it if it was a write.
+
+**Ring.** ``ring_out`` carries the idle byte as soon as ``ring_rst_n`` falls,
+so the ring is cut at this block and frames in flight are lost. The parser,
+the forward register, the request side of the handshake and the ring-domain
+counters are cleared. The core side sees the ring reset, drops its
+acknowledge and performs no request that it had not started. The stream,
+the verdicts and the tables are unaffected. After the release the ring master
+sends at least 20 idle bytes before the next frame.
+
+**Test.** ``trst_n`` puts the TAP into Test-Logic-Reset at once, with or
+without ``tck``, selects IDCODE, clears the MBIST control register and drops
+``tdo_en``. An MBIST run already started in the core domain runs to its end,
+and its result stays readable after the TAP reset.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle, 1.4 times as wide as tall, set at RTL freeze from
+53% utilization, counted as cells, taps and macros over the core. Until then
+the trial outline comes from the first synthesis in the same way. We plan with
+0.146 um\ :sup:`2` a cell, taps included (estimate). The macro areas are
+1,404.5 um\ :sup:`2` (256x128), 1,556.1 um\ :sup:`2` (64x256) and
+361.2 um\ :sup:`2` (128x64).
+
+    core area = (macro area + 0.146 x cells) / 0.53, width = sqrt(1.4 x core area)
+
+.. list-table:: Trial outlines from the planning figures (estimate)
+   :header-rows: 1
+   :widths: 10 14 14 14 16 16 16
+
+   * - LANES
+     - cells
+     - macros (um\ :sup:`2`)
+     - outline (um)
+     - DFA row (um)
+     - room west of the keep-out (um)
+     - row
+   * - 6
+     - 45,500
+     - 12,261
+     - 223.5 x 159.6
+     - 148.3
+     - 193.5
+     - fits
+   * - 7
+     - 49,000
+     - 13,666
+     - 234.5 x 167.5
+     - 181.0
+     - 204.5
+     - fits
+   * - 8
+     - 52,500
+     - 15,070
+     - 245.1 x 175.0
+     - 197.8
+     - 215.1
+     - fits
+   * - 9
+     - 56,000
+     - 16,475
+     - 255.2 x 182.3
+     - 230.5
+     - 225.2
+     - steps down
+   * - 10
+     - 59,500
+     - 17,879
+     - 264.9 x 189.2
+     - 247.2
+     - 234.9
+     - steps down
+
+A facing pair of DFA macros with its channel is 2 x 16.72 + 16 = 49.4 um wide,
+and a lone lane at an odd count takes 16.72 + 16 = 32.7 um. The room is the
+width less the 25 um keep-out and a 5 um gap.
+
+Placement
+---------
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 34 22 18 26
+
+   * - instance
+     - macro
+     - size (um)
+     - orientation
+   * - ``g_lane[i].u_lane.u_dfa.u_ram``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - MY and R0 in facing pairs
+   * - ``u_fbuf.g_bank[b].u_bank.u_ram``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - MY and R0, facing
+   * - ``u_rgt.g_bank[b].u_bank.u_ram``
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - R0, pins toward the walker
+
+Every pin of these macros is on one long edge, on M4, which is the west edge
+at R0. The placement follows the data flow.
+
+* The DFA macros stand in one row flush with the north edge, in mirrored
+  pairs whose pin edges face a 16 um channel. Each channel holds both lanes'
+  step logic, so the state-to-address loop stays inside it. The row stops at
+  least 5 um west of the keep-out. At 9 or 10 lanes the easternmost pair (or
+  lone lane) steps down below the keep-out, and the merge and the verdict
+  pins move south of it.
+* The keep-out is a 25 x 25 um square at the northeast corner for the chip's
+  process and thermal monitor. It holds no cell, macro, block routing or grid
+  via below M8.
+* The two field-buffer banks sit below the middle of the DFA row, facing each
+  other across the channel that holds the packing and read logic, close to
+  the lanes' row slots at the south ends of the channels.
+* The walker fills the west third below the macro row, and the two table
+  macros stand between it and the field buffer.
+* The merge sits at the east edge below the keep-out.
+* The ring node, TAP and MBIST engine run along the south edge.
+
+At the planning outline (245.1 x 175.0 um) the DFA row occupies y = 91 to 175
+um and has 17 um to spare west of the keep-out, which spans x = 220.1 to 245.1
+um and y = 150 to 175 um.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 28
+
+   * - side
+     - ports
+     - count
+     - layers
+   * - west
+     - ``fs_*``
+     - 290
+     - M4, M6, below the DFA row
+   * - east
+     - ``vd_*``
+     - 82
+     - M4, M6, below the keep-out
+   * - south
+     - ``clk``, ``rst_n``, ``ring_*``, ``tck``, ``trst_n``, ``tms``,
+       ``tdi``, ``tdo``, ``tdo_en``, ``scan_*``, ``test_mode``
+     - 47
+     - M5, M7
+   * - north
+     - none
+     - 0
+     -
+
+At 8 lanes the 290 west pins have the 91 um below the DFA row, about 0.31 um
+a pin, which two horizontal layers carry easily. Signals route on M1 to M7,
+and M8 and M9 carry power only.
+
+Power plan
+==========
+
+The block has one supply, VDD at 0.7 V at the typical corner, and ground VSS.
+It is hardened flat, so the whole IR limit belongs to its own grid and none is
+shared out to a lower level.
+
+Bumps
+-----
+
+Bumps sit on a 50 um grid offset 25 um from the southwest corner. Rows
+alternate between VDD and VSS, starting with VDD at y = 25 um. Only bumps
+whose pad (about 16 um) lies wholly inside the outline are used. The
+floorplan script derives this list from the outline and the sign-off
+configuration feeds each net at its own bumps from that list.
+
+At the planning outline there are five columns (x = 25 to 225 um) and three
+rows, VDD at y = 25 and 125 um and VSS at y = 75 um, so VDD has 10 bumps and
+VSS has 5. VSS gets a second row (y = 175 um) only when the outline is at
+least 183 um tall, which the planning figures reach at 10 lanes.
+
+Straps
+------
+
+M9 straps run north to south in VDD and VSS pairs under each bump column, so
+that each pad covers one strap of each net and lands on its own net's strap.
+M8 straps cross them from west to east. M5 to M7 straps are sparser over the
+lane channels, which carry the step loops. Inside the keep-out M8 and M9 may
+pass, with no via below M8.
+
+Each net is sized for its own worst span, the longest distance from any point
+of the core to that net's nearest bump row. The drop along a strip fed from
+one side under an even load grows with the square of that span.
+
+.. list-table:: Worst span per net (estimate from the planning outlines)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - LANES
+     - VDD rows (y, um)
+     - VDD worst span (um)
+     - VSS rows (y, um)
+     - VSS worst span (um)
+   * - 6
+     - 25, 125
+     - 50
+     - 75
+     - 85
+   * - 7
+     - 25, 125
+     - 50
+     - 75
+     - 93
+   * - 8
+     - 25, 125
+     - 50
+     - 75
+     - 100
+   * - 9
+     - 25, 125
+     - 57
+     - 75
+     - 107
+   * - 10
+     - 25, 125
+     - 64
+     - 75, 175
+     - 75
+
+At 8 lanes the VSS span reaches the DFA row at the north edge, which is also
+the heaviest load, and is twice VDD's. At equal strap width VSS would see
+about four times VDD's drop there, so VSS gets the wider M9 strap of each pair
+and denser M7 straps. The grid script holds the widths, and the drop is
+checked per net at every trial outline.
+
+IR limit and power
+------------------
+
+The requirements allow a static drop of 3% per rail at 1.25 times the peak
+workload's power. Static drop scales with current, so the check holds each
+net to 3% / 1.25 = 2.4% of 0.7 V, 16.8 mV, at the workload's own power. The
+SRAM powers of the requirements are added per instance.
+
+.. list-table:: Power at the peak workload
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part
+     - basis
+     - mW
+   * - 8 DFA SRAMs
+     - 3.0 mW each
+     - 24.0
+   * - 2 field-buffer banks
+     - 2.0 mW each
+     - 4.0
+   * - 2 table banks
+     - 1.0 mW each
+     - 2.0
+   * - logic and clock tree (estimate)
+     - 52,500 cells at about 0.5 uW
+     - 26
+   * - total (estimate)
+     -
+     - 56
+
+The total at 1.25 times is about 70 mW, 100 mA at 0.7 V (estimate). The
+sign-off power check replaces the logic figure with one from the workload
+run's activity.
+
+Power intent
+------------
+
+The power intent has one domain. It connects the VDD and VSS pins of every
+SRAM by instance name, 2 x (``LANES`` + 4) connections, and the grid script
+does the same, with no pattern that could match them implicitly
+(*UPF 2.1 Hard Macro and Top-Level Port Supply Intent*, sections 2.3 and 3.4).
+
+Verification
+============
+
+A Python reference model computes the verdicts from the stream rules of the
+interface specification. It also writes the table images and packet cases
+with their expected verdicts, committed beside the script that generates
+them. The self-checking testbench loads the tables over the ring, drives the
+stream, and checks every verdict against the model. Its runs are listed below.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - holds
+   * - ``workload``
+     - The peak workload, 32 bytes a cycle with every lane stepping each
+       cycle. It prints ``FIGURE stream_gbps`` for the accepted stream rate
+       over its sustained window at ``+period_ns``, and its activity gives the
+       power.
+   * - ``backpressure``
+     - Random stalls on ``fs_valid`` and ``vd_ready``, including long stops
+       of ``vd_ready`` that fill the order queue.
+   * - ``records``
+     - Record limits (L = 0, 1, 31, 32, 33, 255), and packed 7-, 17- and
+       31-byte records, printing lane steps per cycle.
+   * - ``framing``
+     - A lost ``fs_eop``, ``fs_sop`` inside a packet, beats outside a packet,
+       records cut by ``fs_eop`` with overruns of 1 and 255 bytes, and
+       ``fs_bytes`` of 0 and above 32, each followed by a packet checked
+       against the model.
+   * - ``order``
+     - The order queue filling while a record is half written (32 verdicts in
+       order), every 32nd packet with a 255-byte record among one-beat DNS
+       queries (accepted packet rate), more short records for one lane in one
+       packet than its queue holds, and match queues filling while the head
+       packet waits on a long record.
+   * - ``mix199``
+     - 199-byte records split two-and-one over the lanes, printing
+       ``FIGURE stream_gbps``.
+   * - ``reset_core``
+     - ``rst_n`` at random phases in mid-traffic with ``fs_valid`` and
+       ``vd_ready`` high, and during a ring write, with an access in the
+       first cycle after the reset.
+   * - ``reset_ring``
+     - ``ring_rst_n`` in mid-frame and during a pending write, with the
+       stream running, and a frame after the idle bytes.
+   * - ``reset_tap``
+     - ``trst_n`` with ``tck`` stopped in Shift-DR, and an access in the
+       first ``tck`` cycle after.
+   * - ``ring``
+     - Writes to every space, reads of every register, frames for other
+       blocks, frames dropped while a request is pending, lanes above
+       ``LANES``, and accept maps with reporting, silent and shared-group
+       entries.
+   * - ``mbist``
+     - MBIST started through the TAP in mid-traffic, its status, no
+       handshake during the run, and verdicts after the tables are reloaded.
+   * - ``stale``
+     - Short records that share a row with a row already held by a lane,
+       and banks refilled while a lane holds an old row.
+
+The project's own scripts cover scan shift through every chain, a four-state
+reset simulation, utilization, keep-out, pin sides, macro orientation,
+routing layers, the SLVT share (at most 28% of cells), and IR maps at 1.25
+times peak power referred to the bump grid.
+
+No figure in this specification comes from a run yet. The planning figures,
+loop delays, outlines and power are estimates, and the synthesized cell table
+is filled from the first synthesis.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - target
+     - limit
+   * - timing
+     - setup and hold at SS, 0.63 V, 100 C with 5% OCV, hold also at FF, in
+       ``func``, ``shift`` and ``mbist``
+   * - stream rate
+     - at least 239 Gb/s in the workload run
+   * - IR drop
+     - 3% per rail at 1.25 times the workload's power (2.4% at its own)
+   * - port budgets
+     - as under `Port margins`_
+   * - Vt mix
+     - SLVT at most 28% of cells
+   * - utilization
+     - 53% at RTL freeze
