@@ -1,0 +1,172 @@
+# Sailfish-PFV build: synthesis, floorplan and placement
+
+TOP = pfv
+BUILD = build
+RTL ?= $(sort $(wildcard rtl/*.sv))
+SDC_FUNC ?= constraints/pfv_func.sdc
+SDC_SOURCES = $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))pfv_common.sdc)
+
+THREADS ?= 8
+# Lane count as the RTL sets it; reported only, never passed to synthesis
+LANES := $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/pfv.sv)
+PYTHON = python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+# Kit: slow-corner views of the RVT, LVT and SLVT cells (RVT first, since the
+# first Liberty file sets the units), then the SRAMs
+VT_TAGS = R L SL
+VT_NAMES = RVT LVT SLVT
+SLOW_LIBS = $(foreach vt,$(VT_NAMES), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACROS = fakeram_256x128 fakeram7_64x256 fakeram7_128x64
+MACRO_LIBS = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# The platform's congestion list, then flops and latches without a scan twin,
+# then scan flops and clock gates, which only the scan step and the RTL place
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* \
+    DFFHQx4_* DFFLQx4_* DHLx* DLLx* \
+    SDF* ICG*
+
+# Modules whose flops stay out of the scan chains
+SCAN_SKIP_MODULES = pfv_tap pfv_sync pfv_rst_sync
+
+include tools/tools.mk
+
+SYNTH_DIR = $(BUILD)/synth
+FLOOR_DIR = $(BUILD)/floorplan
+PLACE_DIR = $(BUILD)/place
+LANES_DIR = $(BUILD)/lanes
+
+# Settings that the layout scripts read
+export PLATFORM_DIR THREADS TOP SDC_FUNC TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
+export SLOW_LIBS := $(SLOW_LIBS)
+export MACRO_LIBS := $(MACRO_LIBS)
+export FLOOR_DIR PLACE_DIR
+
+.PHONY: all synth floorplan place lanes-check clean force
+.DELETE_ON_ERROR:
+all: place
+
+# The build folder may be a link whose target is gone, or missing
+$(BUILD)/.exists:
+	@if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p $(BUILD); fi
+	@touch $@
+
+# A stage reruns when the content of its inputs changes. Each stamp holds the
+# sums of its inputs and settings, and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ md5sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+SYNTH_INPUTS = $(RTL) $(SDC_SOURCES) tools/synth.tcl tools/tools.mk
+SYNTH_SETTINGS = $(TOP) $(LANES) $(SYNTH_EFFORT) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(SCAN_SKIP_MODULES)
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.md5: force | $(BUILD)/.exists
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
+	@test -f $(SDC_FUNC) || { echo "missing constraints $(SDC_FUNC)"; exit 1; }
+	@echo "synthesis of $(TOP), LANES=$(LANES)"
+	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_HIERARCHY=flat $(SYNTH_ENV) $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@echo "cell count by unit"
+	@SYNTH_OUT=$(SYNTH_DIR)/units SYNTH_HIERARCHY=units $(SYNTH_ENV) $(SYNTH_UNITS) \
+	    > $(SYNTH_DIR)/units.log 2>&1 || { tail -20 $(SYNTH_DIR)/units.log; exit 1; }
+	@$(PYTHON) flow/units.py --netlist $(SYNTH_DIR)/units/$(TOP).v \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(SYNTH_DIR)/units.rpt
+	@cat $(SYNTH_DIR)/units.rpt
+
+# Floorplan: outline and plan from the netlist, then die, macros, pins,
+# power grid and scan flops
+FLOOR_INPUTS = $(SYNTH_NETLIST) $(SYNTH_DIR)/unscanned.txt tools/tools.mk \
+    flow/floorplan.py flow/units.py flow/floorplan.tcl flow/pdn.tcl flow/supply.tcl flow/scan.tcl
+FLOOR_SETTINGS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(MACRO_LIBS)
+FLOOR_DB = $(FLOOR_DIR)/floorplan.odb
+
+floorplan: $(FLOOR_DB)
+
+$(FLOOR_DIR)/inputs.md5: force $(SYNTH_NETLIST)
+	$(call stamp,$(FLOOR_INPUTS),$(FLOOR_SETTINGS))
+
+$(FLOOR_DB): $(FLOOR_DIR)/inputs.md5
+	@echo "floorplan"
+	@cd flow && $(PYTHON) floorplan.py --netlist ../$(SYNTH_NETLIST) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --tcl ../$(FLOOR_DIR)/plan.tcl --sources ../$(FLOOR_DIR)/power_sources.toml \
+	    --summary ../$(FLOOR_DIR)/plan.json
+	@NETLIST=$(SYNTH_NETLIST) PLAN_TCL=$(FLOOR_DIR)/plan.tcl UNSCANNED=$(SYNTH_DIR)/unscanned.txt \
+	    $(call pnr,$(FLOOR_DIR)/floorplan.log,flow/floorplan.tcl) \
+	    || { tail -20 $(FLOOR_DIR)/floorplan.log; exit 1; }
+	@PICTURE_DEF=$(FLOOR_DIR)/floorplan.def PICTURE_PNG=$(FLOOR_DIR)/floorplan.png \
+	    $(call picture,$(FLOOR_DIR)/picture.log,flow/picture.tcl)
+
+# Placement, with scan stitching and timing at the slow corner
+PLACE_INPUTS = $(FLOOR_DIR)/inputs.md5 $(SDC_SOURCES) tools/tools.mk \
+    flow/place.tcl flow/scan.tcl flow/supply.tcl
+PLACE_SETTINGS = $(DONT_USE)
+PLACE_DB = $(PLACE_DIR)/$(TOP)_placed.odb
+
+place: $(PLACE_DB)
+
+$(PLACE_DIR)/inputs.md5: force $(FLOOR_DB)
+	$(call stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))
+
+$(PLACE_DB): $(PLACE_DIR)/inputs.md5
+	@echo "placement"
+	@$(call pnr,$(PLACE_DIR)/place.log,flow/place.tcl) \
+	    || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
+	@PICTURE_DEF=$(PLACE_DIR)/$(TOP)_placed.def PICTURE_PNG=$(PLACE_DIR)/$(TOP)_placed.png \
+	    $(call picture,$(PLACE_DIR)/picture.log,flow/picture.tcl)
+	@cat $(PLACE_DIR)/reports/summary.txt
+
+# The project's own check of the placed design against the floorplan and
+# scan targets
+CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+$(PLACE_DIR)/check.txt: $(PLACE_DB) flow/check_placed.py
+	@cd flow && $(PYTHON) check_placed.py --def ../$(PLACE_DIR)/$(TOP)_placed.def \
+	    --plan ../$(FLOOR_DIR)/plan.json --lef $(CHECK_LEFS) --flow place.tcl \
+	    --chains ../$(PLACE_DIR)/scan_chains.txt --unscanned ../$(SYNTH_DIR)/unscanned.txt \
+	    > ../$@.new; status=$$?; cat ../$@.new; \
+	    if [ $$status -eq 0 ]; then mv ../$@.new ../$@; else exit $$status; fi
+
+place: $(PLACE_DIR)/check.txt
+
+# Floorplan trials at every lane count from 6 to 10, each with the outline
+# that its logic would get, as macro-only netlists
+LANE_COUNTS = 6 7 8 9 10
+
+lanes-check: $(SYNTH_NETLIST)
+	@status=0; for lanes in $(LANE_COUNTS); do \
+	    dir=$(LANES_DIR)/$$lanes; mkdir -p $$dir; \
+	    $(PYTHON) flow/lane_trial.py --netlist $(SYNTH_NETLIST) --lanes $$lanes --out $$dir/trial.v && \
+	    ( cd flow && $(PYTHON) floorplan.py --netlist ../$$dir/trial.v --area-from ../$(SYNTH_NETLIST) \
+	        --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --tcl ../$$dir/plan.tcl \
+	        --sources ../$$dir/power_sources.toml --summary ../$$dir/plan.json > ../$$dir/plan.txt ) && \
+	    FLOOR_DIR=$$dir NETLIST=$$dir/trial.v PLAN_TCL=$$dir/plan.tcl UNSCANNED=$(SYNTH_DIR)/unscanned.txt \
+	        $(call pnr,$$dir/floorplan.log,flow/floorplan.tcl) && \
+	    ( cd flow && $(PYTHON) check_placed.py --def ../$$dir/floorplan.def --plan ../$$dir/plan.json \
+	        --lef $(CHECK_LEFS) --flow place.tcl > ../$$dir/check.txt ); \
+	    result=$$?; [ $$result -eq 0 ] || status=1; \
+	    PICTURE_DEF=$$dir/floorplan.def PICTURE_PNG=$$dir/floorplan.png \
+	        $(call picture,$$dir/picture.log,flow/picture.tcl); \
+	    echo "LANES=$$lanes: $$(head -1 $$dir/plan.txt 2>/dev/null); $$(tail -1 $$dir/check.txt 2>/dev/null)"; \
+	done; exit $$status
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/lanes $(BUILD)/.exists
