@@ -37,7 +37,7 @@ if {$units} {
 }
 
 # Design
-read_rtl -top $env(SYNTH_TOP) -parameter LANES=$env(LANES) -ignore_assertions {*}$env(SYNTH_RTL)
+read_rtl -top $env(SYNTH_TOP) -ignore_assertions {*}$env(SYNTH_RTL)
 link_design
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SYNTH_SDC)
 
