@@ -25,9 +25,12 @@ with a reason. Run names are the testbench runs listed in the specification
        record, packet 0's Host record waits in bank B, and nothing moves
        again.
      - serious (deadlock)
-     - A full order queue holds back only a beat with ``fs_sop``, so the
-       packet in progress always completes. Lanes read either bank, so no
-       hand-over is awaited.
+     - Lanes read either bank, so no hand-over is awaited. While the order
+       queue has fewer than eight free entries the walker takes no beat,
+       since its registered ``fs_ready`` cannot see ``fs_sop`` in advance.
+       Every queued packet but the open one is closed with all its records
+       written, so the queue drains without a further beat and the packet in
+       progress completes.
      - ``order``, with that sequence, expecting 32 verdicts in order
    * - R2
      - With whole-bank hand-over, 199-byte records split two and one over
@@ -44,8 +47,12 @@ with a reason. Run names are the testbench runs listed in the specification
        packet rate.
      - serious (packet rate)
      - The order queue holds flow tags only and is 128 deep, and matches wait
-       in per-lane match queues. The specification derives the packet rate
-       behind a maximum-length record (Sizes and margins, Order queue).
+       in per-lane match queues, so the order queue itself no longer binds.
+       Behind a 255-byte record the block carries close to the offered rate
+       when the queries' labels go to other lanes. When they go to the same
+       lane as the long record, that lane's 16-deep descriptor queue fills
+       and the accepted rate is 0.128 packets a cycle (Sizes and margins,
+       Order queue).
      - ``order``, measuring the accepted packet rate
    * - R4
      - Records at arbitrary offsets touch one more half-row than L/16
@@ -150,23 +157,24 @@ with a reason. Run names are the testbench runs listed in the specification
        brings the planning total to about 52,500.
      - the per-unit cell report of the first synthesis
    * - S1
-     - A lane serves rule group 5 with two patterns ("host" and "hosts").
-       It needs two accepting states that both report group 5, but with
-       state 192 + g fixed to group g only one state can, and no state from
-       192 to 255 can stay silent.
+     - One fixed accepting state per rule group makes ordinary word lists
+       match wrongly. With group 3 = "ad" and "ads", both words must end in
+       state 195, and the 's' that leads from "ad" to "ads" must then loop
+       on 195, so "adss" matches too.
      - serious (function)
-     - Each lane has a ring-loaded accept map of 64 entries, a report bit
-       and a group for each state from 192 to 255.
+     - Each lane has a ring-loaded accept map that assigns states 192 to 255
+       to groups, with a report bit and a group for each state.
      - ``ring``, with reporting, silent and shared-group entries
    * - S2
      - The reset synchronizer's asynchronously asserted output fed the
-       synchronous reset of every flop. It could fall anywhere in the cycle,
-       so some flops could take the reset one edge before others, or go
-       metastable.
+       synchronous reset of every flop, including those around the tables
+       that must survive a core reset. At the edge where it falls, a table
+       write's address flops can take the reset while its enable flop misses
+       it, and the write lands on the wrong row.
      - serious (reset)
-     - The asynchronous assertion reaches only the port gates. The internal
-       reset is taken two plain flops later and is synchronous at both
-       assertion and release.
+     - Two more ordinary flops follow the reset synchronizer and feed the
+       internal resets, which are therefore synchronous at assertion and
+       release. The asynchronously asserted signal only gates the ports.
      - RTL structure. The testbench cannot show a timing race, so the fix is
        structural and is checked by reading the netlist's reset nets.
        ``reset_core`` and ``reset_ring`` exercise it.
@@ -174,11 +182,13 @@ with a reason. Run names are the testbench runs listed in the specification
      - A core reset while the ring side holds ``req`` for a table write.
        The core side comes out of reset, sees ``req`` still high and
        performs the write late, or the ring side waits for an ``ack`` that
-       the reset cleared and hangs.
+       the reset cleared and the ring port hangs.
      - serious (reset)
-     - Each side sees the other's reset through a synchronizer. The ring
-       side abandons the request and counts it, and the core side acts on
-       nothing until it has seen ``req`` low.
+     - Each domain's reset state crosses to the other through a
+       synchronizer. The sender drops its request, and the receiver acts on
+       no request until it has seen it low. The core side's armed flag
+       crosses as well, so a core reset too short for the synchronizer still
+       makes the ring side give the request up.
      - ``reset_core``, with a ring write pending
    * - S4
      - Lane 0 holds a copy of a row read just after record A was written
@@ -191,23 +201,21 @@ with a reason. Run names are the testbench runs listed in the specification
      - ``stale``
    * - S5
      - One lane steps a 255-byte record of the head packet while the other
-       lanes finish records of later packets. With one result per
-       descriptor in a queue of unstated depth, those lanes' queues fill,
-       and nothing said how far a lane may run ahead or what the merge may
-       take.
+       lanes finish records of later packets. Their small result queues, one
+       result per descriptor, fill behind the unreleased packet and stall the
+       verdict port.
      - serious (throughput)
-     - Only records that report are queued, 16 deep per lane. The merge
-       pops every match of the head packet each cycle, and a full queue
-       stops its lane, which bounds its lead to 16 reporting records
-       (Sizes and margins, Match queue).
+     - Lanes publish their oldest outstanding packet and queue only matches.
+       A match queue of 16 per lane bounds how many matches can wait behind
+       an unreleased packet, and a further match stops that lane until the
+       merge drains it, without loss (Sizes and margins, Match queue).
      - ``order``
    * - S6
-     - A TAP reset released through a synchronizer on ``tck`` stays asserted
-       for two ``tck`` edges after ``trst_n`` rises, and the synchronizer
-       itself needs ``tck`` to clear, so the first edges of a test sequence
-       are lost.
+     - The synchronizer on ``trst_n`` holds the TAP in reset for two ``tck``
+       edges after ``trst_n`` rises, so the TAP ignores the first two edges
+       of a test sequence.
      - serious (reset)
-     - The TAP flops are cleared asynchronously by ``trst_n`` with no
+     - The TAP's asynchronous clears come from ``trst_n`` directly, with no
        release synchronizer. The chip holds ``tms`` high at the release, so
        the controller stays in Test-Logic-Reset whichever edge comes first.
      - ``reset_tap``, with an access in the first ``tck`` cycle after the

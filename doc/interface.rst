@@ -227,13 +227,19 @@ starts costs k cycles. ``fs_ready`` is low in these cases:
   lookups in flight
 * while the walker waits at a record start for room in a lane's descriptor
   queue or for a free field-buffer bank
-* while a beat with ``fs_sop`` waits for order-queue room or is held by an
-  MBIST run
+* while the order queue has fewer than eight free entries, for every beat and
+  not only one with ``fs_sop``, because ``fs_ready`` is registered and cannot
+  see ``fs_sop`` in advance
+* from an MBIST start until the ring sets ``CONTROL.enable`` after the run,
+  except that it rises every other cycle at most while an open packet is
+  being finished (see `Memory BIST`_)
 
 A verdict is transferred at a rising edge of ``clk`` where ``vd_valid`` and
-``vd_ready`` are both high. ``vd_ready`` goes straight into a register, and
-no output depends on it in the same cycle. Once ``vd_valid`` is high it stays
-high, with ``vd_match`` and ``vd_flow`` unchanged, until the verdict is taken.
+``vd_ready`` are both high. ``vd_ready`` selects what the verdict port
+register loads, with a skid register behind it, and reaches no logic beyond
+the first register, so no output depends on it in the same cycle. Once
+``vd_valid`` is high it stays high, with ``vd_match`` and ``vd_flow``
+unchanged, until the verdict is taken.
 The one exception is a core reset, which drops ``vd_valid`` at once, and the
 verdict is lost. At most one verdict is presented per cycle, and verdicts can
 follow each other in consecutive cycles.
@@ -297,7 +303,7 @@ no verdict until it closes.
 Worked example
 --------------
 
-Ring ID 0 is loaded as below, with ``LANES`` = 8. Only lane 0 is used.
+Ring ID 0 is loaded as below, with ``LANES`` = 6. Only lane 0 is used.
 
 .. list-table::
    :header-rows: 1
@@ -471,13 +477,13 @@ Dropped frames
 --------------
 
 A frame for this block whose request comes while the previous request is
-still in its handshake is dropped. It is not acted on, a dropped read passes
-unchanged, and ``frames_dropped`` counts it. Frames sent back to back to one
-block are all acted on, because a handshake takes about 10 ring cycles
-(estimate) and a frame 20. A read right after a write to the same block comes
-only four bytes after the write's B19, so the master leaves at least 10 other
-bytes (idle bytes or frames for other blocks) between them, or retries when
-B11 comes back as 0x00.
+still pending, waiting for the core or in its handshake, is dropped. It is not
+acted on, a dropped read passes unchanged, and ``frames_dropped`` counts it.
+Frames sent back to back to one block are all acted on, because a handshake
+takes about 10 ring cycles (estimate) and a frame 20. A read right after a
+write to the same block comes only four bytes after the write's B19, so the
+master leaves at least 10 other bytes (idle bytes or frames for other blocks)
+between them, or retries when B11 comes back as 0x00.
 
 After ``ring_rst_n`` is released the master sends at least 20 idle bytes
 before the first frame, so that the tail of a cut frame is never taken as a
@@ -492,7 +498,9 @@ A request crosses from ``ring_clk`` to ``clk`` by a four-phase handshake.
    address, data) stable.
 2. The core side sees ``req`` through a two-flop synchronizer and acts. A
    write waits for its target to be ready, and a read samples the register
-   into a core register that it holds stable.
+   into a core register that it holds stable. While an MBIST run holds the
+   ring, a write request is left waiting until the run ends and a read is
+   still answered.
 3. The core side raises ``ack``. The ring side sees it through its own
    synchronizer, uses the read data, and drops ``req``.
 4. The core side sees ``req`` low and drops ``ack``. The ring side is free for
@@ -500,11 +508,17 @@ A request crosses from ``ring_clk`` to ``clk`` by a four-phase handshake.
 
 Each side also sees the other's reset through a synchronizer.
 
-* Core reset. When the ring side sees the core in reset while a request is
-  raised or not yet finished, it drops ``req``, abandons the request (counting
-  it in ``writes_abandoned`` if it was a write), and starts no new request
-  until the core is out of reset and ``ack`` is low. After its own reset the
-  core side acts on no request until it has seen ``req`` low.
+* Core reset. The ring side treats the core as ready only when it sees the
+  core out of reset through its synchronizer and the core side's armed flag
+  high through another. The core side clears the flag in its reset and sets
+  it again only once it has seen ``req`` low, so even a core reset too short
+  for the ring side's synchronizer makes the core look not ready. When the
+  core is not ready while a request is raised and not yet acknowledged, the
+  ring side drops ``req`` and abandons the request, counting it in
+  ``writes_abandoned`` if it was a write. A write frame that completes while
+  the core is not ready waits, and is raised once the core is ready and
+  ``ack`` is low. It is neither dropped nor counted. A read in that state is
+  not answered and not counted in ``frames_dropped``.
 * Ring reset. The ring side's request is cleared. While the core side sees
   the ring in reset it drops ``ack`` and disarms, and it discards a request
   that its target has not yet accepted.
@@ -512,9 +526,7 @@ Each side also sees the other's reset through a synchronizer.
 A write cut by either reset is therefore performed once, before the reset
 takes hold, or not at all, and never after the reset. A write counted in
 ``writes_abandoned`` may have been performed, so the master simply writes it
-again. For the resets to be seen on the other side, ``rst_n`` must stay low
-for at least 20 ns and ``ring_rst_n`` for at least four ``ring_clk`` cycles,
-with both clocks running.
+again. Neither reset needs a minimum width for this.
 
 Registers and counters
 ======================
@@ -536,7 +548,7 @@ wide, zero-extended, and wrap.
      - read
      - constant
      - bits 23:20 version (1), bits 19:16 ``LANES``, bits 15:0 0x5046, the
-       rest 0. At 8 lanes it reads 0x0000_0000_0018_5046.
+       rest 0. At six lanes it reads 0x0000_0000_0016_5046.
    * - 0x0001
      - ``CONTROL``
      - read, write
@@ -547,7 +559,7 @@ wide, zero-extended, and wrap.
      - read
      - 0x18 (core)
      - bit 0 enable, bit 1 MBIST active, bit 2 MBIST done, bit 3 walker
-       idle, bit 4 order queue empty
+       idle, bit 4 order queue empty with no verdict waiting at the port
    * - 0x0010
      - ``verdicts``
      - read
@@ -600,8 +612,7 @@ wide, zero-extended, and wrap.
      - 0
 
 "Core" and "ring" name the reset that clears the register. Walker idle means
-no beat in the pipeline and no packet open. A beat with ``fs_sop`` held in
-the input register does not count.
+no beat in the pipeline and no packet open.
 
 The tables of spaces 1 to 4 are write-only and no reset touches them. Their
 contents are undefined at power-up and must be written before
@@ -732,23 +743,28 @@ A run is started and read through the TAP.
 1. Write MBIST_CTRL with start = 0, then with start = 1 and the groups to
    test. The core sees the rising edge of the synchronized start bit and
    samples the groups. Done and every fail bit clear.
-2. The walker takes no new packet. The next beat with ``fs_sop`` is taken
-   into its input register and held, with ``fs_ready`` low. The ring node
-   starts no new write.
+2. The stream stops at a packet boundary. While a packet is open,
+   ``fs_ready`` rises at most every other cycle, so that the packet can
+   finish. No beat with ``fs_sop`` is taken, except one that arrives while a
+   packet is still open. That beat closes the open packet and opens its own,
+   which is then finished in the same way. Once no packet is open,
+   ``fs_ready`` stays low and the next beat with ``fs_sop`` waits outside the
+   block. Ring writes wait and ring reads are still answered.
 3. The run waits until the open packet has ended with its ``fs_eop``, every
-   verdict has been taken and no ring write is in progress.
+   verdict has been taken and no ring request is being performed.
 4. ``CONTROL.enable`` is cleared and ``STATE`` shows MBIST active.
 5. March C- runs on the selected groups in the order DFA SRAMs (all lanes
    together), field-buffer banks, table banks, with solid backgrounds. It
    takes about 4,500 ``clk`` cycles for all three groups (estimate).
 6. Done is set and MBIST active clears. Poll MBIST_STATUS until done reads 1.
 7. The ring master rewrites the DFA rows and the table and sets
-   ``CONTROL.enable``. Only then is the held beat processed.
+   ``CONTROL.enable``. Only then does ``fs_ready`` rise for the waiting beat.
 
 A run with no group selected still stops the stream, clears
 ``CONTROL.enable`` and reports done at once. A rising edge of start during a
-run is ignored. Step 3 waits on the stream and on ``vd_ready``, so the run
-does not begin while a packet stays open.
+run is ignored. A start bit that is still 1 when a core reset ends starts no
+run, so the TAP writes 0 and then 1. Step 3 waits on the stream and on
+``vd_ready``, so the run does not begin while a packet stays open.
 
 Where requests meet
 ===================
@@ -760,11 +776,12 @@ Where requests meet
    * - case
      - outcome
    * - ring write to a DFA row while its lane steps
-     - The write takes the lane's SRAM for one cycle and the lane steps no
-       byte in that cycle. Each byte uses the row as it stands when that byte
-       is stepped, so a record in flight across the write may use old rows
-       for earlier bytes and new rows for later ones. The master rewrites a
-       lane only while no record for it is in flight.
+     - The write holds the lane for two cycles, the write and then the
+       reload of the held state, and the lane steps no byte in them. Each
+       byte uses the row as it stands when that byte is stepped, so a record
+       in flight across the write may use old rows for earlier bytes and new
+       rows for later ones. The master rewrites a lane only while no record
+       for it is in flight.
    * - ring write to class bounds or an accept map during traffic
      - Takes effect in the cycle after the write. Bytes classified after it
        use the new bounds, and records that end after it use the new accept
@@ -782,19 +799,27 @@ Where requests meet
    * - two lanes need the same row
      - One read serves both.
    * - MBIST start during traffic
-     - Packets opened before the start get their verdicts as usual. The next
-       packet is held at its first beat until the run ends and
-       ``CONTROL.enable`` is set again, and its verdict uses the reloaded
-       tables. No stream or verdict transfer happens during the run.
+     - Packets opened before the stream stops get their verdicts as usual,
+       including one opened by a beat with ``fs_sop`` that arrives while a
+       packet is still open. The next packet's first beat waits outside the
+       block until the run ends and ``CONTROL.enable`` is set again, and its
+       verdict uses the reloaded tables. No stream or verdict transfer
+       happens during the run.
    * - ring write during an MBIST run
      - The write waits, without holding up the run, and is performed when the
        run ends. Frames for this block that follow it are dropped until then.
-       Reads are answered during the run while no write waits.
+       Reads are answered during the run while no write waits. A waiting write
+       to ``CONTROL`` takes effect at the end of the run as well, so the master
+       sets enable only after it has reloaded the tables.
    * - frame arriving while a request is pending
      - Dropped and counted in ``frames_dropped``. A dropped read passes
        unchanged. Reads of 0x0020 and 0x0021 are never dropped.
    * - read of a core register while the core is in reset
-     - Not answered, B11 to B19 pass unchanged.
+     - Not answered and not counted, B11 to B19 pass unchanged.
+   * - write frame arriving while the core is in reset
+     - The write waits and is performed once the core is out of reset. It is
+       neither dropped nor counted. Frames for this block that follow it are
+       dropped until then.
    * - core reset during a ring write
      - The write is performed once before the reset takes hold, or not at
        all. The ring side abandons it and counts it in ``writes_abandoned``.
@@ -806,16 +831,18 @@ Where requests meet
        and resumes when enable is set. Verdicts go on for packets already
        taken.
    * - order-queue room running out
-     - The next beat with ``fs_sop`` waits with ``fs_ready`` low. The packet
-       in progress always completes.
+     - While fewer than eight entries are free, ``fs_ready`` stays low for
+       every beat. Every packet in the queue but the open one is closed and
+       drains without a further beat, so the packet in progress completes
+       once verdicts are taken.
    * - verdict presented when ``rst_n`` falls
      - ``vd_valid`` falls at once and the verdict is lost.
    * - matches of one packet from several lanes
      - Combined by OR, so their order is free.
    * - core reset during an MBIST run
      - The run stops, the memories under test hold partial March data, and
-       done and the fail bits clear. A start bit still held at 1 does not
-       start a new run, so the TAP writes 0 and then 1.
+       done and the fail bits clear. No new run starts until the TAP writes
+       start as 0 and then 1.
    * - TAP reset during an MBIST run
      - The run completes, and its result stays readable through
        MBIST_STATUS.
@@ -835,7 +862,8 @@ transfer from the moment its reset pin asserts, before any clock edge.
      - afterwards
    * - ``rst_n``
      - ``fs_ready`` and ``vd_valid`` low. Ring reads of core registers go
-       unanswered, and a pending ring request is abandoned.
+       unanswered and are not counted. A ring request already raised is
+       abandoned, and a write frame that arrives waits for the core.
      - ``fs_ready`` stays low until the ring sets ``CONTROL.enable``. No
        verdict is given for packets that were in flight. The tables are
        unchanged.

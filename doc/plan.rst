@@ -11,7 +11,7 @@ one per port. Each copy takes the header parser's field stream on its west
 edge, splits it into length-prefixed records, keeps the records that some rule
 group covers, runs every kept record through byte-serial DFAs in parallel
 lanes, and gives one verdict per packet on its east edge, in packet order. It
-is a flat ASAP7 block at 937.5 MHz with 12 SRAMs at the planned eight lanes.
+is a flat ASAP7 block at 937.5 MHz with six lanes and 10 SRAMs.
 The customer's targets are in *Sailfish-PFV requirements*.
 
 The core clock is six times the 156.25 MHz port reference. A 256-bit beat
@@ -32,15 +32,15 @@ steps one byte per cycle.
    * - record starts
      - one a cycle
    * - lanes
-     - ``LANES``, 6 to 10, planned at 8, one byte a cycle each
+     - ``LANES`` = 6 (the requirements allow 6 to 10), one byte a cycle each
    * - memories
      - one 256x128 DFA SRAM per lane, two 64x256 field-buffer banks, two
-       128x64 rule-group table banks
+       128x64 rule-group table banks, 10 in all
    * - verdict
      - one per packet, a 64-bit rule-group match vector and the 16-bit flow tag
    * - size
-     - about 52,500 cells at eight lanes from the planning figures below
-       (estimate), against the requirements' estimate of 48,000
+     - 56,458 cells at six lanes from the first synthesis, against the
+       requirements' estimate of 48,000
 
 Data flow
 ---------
@@ -106,10 +106,12 @@ Two more flops without reset follow and give the internal reset
 (``rst_core_n``, ``rst_ring_n``). The port gate therefore asserts at once,
 even with the clock stopped, and closes the ports of its domain, while the
 internal reset asserts two edges later and releases two edges after the gate.
-The asynchronous assertion reaches only the port gates and never a flop's D
-input. Every other flop in these two domains is reset synchronously from the
-internal reset, because the ASAP7 scan flop has no asynchronous reset, so the
-clock must run for at least three edges while the pin is low.
+The gate is released only on the second edge after the pin rises, so even a
+short pulse, or one that comes while the clock is stopped, holds the internal
+reset for two edges once the clock runs. The asynchronous assertion reaches
+only the port gates and never a flop's D input. Every other flop in these two
+domains is reset synchronously from the internal reset, because the ASAP7 scan
+flop has no asynchronous reset.
 
 The TAP is reset by ``trst_n`` directly. Its flops are cleared asynchronously,
 as IEEE 1149.1 asks, so the reset takes effect with ``tck`` stopped. Only the reset
@@ -179,7 +181,8 @@ Clock-domain crossings
      - table-write and read request with its data, ring reset indication
      - four-phase handshake, data qualified by the synchronized request
    * - ``clk`` to ``ring_clk``
-     - acknowledge with read data, core reset indication
+     - acknowledge with read data, the core side's armed flag, core reset
+       indication
      - synchronized acknowledge, data qualified by it
    * - ``tck`` to ``clk``
      - MBIST start and group select
@@ -217,8 +220,10 @@ Field walker
    * - stage
      - work
    * - W0
-     - Input skid register. ``fs_ready`` comes from a register, so the skid
-       register holds the one beat that can arrive while ready falls.
+     - Port registers and a three-beat skid. ``fs_ready`` comes from a
+       register, so the skid holds the beats already granted when the walker
+       stops. The rule-group table is read at the beat's ``fs_type`` as the
+       beat enters the skid.
    * - W1
      - For every byte position p of the 32-byte window, the start of the
        record that would follow a length byte at p, which is p + 1 + byte[p]
@@ -229,14 +234,15 @@ Field walker
        beat. Nothing else is in this loop. One record start is handled per
        cycle, so a beat with two starts takes two cycles.
    * - W3
-     - Rule-group table read at ``fs_type`` for the record that starts in the
-       beat.
+     - The record's table entry is taken, slots are reserved in the target
+       lanes' descriptor queues, and the record is placed in the buffer.
    * - W4
      - Uncovered bytes are dropped, A to Z are folded to a to z when the
-       entry's fold flag is set, and the kept bytes are shifted down.
+       entry's fold flag is set, and the kept bytes are rotated into the
+       two-row staging register.
    * - W5
-     - Kept bytes are packed into a two-row staging register and written as
-       256-bit rows. Descriptors are issued.
+     - Whole 256-bit rows are written, and descriptors and packet closes are
+       released in order.
 
 The buffer holds a record's L bytes. Its length byte goes into the descriptor
 and is never stepped. A kept record starts a new row unless it fits in what is
@@ -244,7 +250,9 @@ left of the current one, so a record of up to 32 bytes lies in one row, and a
 longer record starts on a row boundary and fills the rows that follow. The
 SRAM has no byte enables, so rows are written whole. The staging row is
 written when it fills and again whenever a record ends in it, so a finished
-record is never left in the staging register.
+record is never left in the staging register. A record of length 0, or one
+cut before any of its bytes, writes no row but still gets a descriptor, and
+its lanes report from the root state.
 
 At each kept record's start the walker reserves one slot in the descriptor
 queue of every target lane. It waits there, never inside a record, until all
@@ -253,13 +261,16 @@ the cycle after the record's last row is written.
 
 The walker also frames packets. It counts packet sequence numbers (8 bits,
 zero after a core reset, one more per opened packet) and reports opens and
-closes to the merge. It takes a beat with ``fs_sop`` only when the order
-queue has at least eight free entries, and it keeps at most seven opens in
-flight, which covers the delay before the merge's count of free entries
-catches up. A beat with ``fs_sop`` that it may not start is held in the skid
-register with ``fs_ready`` low. This also applies while ``CONTROL.enable`` is
-0 or an MBIST run holds the walker, and such a held beat does not count
-against ``walker_idle``.
+closes to the merge. While the order queue has fewer than eight free entries
+the walker takes no beat at all. Holding back only beats with ``fs_sop`` is
+not possible, because ``fs_ready`` is registered and cannot see the flags of
+the beat it grants. The eight entries cover the packets that beats already
+granted can still open before the merge's count catches up. Every packet in
+the queue except the open one is closed and has all its records written, so
+the queue drains without a further beat. While an MBIST start stops the
+stream, the walker raises ``fs_ready`` only while a packet is open and at most
+every other cycle, so that it sees the packet's end before it could take
+another beat.
 
 Rule-group table
 ----------------
@@ -318,21 +329,32 @@ one row of 16 next states per state.
 
 A lane tells the merge whether it still holds a descriptor (``lane_busy``)
 and the packet sequence of the oldest one (``lane_seq``). A record's match is
-in the match queue no later than the cycle its descriptor stops counting. A
-ring write to a DFA row takes the lane's SRAM for one cycle, and the lane
-steps no byte in that cycle.
+in the match queue no later than the cycle its descriptor stops counting.
+
+A ring write to a DFA row holds the lane for two cycles, the write itself and
+then the reload of the held state, which returns to the SRAM address through
+the root input. The lane steps no byte in these cycles, and it raises
+``tw_ready`` one cycle after the request.
 
 Verdict merge
 -------------
 
 ``pfv_merge`` keeps the order queue, 128 flow tags deep, with a head, a close
 and an allocation pointer. The head packet is released once it is closed and
-no lane holds a descriptor or a queued match for it. Each cycle the merge
-pops every match for the head packet into an accumulator, so a lane's match
-queue never waits on its own packet, and the head is released with the
-accumulated vector. At most one verdict leaves per cycle, through a skid
-register, and ``vd_ready`` goes straight into a register. The order queue's
-entries are written through clock gates where that saves multiplexers.
+no lane holds a descriptor or a queued match for it. The merge pops the oldest
+match of every lane whose match belongs to the head packet and ORs its group
+into an accumulator, so a lane's match queue never waits on its own packet.
+The pop is registered, so a lane gives the merge at most one match every
+other cycle. The head is released with the accumulated vector, at most one
+verdict a cycle.
+
+A released verdict goes into the verdict port register, or into a skid
+register behind it while the port register holds a verdict that is not taken.
+``vd_ready`` selects what the port register loads. Apart from that select it
+reaches only three flops (the skid flag, the verdict event and ``oq_empty``),
+so no logic path runs from it beyond the first register, and verdicts can
+still follow each other in consecutive cycles. The order queue's entries are
+written through clock gates where that saves multiplexers.
 
 Ring node
 ---------
@@ -345,25 +367,34 @@ answers status reads, and drives the internal table-write bus
 (``tw_valid``, ``tw_space``, ``tw_addr``, ``tw_data``, with ``tw_ready`` from
 the addressed target). The four-phase handshake keeps the request stable
 until it is acknowledged, and each side sees the other's reset through a
-synchronizer, so a request cut by either reset is abandoned on both sides and
-never performed late. The frame format and the handshake rules are in the
-interface specification.
+synchronizer. The core side's armed flag crosses as well, so a core reset too
+short for the ring side's synchronizer still makes the ring side give the
+request up. A request cut by either reset is abandoned on both sides and never
+performed late. A write frame that arrives while the core is in reset waits
+and is performed once the core is back. The frame format and the handshake
+rules are in the interface specification.
 
 MBIST
 -----
 
 ``pfv_mbist`` runs March C- at ``clk`` on the selected groups, in the order
 DFA SRAMs (all lanes together), field-buffer banks, table banks, through the
-test ports in the SRAM wrappers. A start from the TAP first holds the walker
-at a packet boundary and stops new ring requests, waits until the walker is
-idle, the order queue is empty and no ring request is in progress, clears
-``CONTROL.enable``, and only then runs. March C- takes 10 operations a word,
-so a full run is 2,560 cycles for the DFA SRAMs, 640 for the field buffer and
-1,280 for the table, about 4,500 cycles or 4.8 us (estimate, without the
-drain). March C- leaves the memories cleared, so the stream stays stopped
-until the ring has reloaded the tables and set ``CONTROL.enable`` again. The
-backgrounds are solid words, so coupling between bits of one word is not
-covered.
+test ports in the SRAM wrappers. Each wrapper registers the test port next to
+its macro, so commands reach the macro one cycle after they leave the engine.
+
+A start from the TAP first stops the stream at a packet boundary and holds
+ring writes, while ring reads are still answered. The interface specification
+gives what ``fs_ready`` does meanwhile. The engine waits until the walker is
+idle, the order queue is empty with no verdict left at the port, and no ring
+request is being performed. It then clears ``CONTROL.enable`` and runs.
+
+March C- takes 10 operations a word, and after each group the engine waits 8
+cycles for the last compare to reach its fail flag. A group therefore takes
+about 2,568 cycles (DFA), 648 (field buffer) and 1,288 (table), about 4,500
+cycles or 4.8 us for all three (estimate, without the drain). March C- leaves
+the memories cleared, so the stream stays stopped until the ring has reloaded
+the tables and set ``CONTROL.enable`` again. The backgrounds are solid words,
+so coupling between bits of one word is not covered.
 
 TAP
 ---
@@ -444,12 +475,16 @@ logic is added or removed to reach a size.
      - 52,500 at 8 lanes
 
 At 6, 7, 9 and 10 lanes the planning total is 45,500, 49,000, 56,000 and
-59,500 cells, so seven lanes would come nearest 48,000 if these figures held.
+59,500 cells, so seven lanes would have come nearest 48,000 if these figures
+had held.
 
-The table below is filled from the first synthesis, per unit, and kept up to
-date with its run record.
+The first synthesis at eight lanes gave about 68,700 cells, so every count
+from 6 to 10 lies above 48,000 and six comes nearest. ``LANES`` is therefore
+6, which gives 56,458 cells and 10 SRAMs (6 DFA, 2 field-buffer and 2 table).
+The units are larger than planned mainly because of the 16-deep descriptor
+queues, the accept maps and the 256-bit beat registers of the walker.
 
-.. list-table:: Synthesized cells (filled from the first synthesis)
+.. list-table:: Synthesized cells at six lanes (flat-equivalent count by unit)
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -459,48 +494,55 @@ date with its run record.
      - cells
    * - ``pfv_walker``
      - 1
-     -
-     -
+     - 12,189
+     - 12,189
    * - ``pfv_rgt``
      - 1
-     -
-     -
+     - 302
+     - 302
    * - ``pfv_fbuf``
      - 1
-     -
-     -
+     - 1,440
+     - 1,440
    * - ``pfv_dispatch``
      - 1
-     -
-     -
+     - 8,785
+     - 8,785
    * - ``pfv_lane``
-     - ``LANES``
-     -
-     -
+     - 6
+     - about 4,019
+     - 24,114
    * - ``pfv_merge``
      - 1
-     -
-     -
+     - 4,707
+     - 4,707
    * - ``pfv_ring``
      - 1
-     -
-     -
+     - 2,737
+     - 2,737
    * - ``pfv_mbist``
      - 1
-     -
-     -
+     - 266
+     - 266
    * - ``pfv_tap``
      - 1
-     -
-     -
-   * - wrappers and top level
-     -
-     -
-     -
+     - 200
+     - 200
+   * - ``pfv_rst_sync``
+     - 2
+     - 6
+     - 12
+   * - top level
+     - 1
+     - 1,706
+     - 1,706
    * - total
      -
      -
-     -
+     - 56,458
+
+The cells take 10,170 um\ :sup:`2` and the macros 12,261 um\ :sup:`2`. The
+SRAM wrappers are counted in the unit that holds them.
 
 Resync loop
 -----------
@@ -659,37 +701,37 @@ N x rows / L reads a cycle.
 
    * - L
      - rows, mean (max)
-     - reads, 8 lanes
+     - reads, 6 lanes
      - reads, 10 lanes
      - reads at the max, 10 lanes
    * - 7
      - 1.19 (2)
-     - 1.36
+     - 1.02
      - 1.70
      - 2.86
    * - 17
      - 1.50 (2)
-     - 0.71
+     - 0.53
      - 0.88
      - 1.18
    * - 31
      - 1.94 (2)
-     - 0.50
+     - 0.38
      - 0.63
      - 0.65
 
 The walker's placement takes the offset away. A record of up to 32 bytes lies
 in exactly one row, and a longer one touches ceil(L/32) rows from offset 0,
 so N lanes need at most N/L reads a cycle for L up to 32. With the placement,
-7-byte records would need 1.14 reads a cycle at 8 lanes and 1.43 at 10,
-17-byte records 0.47 and 0.59, and 31-byte records 0.26 and 0.32.
+7-byte records would need 0.86 reads a cycle at 6 lanes and 1.43 at 10,
+17-byte records 0.35 and 0.59, and 31-byte records 0.19 and 0.32.
 
 **Record rate.** The walker takes one record start a cycle, and N lanes can
 consume N/L records a cycle. The walker writes one row at each record end
 (records of up to 32 bytes never fill a row except at their own end), and
 every read is counted as unshared, which is the worst case.
 
-.. list-table:: Port load with the walker's placement, every record kept for one lane (8 lanes / 10 lanes)
+.. list-table:: Port load with the walker's placement, every record kept for one lane (6 lanes / 10 lanes)
    :header-rows: 1
    :widths: 8 17 17 17 17 24
 
@@ -700,34 +742,35 @@ every read is counted as unshared, which is the worst case.
      - free port cycles
      - reads needed, unshared
    * - 7
-     - 1.00 / 1.00
-     - 0.88 / 0.70
-     - 1.00 / 1.00
-     - 1.00 / 1.00
-     - 1.00 / 1.00
+     - 0.86 / 1.00
+     - 1.00 / 0.70
+     - 0.86 / 1.00
+     - 1.14 / 1.00
+     - 0.86 / 1.00
    * - 17
-     - 0.47 / 0.59
+     - 0.35 / 0.59
      - 1.00 / 1.00
-     - 0.47 / 0.59
-     - 1.53 / 1.41
-     - 0.47 / 0.59
+     - 0.35 / 0.59
+     - 1.65 / 1.41
+     - 0.35 / 0.59
    * - 31
-     - 0.26 / 0.32
+     - 0.19 / 0.32
      - 1.00 / 1.00
-     - 0.26 / 0.32
-     - 1.74 / 1.68
-     - 0.26 / 0.32
+     - 0.19 / 0.32
+     - 1.81 / 1.68
+     - 0.19 / 0.32
 
 Records of 17 and 31 bytes keep every lane stepping every cycle, and their
 reads take less than half of the port cycles that the writes leave free.
-With 7-byte records the walker limits the rate to one record a cycle, which
-is 8 bytes a cycle of stream (60 Gb/s), and the lanes step 88% of cycles at 8
-lanes and 70% at 10. The port then has no margin if no read is shared. While
-the walker writes one row a cycle into its bank, that bank's port has no free
-cycle, so the lanes can only read the other bank. Four 7-byte records share a
-row, so one read can serve up to four lanes, and each shared read gives the
-margin back. We therefore expect 7-byte records to run somewhat below one a
-cycle, by an amount that depends on how the table spreads them over lanes.
+With 7-byte records six lanes take at most 0.86 records a cycle, which is 6.9
+bytes a cycle of stream (51 Gb/s). At 10 lanes the walker limits the rate to
+one record a cycle (8 bytes a cycle, 60 Gb/s), the lanes step 70% of cycles,
+and the port has no margin if no read is shared. The writes all go to the
+bank being filled, and the lanes read the new records from that same bank, so
+its port is the one that limits. Four 7-byte records share a row, so one read
+can serve up to four lanes, and each shared read gives margin back. We
+therefore expect 7-byte records to run somewhat below these rates, by an
+amount that depends on how the table spreads them over lanes.
 The testbench's records run measures lane steps per cycle for packed 7-, 17-
 and 31-byte records at the built lane count. The testbench cannot change
 ``LANES``, so the 10-lane figures rest on this derivation alone.
@@ -738,8 +781,8 @@ turn over 10 lanes and about three cycles of read and slot fill, estimate).
 On records of 32 bytes or more the other two slots still hold at least 33
 bytes when the third asks (the worst case is a 33-byte record, whose second
 row holds one byte), so such a lane never runs dry at any lane count up to
-10. Records of L bytes below 32
-leave 2L cycles of work, which covers the wait from L = 7 up.
+10. Records of L bytes below 32 leave 2L cycles of work, which covers the wait
+from L = 7 up.
 
 Order queue
 -----------
@@ -754,26 +797,32 @@ walker keeps 8 entries in reserve, so 120 of the 128 entries are usable, which
 covers 120 / 0.32 = 378 cycles of head latency, about 100 cycles more than a
 maximum-length record needs.
 
-Behind a maximum-length record the block therefore carries the full 0.32
-packets a cycle, as long as each lane gets such records no more often than
-one per 255 cycles. If every 32nd packet holds a 255-byte record for the same
-lane, that lane is the limit and the block carries 32 packets per 255 cycles,
-0.125 a cycle. Sequence numbers are 8 bits, twice the queue depth, so the
-merge never confuses two packets in flight.
+Behind a maximum-length record the order queue itself therefore does not
+bind. What limits the packet rate is the lane that steps the long record. Take
+every 32nd packet holding a 255-byte record and the others one-beat DNS
+queries. When the queries' labels go to other lanes than the long record, the
+block carries close to the offered rate. When they go to the same lane, that
+lane's 16-deep descriptor queue fills while it steps the long record, the
+walker waits at the next record start for that lane, and the block carries
+0.128 packets a cycle. Sequence numbers are 8 bits, twice the queue depth, so
+the merge never confuses two packets in flight.
 
 Match queue
 -----------
 
 A lane's match queue holds 16 matches. Entries belong to packets at or after
-the head, because a lane works through its descriptors in packet order, and
-the merge pops the head's matches every cycle. A lane whose match queue is
-full stops before it finishes the next reporting record, so depth 16 bounds
-how far a lane can run ahead of the head packet to 16 reporting records. The
-descriptor queue (also 16) bounds its lead in records of any kind. When one
-lane steps a 255-byte record of the head packet, the other lanes can go on
-with later packets until one of these bounds is reached, and the walker then
-waits at that lane's next record start. The stall ends when the long record
-finishes, since the lane that holds the head never waits on another lane.
+the head, because a lane works through its descriptors in packet order. The
+merge pops the head packet's matches as they reach the front of each queue, at
+most one every other cycle from each lane. Depth 16 bounds how many matches
+can wait behind a packet that is not yet released. A lane with 15 matches
+queued stops stepping, which leaves room for the records already past its
+last stage, and goes on once the merge has drained it, so no match is lost.
+The descriptor queue (also 16) bounds the lane's lead in records of any kind.
+When one lane steps a 255-byte record of the head packet, the other lanes can
+go on with later packets until one of these bounds is reached, and the walker
+then waits at that lane's next record start. The stall ends when the long
+record finishes, since the lane that holds the head never waits on another
+lane.
 
 Ring bandwidth and table load times
 -----------------------------------
@@ -786,43 +835,36 @@ eight copies. A write's four-phase handshake takes about 10 ring cycles
 act), half the 20 cycles of a frame, so frames sent back to back to one block
 are all acted on.
 
-.. list-table:: Table load per block, frames back to back
+.. list-table:: Table load per block at six lanes, frames back to back
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 50 25 25
 
    * - table
-     - frames at 8 lanes
-     - frames at 10 lanes
-     - time at 8 lanes
+     - frames
+     - time
    * - DFA rows (256 per lane)
-     - 2,048
-     - 2,560
-     - 204.8 us
+     - 1,536
+     - 153.6 us
    * - rule-group table (128 per bank)
-     - 256
      - 256
      - 25.6 us
    * - class bounds (one per lane)
-     - 8
-     - 10
-     - 0.8 us
+     - 6
+     - 0.6 us
    * - accept maps (four per lane)
-     - 32
-     - 40
-     - 3.2 us
+     - 24
+     - 2.4 us
    * - ``CONTROL``
-     - 1
      - 1
      - 0.1 us
    * - total
-     - 2,345
-     - 2,867
-     - 234.5 us
+     - 1,823
+     - 182.3 us
 
-Loading all eight copies over one ring takes 8 x 234.5 us, about 1.9 ms at
-8 lanes (2.3 ms at 10). After an MBIST run only the DFA rows, the table and
-``CONTROL`` need rewriting (2,305 frames, 230.5 us per block), because the
-class bounds and accept maps are flops that the test does not touch.
+Loading all eight copies over one ring takes 8 x 182.3 us, about 1.5 ms.
+After an MBIST run only the DFA rows, the table and ``CONTROL`` need
+rewriting (1,793 frames, 179.3 us per block), because the class bounds and
+accept maps are flops that the test does not touch.
 
 Resets of one domain
 ====================
@@ -838,8 +880,11 @@ merge, MBIST engine and the core side of the ring node. Packets in flight are
 lost without a verdict, and sequence numbers restart at zero. The memories,
 class bounds and accept maps keep their contents. ``CONTROL.enable`` returns
 to 0, so after the reset the stream stays stopped until the ring sets it
-again. The ring side sees the core reset through its synchronizer, abandons a
-request in progress and counts it if it was a write.
+again. The ring side sees the core reset through its synchronizer, or through
+the core side's armed flag when the reset is too short for that synchronizer.
+It abandons a request already raised and counts it if it was a write. A write
+frame that arrives during the reset waits and is performed once the core is
+back, while a read of a core register is not answered.
 
 **Ring.** ``ring_out`` carries the idle byte as soon as ``ring_rst_n`` falls,
 so the ring is cut at this block and frames in flight are lost. The parser,
@@ -860,65 +905,26 @@ Floorplan
 Outline
 -------
 
-The outline is a rectangle, 1.4 times as wide as tall, set at RTL freeze from
-53% utilization, counted as cells, taps and macros over the core. Until then
-the trial outline comes from the first synthesis in the same way. We plan with
-0.146 um\ :sup:`2` a cell, taps included (estimate). The macro areas are
-1,404.5 um\ :sup:`2` (256x128), 1,556.1 um\ :sup:`2` (64x256) and
-361.2 um\ :sup:`2` (128x64).
+The outline is a rectangle, about 1.4 times as wide as tall, set at RTL freeze
+from 53% utilization, counted as cells, taps and macros over the core. Its
+width and height are whole multiples of 2.16 um, which is a whole number of
+sites, rows and M4, M8 and M9 tracks, so the macros flush with the north edge
+have their pins on track. The macro areas are 1,404.5 um\ :sup:`2` (256x128),
+1,556.1 um\ :sup:`2` (64x256) and 361.2 um\ :sup:`2` (128x64), 12,261
+um\ :sup:`2` in all at six lanes.
 
-    core area = (macro area + 0.146 x cells) / 0.53, width = sqrt(1.4 x core area)
+    core area = (cells + taps + macros) / 0.53, width = sqrt(1.4 x core area)
 
-.. list-table:: Trial outlines from the planning figures (estimate)
-   :header-rows: 1
-   :widths: 10 14 14 14 16 16 16
-
-   * - LANES
-     - cells
-     - macros (um\ :sup:`2`)
-     - outline (um)
-     - DFA row (um)
-     - room west of the keep-out (um)
-     - row
-   * - 6
-     - 45,500
-     - 12,261
-     - 223.5 x 159.6
-     - 148.3
-     - 193.5
-     - fits
-   * - 7
-     - 49,000
-     - 13,666
-     - 234.5 x 167.5
-     - 181.0
-     - 204.5
-     - fits
-   * - 8
-     - 52,500
-     - 15,070
-     - 245.1 x 175.0
-     - 197.8
-     - 215.1
-     - fits
-   * - 9
-     - 56,000
-     - 16,475
-     - 255.2 x 182.3
-     - 230.5
-     - 225.2
-     - steps down
-   * - 10
-     - 59,500
-     - 17,879
-     - 264.9 x 189.2
-     - 247.2
-     - 234.9
-     - steps down
+The first synthesis at six lanes has 10,170 um\ :sup:`2` of cells, and taps
+and end cells add about 130 um\ :sup:`2`. The core area is then about 42,570
+um\ :sup:`2` and the width 244.1 um. The nearest outline on the 2.16 um step
+is 244.08 x 174.96 um (1.395:1), which stands until RTL freeze.
 
 A facing pair of DFA macros with its channel is 2 x 16.72 + 16 = 49.4 um wide,
-and a lone lane at an odd count takes 16.72 + 16 = 32.7 um. The room is the
-width less the 25 um keep-out and a 5 um gap.
+so the three pairs at six lanes take 148.3 um of the 214.1 um that lie west
+of the 25 um keep-out and a 5 um gap. The floorplan script places every count
+from 6 to 10, and at 9 and 10 lanes the easternmost macros step down below the
+keep-out.
 
 Placement
 ---------
@@ -947,12 +953,12 @@ Placement
 Every pin of these macros is on one long edge, on M4, which is the west edge
 at R0. The placement follows the data flow.
 
-* The DFA macros stand in one row flush with the north edge, in mirrored
-  pairs whose pin edges face a 16 um channel. Each channel holds both lanes'
-  step logic, so the state-to-address loop stays inside it. The row stops at
-  least 5 um west of the keep-out. At 9 or 10 lanes the easternmost pair (or
-  lone lane) steps down below the keep-out, and the merge and the verdict
-  pins move south of it.
+* The DFA macros stand in one row flush with the north edge, in three
+  mirrored pairs whose pin edges face a 16 um channel. Each channel holds
+  both lanes' step logic, so the state-to-address loop stays inside it. The
+  row stops at least 5 um west of the keep-out. At 9 or 10 lanes the
+  easternmost pair (or lone lane) steps down below the keep-out, and the
+  merge and the verdict pins move south of it.
 * The keep-out is a 25 x 25 um square at the northeast corner for the chip's
   process and thermal monitor. It holds no cell, macro, block routing or grid
   via below M8.
@@ -964,9 +970,13 @@ at R0. The placement follows the data flow.
 * The merge sits at the east edge below the keep-out.
 * The ring node, TAP and MBIST engine run along the south edge.
 
-At the planning outline (245.1 x 175.0 um) the DFA row occupies y = 91 to 175
-um and has 17 um to spare west of the keep-out, which spans x = 220.1 to 245.1
-um and y = 150 to 175 um.
+At six lanes the DFA row occupies x = 16.4 to 197.5 um and y = 91.0 to
+175.0 um, with about 16 um between pairs, and leaves 16.6 um to spare before
+the gap west of the keep-out. The keep-out spans x = 219.08 to 244.08 um and
+y = 149.96 to 174.96 um. The field-buffer banks stand at y = 29.1 to 75.9 um,
+15 um below the DFA row, on either side of a 20 um channel at x = 96.9 to
+116.9 um under the middle of the row. The table banks stand one above the
+other just west of them.
 
 Pins
 ----
@@ -997,9 +1007,10 @@ Pins
      - 0
      -
 
-At 8 lanes the 290 west pins have the 91 um below the DFA row, about 0.31 um
-a pin, which two horizontal layers carry easily. Signals route on M1 to M7,
-and M8 and M9 carry power only.
+The 290 west pins are spread over y = 5 to 86 um, below the DFA row, about
+0.28 um a pin, which two horizontal layers carry easily. The 82 east pins lie
+at y = 5 to 145 um, below the keep-out. Signals route on M1 to M7, and M8 and
+M9 carry power only.
 
 Power plan
 ==========
@@ -1017,10 +1028,11 @@ whose pad (about 16 um) lies wholly inside the outline are used. The
 floorplan script derives this list from the outline and the sign-off
 configuration feeds each net at its own bumps from that list.
 
-At the planning outline there are five columns (x = 25 to 225 um) and three
-rows, VDD at y = 25 and 125 um and VSS at y = 75 um, so VDD has 10 bumps and
-VSS has 5. VSS gets a second row (y = 175 um) only when the outline is at
-least 183 um tall, which the planning figures reach at 10 lanes.
+At the six-lane outline 15 bumps lie wholly inside, in five columns (x = 25
+to 225 um) and three rows. VDD has 10 bumps in the rows at y = 25 and 125 um,
+and VSS has 5 in the row at y = 75 um. At this height VSS therefore has one
+bump row against two for VDD, as the design review's R10 case foresaw. A
+second VSS row (y = 175 um) would need an outline at least 183 um tall.
 
 Straps
 ------
@@ -1033,48 +1045,16 @@ pass, with no via below M8.
 
 Each net is sized for its own worst span, the longest distance from any point
 of the core to that net's nearest bump row. The drop along a strip fed from
-one side under an even load grows with the square of that span.
+one side under an even load grows with the square of that span and falls with
+the strip's width.
 
-.. list-table:: Worst span per net (estimate from the planning outlines)
-   :header-rows: 1
-   :widths: 12 22 22 22 22
-
-   * - LANES
-     - VDD rows (y, um)
-     - VDD worst span (um)
-     - VSS rows (y, um)
-     - VSS worst span (um)
-   * - 6
-     - 25, 125
-     - 50
-     - 75
-     - 85
-   * - 7
-     - 25, 125
-     - 50
-     - 75
-     - 93
-   * - 8
-     - 25, 125
-     - 50
-     - 75
-     - 100
-   * - 9
-     - 25, 125
-     - 57
-     - 75
-     - 107
-   * - 10
-     - 25, 125
-     - 64
-     - 75, 175
-     - 75
-
-At 8 lanes the VSS span reaches the DFA row at the north edge, which is also
-the heaviest load, and is twice VDD's. At equal strap width VSS would see
-about four times VDD's drop there, so VSS gets the wider M9 strap of each pair
-and denser M7 straps. The grid script holds the widths, and the drop is
-checked per net at every trial outline.
+At the six-lane outline the worst span is 50 um for VDD and 100 um for VSS,
+whose only row lies 100 um from the north edge. The VSS span thus reaches the
+DFA row, which is also the heaviest load, and is twice VDD's. At equal strap
+width VSS would see about four times VDD's drop there, so its M9 strap would
+need four times VDD's 1.6 um. The pad leaves room for 6.24 um, and VSS also
+gets two M7 straps a pitch against one for VDD. The grid script holds the
+widths, and the drop is checked per net at every trial outline.
 
 IR limit and power
 ------------------
@@ -1091,9 +1071,9 @@ SRAM powers of the requirements are added per instance.
    * - part
      - basis
      - mW
-   * - 8 DFA SRAMs
+   * - 6 DFA SRAMs
      - 3.0 mW each
-     - 24.0
+     - 18.0
    * - 2 field-buffer banks
      - 2.0 mW each
      - 4.0
@@ -1101,13 +1081,13 @@ SRAM powers of the requirements are added per instance.
      - 1.0 mW each
      - 2.0
    * - logic and clock tree (estimate)
-     - 52,500 cells at about 0.5 uW
-     - 26
+     - 56,458 cells at about 0.5 uW
+     - 28
    * - total (estimate)
      -
-     - 56
+     - 52
 
-The total at 1.25 times is about 70 mW, 100 mA at 0.7 V (estimate). The
+The total at 1.25 times is about 65 mW, 93 mA at 0.7 V (estimate). The
 sign-off power check replaces the logic figure with one from the workload
 run's activity.
 
@@ -1115,8 +1095,8 @@ Power intent
 ------------
 
 The power intent has one domain. It connects the VDD and VSS pins of every
-SRAM by instance name, 2 x (``LANES`` + 4) connections, and the grid script
-does the same, with no pattern that could match them implicitly
+SRAM by instance name, 2 x (``LANES`` + 4) = 20 connections, and the grid
+script does the same, with no pattern that could match them implicitly
 (*UPF 2.1 Hard Macro and Top-Level Port Supply Intent*, sections 2.3 and 3.4).
 
 Verification
@@ -1161,8 +1141,9 @@ stream, and checks every verdict against the model. Its runs are listed below.
        ``FIGURE stream_gbps``.
    * - ``reset_core``
      - ``rst_n`` at random phases in mid-traffic with ``fs_valid`` and
-       ``vd_ready`` high, and during a ring write, with an access in the
-       first cycle after the reset.
+       ``vd_ready`` high, during a ring write, and with a write frame
+       arriving while the core is in reset, with an access in the first
+       cycle after the reset.
    * - ``reset_ring``
      - ``ring_rst_n`` in mid-frame and during a pending write, with the
        stream running, and a frame after the idle bytes.
@@ -1175,8 +1156,9 @@ stream, and checks every verdict against the model. Its runs are listed below.
        ``LANES``, and accept maps with reporting, silent and shared-group
        entries.
    * - ``mbist``
-     - MBIST started through the TAP in mid-traffic, its status, no
-       handshake during the run, and verdicts after the tables are reloaded.
+     - MBIST started through the TAP in mid-traffic, including a beat with
+       ``fs_sop`` while a packet is still open, its status, no handshake
+       during the run, and verdicts after the tables are reloaded.
    * - ``stale``
      - Short records that share a row with a row already held by a lane,
        and banks refilled while a lane holds an old row.
@@ -1186,9 +1168,10 @@ reset simulation, utilization, keep-out, pin sides, macro orientation,
 routing layers, the SLVT share (at most 28% of cells), and IR maps at 1.25
 times peak power referred to the bump grid.
 
-No figure in this specification comes from a run yet. The planning figures,
-loop delays, outlines and power are estimates, and the synthesized cell table
-is filled from the first synthesis.
+The synthesized cell table, the six-lane outline and its bump list come from
+the first synthesis and its floorplan. The planning figures, loop delays and
+power are estimates. The stream rate that the workload run measures is kept
+with that run, in runs/ and the README.
 
 Targets
 -------
@@ -1203,7 +1186,7 @@ Targets
      - setup and hold at SS, 0.63 V, 100 C with 5% OCV, hold also at FF, in
        ``func``, ``shift`` and ``mbist``
    * - stream rate
-     - at least 239 Gb/s in the workload run
+     - ``stream_gbps`` at least 239 in the workload run
    * - IR drop
      - 3% per rail at 1.25 times the workload's power (2.4% at its own)
    * - port budgets
