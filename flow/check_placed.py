@@ -574,10 +574,20 @@ def check_scan(report, design, pins, chains_path, skip_path):
             driver = drivers.get(out_net)
             hops = 0
             inverted = 0
-            while driver and driver[0] != "PIN" and comps[driver[0]][0].startswith(("BUF", "INV", "HB")) and hops < 64:
-                inverted += comps[driver[0]][0].startswith("INV")
+            gated = False
+            while driver and driver[0] != "PIN" and hops < 64:
+                master = comps[driver[0]][0]
+                if master.startswith("AND2") and driver[0].startswith("scan_out_gate_"):
+                    if trace(driver[0], "B")[:2] != ("PIN", "scan_en"):
+                        faults.append(f"scan_out[{index}] gate {driver[0]} not enabled by scan_en")
+                    gated = True
+                elif not master.startswith(("BUF", "INV", "HB")):
+                    break
+                inverted += master.startswith("INV")
                 driver = drivers.get(net_of.get((driver[0], "A")))
                 hops += 1
+            if not gated:
+                faults.append(f"scan_out[{index}] is not gated by scan_en")
             if driver != previous:
                 faults.append(f"scan_out[{index}] driven by {driver}, wants {previous}")
             inversions += inverted

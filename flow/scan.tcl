@@ -127,6 +127,7 @@ proc scan_stitch {} {
         lappend chains [lrange $by_x $first $last]
     }
     lappend chains $ring
+    set scan_en [[$block findBTerm scan_en] getNet]
 
     set index 0
     foreach flops $chains {
@@ -149,7 +150,17 @@ proc scan_stitch {} {
         set input [$buffer findITerm A]
         set tie_net [$input getNet]
         $input disconnect
-        $input connect $net
+
+        # An AND with scan_en holds scan_out low in functional mode, as the RTL
+        # ties it, so the port never shows an unreset flop or toggles in use.
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$index"]
+        $gate setLocation {*}[$buffer getLocation]
+        $gate setPlacementStatus PLACED
+        set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+        [$gate findITerm A] connect $net
+        [$gate findITerm B] connect $scan_en
+        [$gate findITerm Y] connect $gated
+        $input connect $gated
         if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
             set tie [[lindex [$tie_net getITerms] 0] getInst]
             odb::dbInst_destroy $tie
@@ -226,6 +237,11 @@ proc scan_record {record} {
             if {[regexp {^(BUF|HB|INV)} $master]} {
                 lassign [scan_source [$driver findITerm A]] last extra
                 if {[string match INV* $master]} { incr extra }
+                if {[string match "scan_out_gate_*" $last]} {
+                    set gate [$block findInst $last]
+                    lassign [scan_source [$gate findITerm A]] last more
+                    incr extra $more
+                }
             } else {
                 set last [$driver getName]
             }
