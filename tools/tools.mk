@@ -17,3 +17,11 @@ SYNTH_ENV = THREADS=$(THREADS) LANES=$(LANES) \
 pnr = laypnr -threads $(THREADS) -no_splash -exit -log $(1) $(2) > /dev/null
 # Pictures (OpenROAD): $(call picture,LOG,SCRIPT)
 picture = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -no_init -exit $(2) > $(1) 2>&1
+
+# Simulation (poppy), in four states: $(call sim,LOG,FILE LIST,TOP,OPTIONS).
+# A netlist adds SIM_GATE, which runs the kit's cell models with their timing off.
+SIM = poppy sim --threads $(THREADS)
+sim = $(SIM) -f $(2) --top $(3) $(4) > $(1) 2>&1
+SIM_GATE = -nospecify
+SIM_LIBRARY = -v
+SIM_INCDIR = +incdir+
