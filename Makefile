@@ -170,3 +170,88 @@ lanes-check: $(SYNTH_NETLIST)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/lanes $(BUILD)/.exists
+
+# ----------------------------------------------------------------------------
+# The project's own sign-off scripts: scan shift, reset in four states, IR
+# maps and the targets that the sign-off command does not measure. Each fails
+# when an input is missing.
+
+.PHONY: scan-sim reset-sim ir-maps targets
+
+# Netlist for scan shift and the targets, the stage that writes it, and its
+# chain record
+FINAL_NETLIST ?= $(PLACE_DIR)/$(TOP)_placed.v
+FINAL_STAGE ?= $(PLACE_DB)
+FINAL_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
+
+SIM_DIR = $(BUILD)/sim
+MACRO_MODELS = $(foreach m,$(MACROS),sim/macros/$(m).sv)
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS_RVT = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v))
+CELL_MODELS = $(CELL_MODELS_RVT) $(CELL_MODEL_DIR)/empty.v
+
+# Kit cell models, as a file list. The kit has RVT models only, so the LVT
+# and SLVT cells get run-time copies under their own suffix.
+$(SIM_DIR)/cells.f: $(CELL_MODELS) | $(BUILD)/.exists
+	@test -n "$(CELL_MODELS_RVT)" || { echo "no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	@mkdir -p $(SIM_DIR)/cells
+	@for model in $(CELL_MODELS); do echo "$(SIM_LIBRARY) $$model"; done > $@.new
+	@for vt in L SL; do for model in $(CELL_MODELS); do \
+	    copy=$(SIM_DIR)/cells/$${vt}_$$(basename $$model); \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $$copy || exit 1; \
+	    echo "$(SIM_LIBRARY) $$copy" >> $@.new; \
+	done; done
+	@mv $@.new $@
+
+# Scan shift through all eight chains at once, checked at scan_out and at
+# every stage
+SCAN_DIR = $(SIM_DIR)/scan
+SCAN_SEED ?= 1
+
+scan-sim: $(FINAL_STAGE) $(SIM_DIR)/cells.f
+	@test -f $(FINAL_NETLIST) || { echo "scan-sim: no netlist $(FINAL_NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	@$(PYTHON) scripts/scan_chains.py --chains $(FINAL_CHAINS) --out $(SCAN_DIR)/scan_chains.svh
+	@{ cat $(SIM_DIR)/cells.f; printf '%s\n' $(MACRO_MODELS) $(FINAL_NETLIST) tests/harness/pfv_scan_tb.sv; } \
+	    > $(SCAN_DIR)/files.f
+	@$(call sim,$(SCAN_DIR)/sim.log,$(SCAN_DIR)/files.f,pfv_scan_tb,$(SIM_GATE) $(SIM_INCDIR)$(SCAN_DIR) +seed=$(SCAN_SEED)); \
+	    status=$$?; grep -E '^chain [0-9]+:|^scan shift:' $(SCAN_DIR)/sim.log; \
+	    if [ $$status -ne 0 ] || ! grep -qx 'SCAN PASS' $(SCAN_DIR)/sim.log; then \
+	        grep -q '^scan shift:' $(SCAN_DIR)/sim.log || tail -20 $(SCAN_DIR)/sim.log; \
+	        echo "scan-sim: FAIL on $(FINAL_NETLIST), see $(SCAN_DIR)/sim.log"; exit 1; \
+	    fi
+
+# Reset from an unknown start, on the RTL and on the synthesized netlist
+RESET_DIR = $(SIM_DIR)/reset
+RESET_RTL ?= $(RTL)
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+
+reset-sim: $(RESET_NETLIST) $(SIM_DIR)/cells.f
+	@mkdir -p $(RESET_DIR)
+	@printf '%s\n' $(RESET_RTL) $(wildcard sim/cells/*.sv) $(MACRO_MODELS) tests/harness/pfv_reset_tb.sv > $(RESET_DIR)/rtl.f
+	@{ cat $(SIM_DIR)/cells.f; printf '%s\n' $(MACRO_MODELS) $(RESET_NETLIST) tests/harness/pfv_reset_tb.sv; } \
+	    > $(RESET_DIR)/netlist.f
+	@status=0; for view in rtl netlist; do \
+	    options=; [ $$view = netlist ] && options="$(SIM_GATE)"; \
+	    $(call sim,$(RESET_DIR)/$$view.log,$(RESET_DIR)/$$view.f,pfv_reset_tb,$$options); result=$$?; \
+	    echo "$$view:"; grep -E '^[a-z_]+: [0-9]+ of|^reset:' $(RESET_DIR)/$$view.log | sed 's/^/  /'; \
+	    if [ $$result -ne 0 ] || ! grep -qx 'RESET PASS' $(RESET_DIR)/$$view.log; then \
+	        grep -q '^reset:' $(RESET_DIR)/$$view.log || tail -20 $(RESET_DIR)/$$view.log; \
+	        echo "reset-sim: FAIL on the $$view, see $(RESET_DIR)/$$view.log"; status=1; \
+	    fi; \
+	done; exit $$status
+
+# Static IR-drop maps at 1.25 times the peak workload's power, from the
+# sign-off run's voltage files or those in IR_DIR
+IR_DIR ?= $(BUILD)/signoff/$(TOP)/ir
+IR_MAPS_DIR = $(BUILD)/ir_maps
+
+ir-maps:
+	@$(PYTHON) scripts/ir_maps.py --ir $(IR_DIR) --plan $(FLOOR_DIR)/plan.json \
+	    --sources $(FLOOR_DIR)/power_sources.toml --out $(IR_MAPS_DIR)
+
+# Targets from the final netlist and the sign-off run's report
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+
+targets:
+	@$(PYTHON) scripts/targets.py --netlist $(FINAL_NETLIST) --report $(SIGNOFF_REPORT)

@@ -1,0 +1,183 @@
+#!/usr/bin/env python3
+"""Static IR-drop maps per supply net at 1.25 times the peak workload's power, on the bump grid.
+
+Exits 0 when the scaled drop of every net is within the limit, 1 when one is
+over, and 2 when a voltage file, the plan or the bump list cannot be read.
+"""
+
+import argparse
+import csv
+import json
+import math
+import sys
+import tomllib
+from pathlib import Path
+
+SUPPLY_V = 0.7
+SCALE = 1.25
+LIMIT_PCT = 3.0
+BUMP_PITCH = 50.0
+BUMP_OFFSET = 25.0
+NETS = {"VDD": SUPPLY_V, "VSS": 0.0}
+COLUMNS = ("Instance", "X location", "Y location", "Voltage")
+BIN_UM = 2.0
+
+
+class CannotRun(Exception):
+    pass
+
+
+def read_voltages(path, nominal):
+    """Rows of (instance, x, y, drop in volts) from the solver's voltage file."""
+    try:
+        stream = open(path, newline="")
+    except OSError as error:
+        raise CannotRun(f"cannot read {path}: {error.strerror}")
+    rows = []
+    with stream:
+        reader = csv.DictReader(stream)
+        if reader.fieldnames is None or not set(COLUMNS) <= set(reader.fieldnames):
+            raise CannotRun(f"{path}: header {reader.fieldnames}, wants the columns {', '.join(COLUMNS)}")
+        for number, row in enumerate(reader, 2):
+            try:
+                x, y, volts = (float(row[name]) for name in COLUMNS[1:])
+            except (TypeError, ValueError):
+                raise CannotRun(f"{path}:{number}: unparsed row")
+            if not all(math.isfinite(value) for value in (x, y, volts)):
+                raise CannotRun(f"{path}:{number}: a value is not finite")
+            rows.append((row["Instance"].replace("\\", ""), x, y, abs(volts - nominal)))
+    if not rows:
+        raise CannotRun(f"{path}: no rows")
+    return rows
+
+
+def read_outline(path):
+    try:
+        plan = json.loads(Path(path).read_text())
+        return (float(plan["width_um"]), float(plan["height_um"])), [float(v) for v in plan["keepout"]]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CannotRun(f"cannot take the outline and keep-out from {path}: {error}")
+
+
+def read_bumps(path):
+    """Feed points by net, as [(x, y)], from the floorplan's source list."""
+    try:
+        sources = tomllib.loads(Path(path).read_text())["power"]["sources"]
+        bumps = {net: [(float(x), float(y)) for _, x, y in sources[net]] for net in NETS}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CannotRun(f"cannot take the bumps from {path}: {error}")
+    if not all(bumps.values()):
+        raise CannotRun(f"{path}: a net has no bumps")
+    return bumps
+
+
+def draw(net, rows, outline, keepout, bumps, ceiling_mv, path):
+    import matplotlib
+    matplotlib.use("Agg")
+    import matplotlib.pyplot as plt
+    import numpy as np
+    from matplotlib.patches import Rectangle
+
+    width, height = outline
+    columns = max(1, math.ceil(width / BIN_UM))
+    lines = max(1, math.ceil(height / BIN_UM))
+
+    # worst scaled drop in each bin; bins without a supply pin stay empty
+    grid = np.full((lines, columns), np.nan)
+    for _, x, y, drop in rows:
+        column = min(columns - 1, max(0, int(x / BIN_UM)))
+        line = min(lines - 1, max(0, int(y / BIN_UM)))
+        value = drop * SCALE * 1e3
+        if not value <= grid[line, column]:
+            grid[line, column] = value
+
+    figure, axes = plt.subplots(figsize=(9, 9 * height / width + 1.2), dpi=120)
+    colours = matplotlib.colormaps["inferno_r"].copy()
+    colours.set_bad("#e8e8e8")
+    image = axes.imshow(grid, origin="lower", extent=(0, columns * BIN_UM, 0, lines * BIN_UM),
+                        cmap=colours, vmin=0, vmax=ceiling_mv, interpolation="nearest")
+    bar = figure.colorbar(image, ax=axes, fraction=0.035, pad=0.02)
+    limit_mv = LIMIT_PCT / 100 * SUPPLY_V * 1e3
+    bar.set_label(f"static drop at {SCALE:g} x peak power (mV); line: limit {limit_mv:.1f} mV")
+    bar.ax.axhline(limit_mv, color="cyan", linewidth=2)
+
+    # die, keep-out and bumps
+    axes.add_patch(Rectangle((0, 0), width, height, fill=False, edgecolor="black", linewidth=1.5))
+    axes.add_patch(Rectangle((keepout[0], keepout[1]), keepout[2] - keepout[0], keepout[3] - keepout[1],
+                             fill=False, hatch="xx", edgecolor="grey", linewidth=1))
+    axes.text((keepout[0] + keepout[2]) / 2, (keepout[1] + keepout[3]) / 2, "keep-out",
+              ha="center", va="center", fontsize=7, color="dimgrey")
+    for other, points in bumps.items():
+        own = other == net
+        axes.scatter([p[0] for p in points], [p[1] for p in points], s=90 if own else 50,
+                     marker="o" if other == "VDD" else "s", linewidths=1.5,
+                     facecolors="none", edgecolors="tab:blue" if own else "grey",
+                     label=f"{other} bump feed" + (" (this net)" if own else ""))
+
+    # bump grid
+    ticks_x = [BUMP_OFFSET + BUMP_PITCH * k for k in range(int((width - BUMP_OFFSET) // BUMP_PITCH) + 1)]
+    ticks_y = [BUMP_OFFSET + BUMP_PITCH * k for k in range(int((height - BUMP_OFFSET) // BUMP_PITCH) + 1)]
+    axes.set_xticks(ticks_x)
+    axes.set_yticks(ticks_y)
+    axes.grid(True, color="grey", linestyle=":", linewidth=0.6)
+    axes.set_xlim(-2, width + 2)
+    axes.set_ylim(-2, height + 2)
+    axes.set_xlabel("x (um), bump grid")
+    axes.set_ylabel("y (um), bump grid")
+
+    worst = max(rows, key=lambda row: row[3])
+    axes.plot(worst[1], worst[2], marker="x", color="cyan", markersize=10, markeredgewidth=2,
+              label=f"worst {worst[3] * SCALE * 1e3:.1f} mV")
+    axes.legend(loc="upper left", bbox_to_anchor=(0, -0.08), ncol=3, fontsize=8, frameon=False)
+    axes.set_title(f"{net}: static IR drop at {SCALE:g} x peak-workload power "
+                   f"(worst {100 * worst[3] * SCALE / SUPPLY_V:.2f}% of {SUPPLY_V:g} V)")
+    figure.savefig(path, bbox_inches="tight")
+    plt.close(figure)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--ir", default="build/signoff/pfv/ir", help="folder of NET.voltage.csv")
+    parser.add_argument("--plan", required=True, help="floorplan summary with the outline and keep-out")
+    parser.add_argument("--sources", required=True, help="bump feed points, as the sign-off configuration takes them")
+    parser.add_argument("--out", required=True, help="folder for the maps and the summary")
+    args = parser.parse_args()
+
+    try:
+        outline, keepout = read_outline(args.plan)
+        bumps = read_bumps(args.sources)
+        voltages = {net: read_voltages(Path(args.ir) / f"{net}.voltage.csv", nominal) for net, nominal in NETS.items()}
+    except CannotRun as error:
+        print(f"ir maps: cannot run: {error}")
+        return 2
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    ceiling_mv = max(max(row[3] for row in rows) for rows in voltages.values()) * SCALE * 1e3
+    ceiling_mv = max(ceiling_mv, LIMIT_PCT / 100 * SUPPLY_V * 1e3)
+
+    lines = [f"Static IR drop from {args.ir}, scaled by {SCALE:g}; limit {LIMIT_PCT:g}% of {SUPPLY_V:g} V at {SCALE:g} x",
+             "",
+             f"{'net':<5} {'pins':>7} {'1x mV':>8} {'1x %':>7} {f'{SCALE:g}x mV':>9} {f'{SCALE:g}x %':>8}  result  worst pin",
+             ]
+    failed = 0
+    for net, rows in voltages.items():
+        worst = max(rows, key=lambda row: row[3])
+        scaled = worst[3] * SCALE
+        share = 100 * scaled / SUPPLY_V
+        result = "PASS" if share <= LIMIT_PCT else "FAIL"
+        failed += result == "FAIL"
+        lines.append(f"{net:<5} {len(rows):>7} {worst[3] * 1e3:>8.2f} {100 * worst[3] / SUPPLY_V:>7.2f} "
+                     f"{scaled * 1e3:>9.2f} {share:>8.2f}  {result:<6}  {worst[0]} ({worst[1]:g}, {worst[2]:g})")
+        draw(net, rows, outline, keepout, bumps, ceiling_mv, out / f"{net}.png")
+    lines.append("")
+    lines.append(f"ir maps: {len(NETS) - failed} passed, {failed} failed")
+    text = "\n".join(lines) + "\n"
+    (out / "summary.txt").write_text(text)
+    print(text, end="")
+    print(f"maps: {', '.join(str(out / f'{net}.png') for net in NETS)}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
