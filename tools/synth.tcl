@@ -53,7 +53,11 @@ if {$units} {
     close $skip
 }
 
-synthesize -effort $env(SYNTH_EFFORT)
+if {$units} {
+    synthesize -effort $env(SYNTH_EFFORT)
+} else {
+    synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
+}
 
 if {$units} {
     report_cell_usage > $out/cells_by_module.rpt
