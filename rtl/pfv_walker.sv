@@ -2,9 +2,9 @@
 // covers, folds case and packs the kept bytes into whole field-buffer rows with one descriptor per record.
 // W0 registers the ports ahead of a three-beat skid, W1 adds p + 1 + byte[p] at all 32 positions into the
 // window register, and W2 is the resync loop that walks the window one record start per cycle into the
-// pass register. W3 takes the table entry, reserves lane slots and places the record, waiting only at a
-// record start, W4 folds, rotates and merges the bytes into the two staging rows, and W5 writes whole
-// rows and releases descriptors and packet closes in order.
+// pass register. W3 takes the table entry and places the old record's tail and the new record's head in
+// one operation, W4 folds, rotates and merges the bytes into up to three staging rows, and W5 queues
+// the row writes, sends the lane reservations and releases descriptors and packet closes in order.
 module pfv_walker #(
   parameter int LANES = 8
 ) (
@@ -75,6 +75,9 @@ module pfv_walker #(
   localparam int SKID_DEPTH  = 3;
   localparam int ENTRY_DEPTH = SKID_DEPTH + 2;
 
+  // Kept records placed ahead of their lane reservations.
+  localparam int RESERVE_DEPTH = 4;
+
   // One pass is the part of a beat that holds at most one record start.
   typedef struct packed {
     logic [255:0] data;
@@ -93,7 +96,6 @@ module pfv_walker #(
     logic         short_record;
     logic [5:0]   room;
     logic [2:0]   extra_rows;
-    logic [5:0]   row_limit;
   } pass_t;
 
   typedef struct packed {
@@ -106,7 +108,6 @@ module pfv_walker #(
   typedef struct packed {
     logic             is_desc;
     logic             close;
-    logic             second;
     logic [LANES-1:0] lanes;
     logic             bank;
     logic [5:0]       row;
@@ -114,6 +115,7 @@ module pfv_walker #(
     logic [7:0]       length;
     logic [7:0]       root;
     logic [7:0]       seq;
+    logic [3:0]       ticket;
   } desc_t;
 
   // ------------------------------------------------------------------ W0
@@ -164,6 +166,7 @@ module pfv_walker #(
   logic [1:0]   skid_used_next;
   logic         skid_pop;
   logic         window_load;
+  logic [2:0]   skid_load;
   logic         fs_ready_next;
 
   always_ff @(posedge clk) begin
@@ -179,12 +182,15 @@ module pfv_walker #(
   assign skid_pop       = window_load & (skid_used != 2'd0);
   assign skid_used_next = skid_used + {1'b0, accept} - {1'b0, skid_pop};
 
-  // Under stop_at_packet, fs_ready rises only while a packet is open and never in two cycles in a row,
-  // so the end of the packet is seen before another beat can be taken.
+  // The skid keeps room for the beat that may be taken in this cycle, which lets fs_ready stay high
+  // with one beat waiting, so a one-cycle stall costs one beat. Under stop_at_packet, fs_ready rises
+  // only while a packet is open and never in two cycles in a row, so the end of the packet is seen
+  // before another beat can be taken.
+  assign skid_load     = {1'b0, skid_used_next} + {2'b0, fs_ready_q};
   assign fs_ready_next = enable
                        & ~walker_hold
                        & oq_room
-                       & (skid_used_next <= 2'd1)
+                       & (skid_load <= 3'd2)
                        & (~stop_at_packet | (in_packet_next & ~fs_ready_q));
 
   always_ff @(posedge clk) begin
@@ -286,7 +292,6 @@ module pfv_walker #(
   logic       first;
   logic       close_done;
   logic       push;
-  logic       issue;
   logic       consume;
   logic       head_valid;
 
@@ -397,7 +402,6 @@ module pfv_walker #(
     pass_in.short_record = length <= 8'd32;
     pass_in.room         = 6'd32 - length[5:0];
     pass_in.extra_rows   = (length <= 8'd32) ? 3'd0 : 3'((length - 8'd1) >> 5);
-    pass_in.row_limit    = 6'd62 - {3'b0, pass_in.extra_rows};
   end
 
   // Pass register. W2 moves on in the cycle that W3 finishes the previous pass, so the W3 hold reaches
@@ -463,120 +467,152 @@ module pfv_walker #(
   logic             record_bank;
   logic [5:0]       record_row;
   logic [4:0]       record_offset;
+  logic [3:0]       record_ticket;
   logic [7:0]       seq;
   logic             fill_bank;
   logic [6:0]       fill_row;
   logic [4:0]       fill_offset;
-  logic             bubble;
-  logic             fit_ready;
-  logic             fit_q;
-  logic [LANES-1:0] reserved_last;
 
   // placement
-  logic       old_taken;
-  logic [5:0] old_bytes;
   logic       old_done;
   logic [5:0] old_kept;
+  logic       old_any;
   logic [5:0] old_end;
   logic       old_carry;
   logic [4:0] free_offset;
-  logic [6:0] free_row;
   logic       fits_row;
   logic       bump;
+  logic [1:0] step;
   logic       new_kept;
-  logic       split;
-  logic       new_here;
-  logic       tight;
+  logic [6:0] bank_need;
+  logic       fit_same;
+  logic       fit_next;
+  logic       fit_far;
   logic       fit_now;
   logic       switch_bank;
+  logic [6:0] row_plus [3];
+  logic [5:0] run_end;
+  logic [4:0] rotate_run;
+  logic [4:0] rotate_fresh;
   logic       new_bank;
   logic [5:0] new_row;
   logic [4:0] new_offset;
-  logic       new_second;
-  logic [5:0] new_end;
   logic       after_bank;
   logic [6:0] after_row;
   logic [4:0] after_offset;
-  logic       advance;
-  logic       old_in_second;
-  logic       write_first;
-  logic       write_second;
-  logic [6:0] first_address;
-  logic [6:0] second_address;
-  logic [4:0] rotate;
-  logic [5:0] span_start;
-  logic [5:0] span_bytes;
-  logic       credit_fail;
-  logic       hold;
+  logic [1:0] stage_slot;
+  logic       new_ends;
+  logic [2:0] write;
+  logic [1:0] write_count;
+  logic [6:0] address [3];
+  logic [4:0] rotate_new;
   logic [7:0] seq_pass;
+  logic [3:0] ticket_next;
 
-  assign old_bytes   = old_taken ? 6'd0 : head.old_bytes;
-  assign old_done    = head.old_done & ~old_taken;
-  assign old_kept    = record_kept ? old_bytes : 6'd0;
+  assign old_done    = head.old_done;
+  assign old_kept    = record_kept ? head.old_bytes : 6'd0;
+  assign old_any     = old_kept != 6'd0;
   assign old_end     = {1'b0, fill_offset} + old_kept;
   assign old_carry   = old_end[5];
   assign free_offset = old_end[4:0];
-  assign free_row    = fill_row + {6'b0, old_carry};
   assign fits_row    = head.short_record & ({1'b0, free_offset} <= head.room);
   assign bump        = (free_offset != 5'd0) & ~fits_row;
   assign new_kept    = head.start & entry.covered;
-  assign tight       = fill_row > {1'b0, head.row_limit};
-  assign fit_now     = (free_row + {6'b0, bump} + {4'b0, head.extra_rows}) <= 7'd63;
-  assign switch_bank = tight & ~fit_q;
 
-  // A kept record that must start a fresh row behind kept bytes of the previous record is placed in
-  // a second operation, so that every operation is one contiguous run of at most 31 bytes. A record is
-  // then placed at most one row past the fill row, which sets the row limit of the bank check.
-  assign split    = (old_kept != 6'd0) & new_kept & bump;
-  assign new_here = new_kept & ~split;
+  // The old tail and the new head are placed in the same operation, so a record starts at most two rows
+  // past the fill row. The three bank checks only need the registers and run beside the placement adds.
+  assign step      = {old_carry & bump, old_carry ^ bump};
+  assign bank_need = fill_row + {4'b0, head.extra_rows};
+  assign fit_same  = bank_need <= 7'd63;
+  assign fit_next  = bank_need <= 7'd62;
+  assign fit_far   = bank_need <= 7'd61;
+  assign fit_now   = step[1] ? fit_far : (step[0] ? fit_next : fit_same);
 
-  assign new_bank   = switch_bank ? ~fill_bank : fill_bank;
-  assign new_row    = switch_bank ? 6'd0 : free_row[5:0] + {5'b0, bump};
-  assign new_offset = bump ? 5'd0 : free_offset;
-  assign new_second = old_carry | bump;
-  assign new_end    = {1'b0, new_offset} + {1'b0, head.head_bytes};
+  // The sums that the placement picks from come straight from the registers, beside the fit checks.
+  assign row_plus[0]   = fill_row;
+  assign row_plus[1]   = fill_row + 7'd1;
+  assign row_plus[2]   = fill_row + 7'd2;
+  assign run_end       = {1'b0, fill_offset} + old_kept + {1'b0, head.head_bytes};
+  assign rotate_run    = fill_offset + old_kept[4:0] - head.start_pos;
+  assign rotate_fresh  = 5'd0 - head.start_pos;
 
+  // A record that changes bank without a bump follows an old tail that ended on a row boundary, so its
+  // offset and rotation are those of a fresh row either way.
+  assign switch_bank = ~fit_now;
+  assign new_bank    = switch_bank ? ~fill_bank : fill_bank;
+  assign new_row     = switch_bank ? 6'd0 : row_plus[step][5:0];
+  assign new_offset  = bump ? 5'd0 : free_offset;
+  assign rotate_new  = bump ? rotate_fresh : rotate_run;
+
+  // A fresh row takes at most 31 head bytes, so only a run that follows the old tail can end a row. The
+  // tail and the head share a beat, so such a run never reaches past the row after the fill row.
   always_comb begin
-    if (new_here) begin
+    if (new_kept) begin
       after_bank   = new_bank;
-      after_row    = {1'b0, new_row} + {6'b0, new_end[5]};
-      after_offset = new_end[4:0];
-      advance      = new_second | new_end[5];
+      after_row    = switch_bank ? 7'd0 : (bump ? row_plus[step] : row_plus[{1'b0, run_end[5]}]);
+      after_offset = bump ? head.head_bytes : run_end[4:0];
+      stage_slot   = step;
     end else begin
       after_bank   = fill_bank;
-      after_row    = free_row;
+      after_row    = row_plus[old_carry];
       after_offset = free_offset;
-      advance      = old_carry;
+      stage_slot   = {1'b0, old_carry};
     end
   end
 
-  // Staging slot 0 is the row at the fill position and slot 1 the row after it. An operation finishes
-  // at most one row in each, and a second write takes one idle cycle here.
-  assign old_in_second = old_carry & (free_offset != 5'd0);
-  assign write_first   = ((old_kept != 6'd0) & (old_carry | old_done))
-                       | (record_kept & old_done & (old_kept == 6'd0) & (fill_offset != 5'd0))
-                       | (new_here & ~new_second & head.new_done & (head.head_bytes != 5'd0));
-  assign write_second  = ((old_kept != 6'd0) & old_done & old_in_second)
-                       | (new_here & new_second & head.new_done & (head.head_bytes != 5'd0));
-  assign first_address  = (new_here & ~new_second) ? {new_bank, new_row} : {fill_bank, fill_row[5:0]};
-  assign second_address = (new_here & new_second) ? {new_bank, new_row} : {fill_bank, fill_row[5:0] + 6'd1};
+  // Staging slot k is the row k rows past the fill row, or the new record's row when it lies in slot k.
+  // Slot 0 is written when it fills or a record ends in it, slot 1 when a record ends in it, and slot 2
+  // only for a new record that the packet end cuts behind an old tail that crossed into slot 1.
+  assign new_ends    = new_kept & head.new_done & (head.head_bytes != 5'd0);
+  assign write[0]    = (old_any & (old_carry | old_done))
+                     | (record_kept & old_done & ~old_any & (fill_offset != 5'd0))
+                     | (new_ends & (step == 2'd0));
+  assign write[1]    = (old_any & old_done & old_carry & (free_offset != 5'd0))
+                     | (new_ends & (step == 2'd1));
+  assign write[2]    = new_ends & (step == 2'd2);
+  assign write_count = {1'b0, write[0]} + {1'b0, write[1]} + {1'b0, write[2]};
+  assign address[0]  = (new_kept & (step == 2'd0)) ? {new_bank, new_row} : {fill_bank, fill_row[5:0]};
+  assign address[1]  = (new_kept & (step == 2'd1)) ? {new_bank, new_row} : {fill_bank, fill_row[5:0] + 6'd1};
+  assign address[2]  = {new_bank, new_row};
 
-  // byte run of this operation in the two staging rows
-  assign rotate     = (old_kept != 6'd0) ? fill_offset : new_offset - head.start_pos;
-  assign span_start = (old_kept != 6'd0) ? {1'b0, fill_offset} : {new_second, new_offset};
-  assign span_bytes = old_kept + (new_here ? {1'b0, head.head_bytes} : 6'd0);
+  // holds
+  logic       bank_hold;
+  logic       row_hold;
+  logic       release_hold;
+  logic       hold;
+  logic [2:0] reserve_used;
+  logic [1:0] queued_rows;
+  logic [1:0] w4_write_count;
+  logic [2:0] row_load;
+  logic       two_rows;
+  logic       three_rows;
+  logic [2:0] release_used;
+  logic [1:0] push_count;
+  logic       pop;
+  logic [3:0] release_load;
 
-  // A bank is left only when it is nearly full, more than 50 operations after the previous change, so
-  // the other bank's descriptors have long reached the dispatcher and bank_free can be trusted.
-  assign credit_fail = |(entry.lanes & (~credit_ok | reserved_last));
-  assign hold        = bubble
-                     | (new_kept & credit_fail)
-                     | (new_kept & tight & ~fit_ready)
-                     | (new_kept & tight & ~fit_q & ~bank_free[~fill_bank]);
-  assign issue       = head_valid & ~hold;
-  assign consume     = issue & ~split;
-  assign entry_pop   = consume & head.last;
-  assign seq_pass    = head.open ? seq + 8'd1 : seq;
+  // Near the end of a bank the walker waits for the other bank to be free before it places a kept record,
+  // so the exact fit check stays out of the hold. A bank is left only when it is nearly full, more than
+  // 50 operations after the previous change, so the other bank's descriptors have long reached the
+  // dispatcher and bank_free can be trusted.
+  assign bank_hold    = new_kept & ~fit_far & ~bank_free[~fill_bank];
+
+  // Room in the row queue and the release queue for this operation, from registers only. Only an old
+  // tail that ends here can give two row writes, and only a new record that the packet end cuts behind
+  // it can give three, so an operation with at most one write always fits. Keeping room for two release
+  // entries also keeps at most four reservations unsent: two descriptors in the release queue, the
+  // record that ends in W4 and the record placed now.
+  assign row_load     = {1'b0, queued_rows} + {1'b0, w4_write_count};
+  assign two_rows     = record_kept & old_done & (head.old_bytes != 6'd0);
+  assign three_rows   = two_rows & head.start & head.cut & entry.covered;
+  assign row_hold     = (two_rows & (row_load > 3'd2)) | (three_rows & (row_load > 3'd1));
+  assign release_load = {1'b0, release_used} + {2'b0, push_count} - {3'b0, pop};
+  assign release_hold = release_load > 4'd2;
+
+  assign hold      = bank_hold | row_hold | release_hold;
+  assign consume   = head_valid & ~hold;
+  assign entry_pop = consume & head.last;
+  assign seq_pass  = head.open ? seq + 8'd1 : seq;
 
   // descriptors made by this operation
   desc_t old_desc;
@@ -585,7 +621,6 @@ module pfv_walker #(
   always_comb begin
     old_desc.is_desc = old_done & record_kept;
     old_desc.close   = 1'b0;
-    old_desc.second  = old_in_second;
     old_desc.lanes   = record_lanes;
     old_desc.bank    = record_bank;
     old_desc.row     = record_row;
@@ -593,9 +628,9 @@ module pfv_walker #(
     old_desc.length  = record_length - ((head.cut & ~head.start) ? head.missing : 8'd0);
     old_desc.root    = record_root;
     old_desc.seq     = seq_pass;
-    new_desc.is_desc = head.new_done & new_here;
+    old_desc.ticket  = record_ticket;
+    new_desc.is_desc = head.new_done & new_kept;
     new_desc.close   = 1'b0;
-    new_desc.second  = new_second & write_first;
     new_desc.lanes   = entry.lanes;
     new_desc.bank    = new_bank;
     new_desc.row     = new_row;
@@ -603,33 +638,24 @@ module pfv_walker #(
     new_desc.length  = head.cut ? {3'b0, head.head_bytes} : head.length;
     new_desc.root    = entry.root;
     new_desc.seq     = seq_pass;
+    new_desc.ticket  = ticket_next;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      old_taken     <= 1'b0;
-      record_kept   <= 1'b0;
-      seq           <= 8'hff;
-      fill_bank     <= 1'b0;
-      fill_row      <= 7'd0;
-      fill_offset   <= 5'd0;
-      bubble        <= 1'b0;
-      fit_ready     <= 1'b0;
-      reserved_last <= '0;
-      reserve_valid <= 1'b0;
-      ev_kept       <= 1'b0;
-      ev_dropped    <= 1'b0;
-      ev_cut        <= 1'b0;
+      record_kept <= 1'b0;
+      seq         <= 8'hff;
+      fill_bank   <= 1'b0;
+      fill_row    <= 7'd0;
+      fill_offset <= 5'd0;
+      ev_kept     <= 1'b0;
+      ev_dropped  <= 1'b0;
+      ev_cut      <= 1'b0;
     end else begin
-      bubble        <= issue & write_first & write_second;
-      fit_ready     <= head_valid & ~issue;
-      reserved_last <= (issue & new_here) ? entry.lanes : '0;
-      reserve_valid <= issue & new_here;
-      ev_kept       <= consume & head.start & entry.covered;
-      ev_dropped    <= consume & head.start & ~entry.covered;
-      ev_cut        <= consume & head.cut;
-      if (issue) begin
-        old_taken   <= split;
+      ev_kept    <= consume & head.start & entry.covered;
+      ev_dropped <= consume & head.start & ~entry.covered;
+      ev_cut     <= consume & head.cut;
+      if (consume) begin
         seq         <= seq_pass;
         fill_bank   <= after_bank;
         fill_row    <= after_row;
@@ -642,8 +668,6 @@ module pfv_walker #(
   end
 
   always_ff @(posedge clk) begin
-    fit_q         <= fit_now;
-    reserve_lanes <= entry.lanes;
     if (consume & head.start) begin
       record_length <= head.length;
       record_lanes  <= entry.lanes;
@@ -652,7 +676,56 @@ module pfv_walker #(
       record_bank   <= new_bank;
       record_row    <= new_row;
       record_offset <= new_offset;
+      record_ticket <= ticket_next;
     end
+  end
+
+  // Reservations. A kept record's lane mask waits here until every named lane has credit_ok. credit_ok
+  // shows a reservation only two cycles after it is made, so a lane reserved in the previous cycle
+  // waits one cycle more. The walker places records meanwhile, and each descriptor waits in the release
+  // queue for its reservation, so a full lane queue stops the walker at a later record start.
+  logic [LANES-1:0] reserve_queue [RESERVE_DEPTH];
+  logic [1:0]       reserve_wr;
+  logic [1:0]       reserve_rd;
+  logic [LANES-1:0] reserve_head;
+  logic             reserve_push;
+  logic             reserve_send;
+  logic [3:0]       reserve_made;
+  logic [3:0]       reserve_sent;
+
+  assign reserve_push = consume & new_kept;
+  assign reserve_head = reserve_queue[reserve_rd];
+  assign reserve_send = (reserve_used != 3'd0)
+                      & ~|(reserve_head & ~credit_ok)
+                      & ~|(reserve_head & reserve_lanes & {LANES{reserve_valid}});
+  assign ticket_next  = reserve_made + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (reserve_push) begin
+      reserve_queue[reserve_wr] <= entry.lanes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      reserve_wr    <= 2'd0;
+      reserve_rd    <= 2'd0;
+      reserve_used  <= 3'd0;
+      reserve_made  <= 4'd0;
+      reserve_sent  <= 4'd0;
+      reserve_valid <= 1'b0;
+    end else begin
+      reserve_wr    <= reserve_wr + {1'b0, reserve_push};
+      reserve_rd    <= reserve_rd + {1'b0, reserve_send};
+      reserve_used  <= reserve_used + {2'b0, reserve_push} - {2'b0, reserve_send};
+      reserve_made  <= reserve_made + {3'b0, reserve_push};
+      reserve_sent  <= reserve_sent + {3'b0, reserve_send};
+      reserve_valid <= reserve_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reserve_lanes <= reserve_head;
   end
 
   // W3 to W4
@@ -661,42 +734,40 @@ module pfv_walker #(
   logic [5:0]   w4_old_kept;
   logic         w4_old_fold;
   logic         w4_new_fold;
-  logic [4:0]   w4_rotate;
-  logic [5:0]   w4_span_start;
-  logic [5:0]   w4_span_bytes;
-  logic         w4_write_first;
-  logic         w4_write_second;
-  logic [6:0]   w4_first_address;
-  logic [6:0]   w4_second_address;
-  logic         w4_advance;
+  logic [4:0]   w4_fill_offset;
+  logic [5:0]   w4_old_end;
+  logic [4:0]   w4_rotate_new;
+  logic [1:0]   w4_stage_slot;
+  logic [2:0]   w4_write;
+  logic [6:0]   w4_address [3];
   desc_t        w4_old_desc;
   desc_t        w4_new_desc;
   logic         w4_close;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      w4_valid <= 1'b0;
+      w4_valid       <= 1'b0;
+      w4_write_count <= 2'd0;
     end else begin
-      w4_valid <= issue;
+      w4_valid       <= consume;
+      w4_write_count <= consume ? write_count : 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    w4_data           <= head.data;
-    w4_old_kept       <= old_kept;
-    w4_old_fold       <= record_fold;
-    w4_new_fold       <= entry.fold;
-    w4_rotate         <= rotate;
-    w4_span_start     <= span_start;
-    w4_span_bytes     <= span_bytes;
-    w4_write_first    <= write_first;
-    w4_write_second   <= write_second;
-    w4_first_address  <= first_address;
-    w4_second_address <= second_address;
-    w4_advance        <= advance;
-    w4_old_desc       <= old_desc;
-    w4_new_desc       <= new_desc;
-    w4_close          <= head.close & consume;
+    w4_data        <= head.data;
+    w4_old_kept    <= old_kept;
+    w4_old_fold    <= record_fold;
+    w4_new_fold    <= entry.fold;
+    w4_fill_offset <= fill_offset;
+    w4_old_end     <= old_end;
+    w4_rotate_new  <= rotate_new;
+    w4_stage_slot  <= stage_slot;
+    w4_write       <= write;
+    w4_address     <= address;
+    w4_old_desc    <= old_desc;
+    w4_new_desc    <= new_desc;
+    w4_close       <= head.close & consume;
   end
 
   // ------------------------------------------------------------------ W4
@@ -715,95 +786,173 @@ module pfv_walker #(
     end
   end
 
-  // byte rotator
-  logic [255:0] rotated;
+  // The old tail goes to the fill offset and the new head to its own offset, which differs when the new
+  // record starts a fresh row, so each has its own rotator.
+  logic [255:0] rotated_old;
+  logic [255:0] rotated_new;
 
   always_comb begin
-    rotated = folded;
+    rotated_old = folded;
+    rotated_new = folded;
     for (int k = 0; k < 5; k++) begin
-      if (w4_rotate[k]) begin
-        rotated = (rotated << (8 << k)) | (rotated >> (256 - (8 << k)));
+      if (w4_fill_offset[k]) begin
+        rotated_old = (rotated_old << (8 << k)) | (rotated_old >> (256 - (8 << k)));
+      end
+      if (w4_rotate_new[k]) begin
+        rotated_new = (rotated_new << (8 << k)) | (rotated_new >> (256 - (8 << k)));
       end
     end
   end
 
-  // bytes of slot 0 written by this operation
-  logic [6:0]  span_stop;
-  logic [31:0] first_mask;
-
-  assign span_stop = {1'b0, w4_span_start} + {1'b0, w4_span_bytes};
+  // Staging slots. Below the fill offset slot 0 keeps the staged row, up to the old tail's end slots 0
+  // and 1 take the old rotation, and every other byte takes the new one. Bytes past the last placed
+  // byte of a slot are never read, so they need no mask. The same byte choices, made once per byte,
+  // give the next staged row and the first row write.
+  logic [31:0]  keep_slot0;
+  logic [31:0]  old_slot0;
+  logic [31:0]  old_slot1;
+  logic [31:0]  keep_current;
+  logic [31:0]  old_current;
+  logic [31:0]  keep_first;
+  logic [31:0]  old_first;
+  logic [255:0] current;
+  logic [255:0] current_next;
+  logic [255:0] first_data;
+  logic [255:0] second_data;
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      first_mask[j] = (6'(j) >= w4_span_start) & (7'(j) < span_stop);
+      keep_slot0[j] = 5'(j) < w4_fill_offset;
+      old_slot0[j]  = 6'(j) < w4_old_end;
+      old_slot1[j]  = 6'(j + 32) < w4_old_end;
     end
   end
 
-  // staging rows
-  logic [255:0] current;
-  logic [255:0] slot_first;
+  always_comb begin
+    case (w4_stage_slot)
+      2'd0: begin
+        keep_current = keep_slot0;
+        old_current  = old_slot0;
+      end
+      2'd1: begin
+        keep_current = '0;
+        old_current  = old_slot1;
+      end
+      default: begin
+        keep_current = '0;
+        old_current  = '0;
+      end
+    endcase
+    keep_first = w4_write[0] ? keep_slot0 : '0;
+    old_first  = w4_write[0] ? old_slot0 : old_slot1;
+  end
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      slot_first[8*j +: 8] = first_mask[j] ? rotated[8*j +: 8] : current[8*j +: 8];
+      if (keep_current[j]) begin
+        current_next[8*j +: 8] = current[8*j +: 8];
+      end else if (old_current[j]) begin
+        current_next[8*j +: 8] = rotated_old[8*j +: 8];
+      end else begin
+        current_next[8*j +: 8] = rotated_new[8*j +: 8];
+      end
+      if (keep_first[j]) begin
+        first_data[8*j +: 8] = current[8*j +: 8];
+      end else if (old_first[j]) begin
+        first_data[8*j +: 8] = rotated_old[8*j +: 8];
+      end else begin
+        first_data[8*j +: 8] = rotated_new[8*j +: 8];
+      end
+      second_data[8*j +: 8] = old_slot1[j] ? rotated_old[8*j +: 8] : rotated_new[8*j +: 8];
     end
   end
 
   always_ff @(posedge clk) begin
     if (w4_valid) begin
-      current <= w4_advance ? rotated : slot_first;
+      current <= current_next;
     end
   end
 
   // ------------------------------------------------------------------ W5
-  logic         second_pending;
-  logic [6:0]   pending_address;
+  // Row writes leave in slot order through a queue of two rows behind the output register. A third
+  // write only comes with writes to slots 0 and 1, so the second write of an operation is always slot 1
+  // and the third slot 2. The holds in W3 let two writes arrive only at a queue of at most one row, and
+  // three only at an empty one.
+  logic [6:0]   first_address;
+  logic         row_write_next;
+  logic [255:0] queued_data    [2];
+  logic [6:0]   queued_address [2];
+  logic [4:0]   rows_made;
+  logic [4:0]   rows_written;
+  logic [4:0]   rows_written_next;
+  logic [4:0]   row_tag;
 
-  // Row writes. When an operation writes both rows, slot 1 has become the current row, so its write
-  // follows in the idle cycle from the current row.
-  logic write_now_first;
-  logic write_now_second;
+  assign first_address  = w4_write[0] ? w4_address[0] : w4_address[1];
+  assign row_write_next = (queued_rows != 2'd0) | (w4_write_count != 2'd0);
 
-  assign write_now_first  = w4_valid & w4_write_first;
-  assign write_now_second = w4_valid & w4_write_second & ~w4_write_first;
+  always_ff @(posedge clk) begin
+    if (queued_rows != 2'd0) begin
+      row_data  <= queued_data[0];
+      row_bank  <= queued_address[0][6];
+      row_index <= queued_address[0][5:0];
+    end else begin
+      row_data  <= first_data;
+      row_bank  <= first_address[6];
+      row_index <= first_address[5:0];
+    end
+    case (queued_rows)
+      2'd0: begin
+        queued_data[0]    <= second_data;
+        queued_address[0] <= w4_address[1];
+        queued_data[1]    <= rotated_new;
+        queued_address[1] <= w4_address[2];
+      end
+      2'd1: begin
+        queued_data[0]    <= first_data;
+        queued_address[0] <= first_address;
+        queued_data[1]    <= second_data;
+        queued_address[1] <= w4_address[1];
+      end
+      default: begin
+        queued_data[0]    <= queued_data[1];
+        queued_address[0] <= queued_address[1];
+        queued_data[1]    <= first_data;
+        queued_address[1] <= first_address;
+      end
+    endcase
+  end
+
+  assign rows_written_next = rows_written + {4'b0, row_write_next};
+  assign row_tag           = rows_made + {3'b0, w4_write_count};
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      row_write      <= 1'b0;
-      second_pending <= 1'b0;
+      row_write    <= 1'b0;
+      queued_rows  <= 2'd0;
+      rows_made    <= 5'd0;
+      rows_written <= 5'd0;
     end else begin
-      row_write      <= write_now_first | write_now_second | second_pending;
-      second_pending <= write_now_first & w4_write_second;
+      row_write    <= row_write_next;
+      queued_rows  <= 2'(row_load - {2'b0, row_write_next});
+      rows_made    <= row_tag;
+      rows_written <= rows_written_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    pending_address <= w4_second_address;
-    if (write_now_first) begin
-      row_data  <= slot_first;
-      row_bank  <= w4_first_address[6];
-      row_index <= w4_first_address[5:0];
-    end else if (write_now_second) begin
-      row_data  <= rotated;
-      row_bank  <= w4_second_address[6];
-      row_index <= w4_second_address[5:0];
-    end else begin
-      row_data  <= current;
-      row_bank  <= pending_address[6];
-      row_index <= pending_address[5:0];
-    end
-  end
-
-  // descriptor queue
-  desc_t      release_queue [4];
+  // Release queue. An entry leaves once the rows of its operation are written and, for a descriptor,
+  // once its reservation has been sent, so each descriptor follows both by at least one cycle. The two
+  // flags are set when the counters reach the entry's tags, which they do one step at a time, and stay
+  // set however far the counters run on.
+  desc_t      release_queue   [4];
+  logic [4:0] release_row_tag [4];
+  logic [3:0] release_written;
+  logic [3:0] release_reserved;
   logic [1:0] release_wr;
   logic [1:0] release_rd;
-  logic [2:0] release_used;
   desc_t      release_head;
   desc_t      push_first;
   desc_t      push_second;
-  logic [1:0] push_count;
-  logic       pop;
+  logic [1:0] slot_second;
 
   always_comb begin
     push_first  = w4_old_desc.is_desc ? w4_old_desc : w4_new_desc;
@@ -820,16 +969,53 @@ module pfv_walker #(
     end
   end
 
+  assign slot_second  = release_wr + 2'd1;
   assign release_head = release_queue[release_rd];
-  assign pop          = (release_used != 3'd0) & ~(release_head.second & second_pending);
+  assign pop          = (release_used != 3'd0)
+                      & release_written[release_rd]
+                      & (release_reserved[release_rd] | ~release_head.is_desc);
 
   always_ff @(posedge clk) begin
     if (push_count != 2'd0) begin
-      release_queue[release_wr] <= push_first;
+      release_queue[release_wr]   <= push_first;
+      release_row_tag[release_wr] <= row_tag;
     end
     if (push_count == 2'd2) begin
-      release_queue[release_wr + 2'd1] <= push_second;
+      release_queue[slot_second]   <= push_second;
+      release_row_tag[slot_second] <= row_tag;
     end
+  end
+
+  logic [3:0] sent_next;
+  logic [3:0] first_behind;
+  logic [3:0] second_behind;
+  logic [3:0] written_next;
+  logic [3:0] reserved_next;
+
+  // A descriptor can arrive one reservation late, when the operation that ends its record also starts
+  // the next one, so a new entry takes the sign of the difference and older entries wait for equality.
+  assign sent_next     = reserve_sent + {3'b0, reserve_send};
+  assign first_behind  = sent_next - push_first.ticket;
+  assign second_behind = sent_next - push_second.ticket;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      if ((push_count == 2'd2) & (2'(e) == slot_second)) begin
+        written_next[e]  = row_tag == rows_written_next;
+        reserved_next[e] = ~second_behind[3];
+      end else if ((push_count != 2'd0) & (2'(e) == release_wr)) begin
+        written_next[e]  = row_tag == rows_written_next;
+        reserved_next[e] = ~first_behind[3];
+      end else begin
+        written_next[e]  = release_written[e] | (release_row_tag[e] == rows_written_next);
+        reserved_next[e] = release_reserved[e] | (release_queue[e].ticket == sent_next);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_written  <= written_next;
+    release_reserved <= reserved_next;
   end
 
   // Closes leave two cycles after the packet's last descriptor, so the lane queues already show it
@@ -881,10 +1067,11 @@ module pfv_walker #(
                    & ~window_valid
                    & ~head_valid
                    & ~w4_valid
-                   & ~second_pending
+                   & (queued_rows == 2'd0)
                    & (release_used == 3'd0)
                    & ~close_delay
-                   & ~close_late;
+                   & ~close_late
+                   & (reserve_used == 3'd0);
     end
   end
 
