@@ -1,0 +1,61 @@
+{
+  "top": "pfv",
+  "files": [
+    "rtl/pfv_sync.sv",
+    "rtl/pfv_rst_sync.sv",
+    "rtl/pfv_icg.sv",
+    "rtl/pfv_sram_dfa.sv",
+    "rtl/pfv_sram_fbuf.sv",
+    "rtl/pfv_sram_rgt.sv",
+    "rtl/pfv_walker.sv",
+    "rtl/pfv_rgt.sv",
+    "rtl/pfv_fbuf.sv",
+    "rtl/pfv_dispatch.sv",
+    "rtl/pfv_lane.sv",
+    "rtl/pfv_merge.sv",
+    "rtl/pfv_ring_port.sv",
+    "rtl/pfv_ring.sv",
+    "rtl/pfv_mbist.sv",
+    "rtl/pfv_tap.sv",
+    "rtl/pfv.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0667, "target_ns": 1.0667},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0},
+    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false},
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "pfv_tb",
+    "files": ["tb/pfv_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=records",
+      "+test=framing",
+      "+test=order",
+      "+test=mix199",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_tap",
+      "+test=ring",
+      "+test=mbist",
+      "+test=stale"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/pfv_model.py",
+  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/pfv_func.sdc"]},
+  "goal": {"figure": "bench_stream_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
