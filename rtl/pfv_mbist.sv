@@ -193,13 +193,14 @@ module pfv_mbist #(
         QUIESCE: begin
           if (idle_q) begin
             clear_enable_q <= 1'b1;
-            active_q       <= 1'b1;
             state_q        <= CLEAR;
           end
         end
 
+        // Active rises on the edge that clears enable, so STATE never shows both
         CLEAR: begin
-          state_q <= SELECT;
+          active_q <= 1'b1;
+          state_q  <= SELECT;
         end
 
         SELECT: begin
