@@ -9,7 +9,7 @@ stages=$(readlink -f "${2:-build/synth/stages}")
 threads=${THREADS:-2}
 
 # eqcheck refuses a path through a link and inputs in its working folder
-work=${EQCHECK_DIR:-$(readlink -f build)/eqcheck}
+work=${EQUIV_DIR:-$(readlink -f build)/equivalence}
 rm -rf "$work"
 mkdir -p "$work/in"
 

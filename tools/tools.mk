@@ -25,3 +25,6 @@ sim = $(SIM) -f $(2) --top $(3) $(4) > $(1) 2>&1
 SIM_GATE = -nospecify
 SIM_LIBRARY = -v
 SIM_INCDIR = +incdir+
+
+# Equivalence (eqcheck) of a netlist with the RTL: $(EQUIV) NETLIST STAGES
+EQUIV = tools/eqcheck.sh
