@@ -1,10 +1,13 @@
-# Sailfish-PFV build: synthesis, floorplan and placement
+# Sailfish-PFV build: synthesis through routing, GDS and the hand-off views
 
 TOP = pfv
 BUILD = build
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SDC_FUNC ?= constraints/pfv_func.sdc
+SDC_SHIFT ?= constraints/pfv_shift.sdc
+SDC_MBIST ?= constraints/pfv_mbist.sdc
 SDC_SOURCES = $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))pfv_common.sdc)
+MODE_SDCS = $(SDC_SOURCES) $(SDC_SHIFT) $(SDC_MBIST)
 
 THREADS ?= 8
 # Lane count as the RTL sets it; reported only, never passed to synthesis
@@ -24,6 +27,13 @@ SLOW_LIBS = $(foreach vt,$(VT_NAMES), \
     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+# Fast-corner views of the same cells, for hold from the clock tree on
+FAST_LIBS = $(foreach vt,$(VT_NAMES), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
 MACROS = fakeram_256x128 fakeram7_64x256 fakeram7_128x64
 MACRO_LIBS = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -46,13 +56,31 @@ FLOOR_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
 LANES_DIR = $(BUILD)/lanes
 
-# Settings that the layout scripts read
-export PLATFORM_DIR THREADS TOP SDC_FUNC TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
-export SLOW_LIBS := $(SLOW_LIBS)
-export MACRO_LIBS := $(MACRO_LIBS)
-export FLOOR_DIR PLACE_DIR
+# From the clock tree on, the sequential views are run-time copies in which
+# a clock gate held open by case analysis (SE in scan shift) still passes
+# its rising edge. The kit's condition on that arc disables the gate's other
+# arcs in the timer, which then leaves every register behind it untimed.
+TIMING_LIB_DIR = $(BUILD)/liberty
+timing_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(TIMING_LIB_DIR)/$(notdir $(lib)),$(lib)))
+TIMING_SLOW_LIBS = $(call timing_libs,$(SLOW_LIBS))
+TIMING_FAST_LIBS = $(call timing_libs,$(FAST_LIBS))
+MENDED_LIBS = $(filter $(TIMING_LIB_DIR)/%,$(TIMING_SLOW_LIBS) $(TIMING_FAST_LIBS))
 
-.PHONY: all synth floorplan place lanes-check clean force
+CTS_DIR = $(BUILD)/cts
+ROUTE_DIR = $(BUILD)/route
+GDS_DIR = $(BUILD)/gds
+VIEWS_DIR = $(BUILD)/handoff
+
+# Settings that the layout scripts read
+export PLATFORM_DIR THREADS TOP SDC_FUNC SDC_SHIFT SDC_MBIST TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
+export SLOW_LIBS := $(SLOW_LIBS)
+export FAST_LIBS := $(FAST_LIBS)
+export TIMING_SLOW_LIBS := $(TIMING_SLOW_LIBS)
+export TIMING_FAST_LIBS := $(TIMING_FAST_LIBS)
+export MACRO_LIBS := $(MACRO_LIBS)
+export FLOOR_DIR PLACE_DIR CTS_DIR ROUTE_DIR VIEWS_DIR
+
+.PHONY: all synth floorplan place cts route upf gds views lanes-check clean force
 .DELETE_ON_ERROR:
 all: place
 
@@ -168,8 +196,119 @@ lanes-check: $(SYNTH_NETLIST)
 	    echo "LANES=$$lanes: $$(head -1 $$dir/plan.txt 2>/dev/null); $$(tail -1 $$dir/check.txt 2>/dev/null)"; \
 	done; exit $$status
 
+$(TIMING_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib | $(BUILD)/.exists
+	@mkdir -p $(dir $@)
+	@sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@.new
+	@test $$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $@.new) -lt $$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $<) \
+	    || { echo "no clock-gate arc mended in $<"; exit 1; }
+	@mv $@.new $@
+
+# Clock tree, with repair at both corners in every mode
+CTS_INPUTS = $(PLACE_DIR)/inputs.md5 $(MODE_SDCS) tools/tools.mk \
+    flow/cts.tcl flow/timing.tcl flow/clock_report.tcl flow/supply.tcl
+CTS_SETTINGS = $(TIMING_SLOW_LIBS) $(TIMING_FAST_LIBS) $(DONT_USE)
+CTS_DB = $(CTS_DIR)/$(TOP)_cts.odb
+
+cts: $(CTS_DB)
+
+$(CTS_DIR)/inputs.md5: force $(PLACE_DB)
+	$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(CTS_DB): $(CTS_DIR)/inputs.md5 $(MENDED_LIBS)
+	@echo "clock tree"
+	@$(call pnr,$(CTS_DIR)/cts.log,flow/cts.tcl) \
+	    || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	@cat $(CTS_DIR)/reports/clocks.rpt $(CTS_DIR)/reports/summary.txt
+
+# Routing, fill and timing on extracted wires
+ROUTE_INPUTS = $(CTS_DIR)/inputs.md5 tools/tools.mk flow/route.tcl
+ROUTE_DB = $(ROUTE_DIR)/$(TOP)_routed.odb
+ROUTE_DEF = $(ROUTE_DIR)/$(TOP)_routed.def
+
+route: $(ROUTE_DB)
+
+$(ROUTE_DIR)/inputs.md5: force $(CTS_DB)
+	$(call stamp,$(ROUTE_INPUTS),)
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.md5
+	@echo "routing"
+	@$(call pnr,$(ROUTE_DIR)/route.log,flow/route.tcl) \
+	    || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	@PICTURE_DEF=$(ROUTE_DEF) PICTURE_PNG=$(ROUTE_DIR)/$(TOP)_routed.png \
+	    $(call picture,$(ROUTE_DIR)/picture.log,flow/picture.tcl)
+	@cat $(ROUTE_DIR)/reports/clocks.rpt $(ROUTE_DIR)/reports/summary.txt
+
+# Power intent: the SRAM supply connections, by instance name, from the
+# floorplan database, checked against the grid's list
+UPF = constraints/pfv.upf
+UPF_SRAMS = $(BUILD)/upf/pfv_srams.upf
+export UPF_SRAMS
+
+upf: $(UPF_SRAMS)
+
+$(UPF_SRAMS): $(FLOOR_DB) flow/upf.tcl $(UPF)
+	@mkdir -p $(dir $@)
+	@$(call pnr,$(BUILD)/upf/upf.log,flow/upf.tcl) || { tail -20 $(BUILD)/upf/upf.log; exit 1; }
+	@tail -1 $(BUILD)/upf/upf.log
+
+# GDS: the routed DEF with the kit's cell layouts. The SRAMs have no layout
+# in the platform and stay black boxes.
+CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+STREAM_PYTHON = $(or $(PYTHON_EXE),python3)
+GDS = $(GDS_DIR)/$(TOP).gds
+
+gds: $(GDS)
+
+$(GDS_DIR)/inputs.md5: force $(ROUTE_DB)
+	$(call stamp,$(ROUTE_DIR)/inputs.md5 flow/stream.py,$(CELL_GDS) $(LAYOUT_TECH))
+
+$(GDS): $(GDS_DIR)/inputs.md5
+	@echo "GDS"
+	@$(STREAM_PYTHON) flow/stream.py --def $(ROUTE_DEF) --top $(TOP) --tech $(LAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	    --black-box $(MACROS) --out $@.new > $(GDS_DIR)/stream.log 2>&1 \
+	    || { tail -20 $(GDS_DIR)/stream.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(GDS_DIR)/stream.log
+
+# Hand-off views: abstract, netlist, Liberty and SPEF at each corner, each
+# mode's SDC and the GDS
+VIEW_CORNERS = SS FF
+VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(notdir $(UPF)) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+
+VIEWS_ABSTRACT = $(VIEWS_DIR)/$(TOP).lef
+
+views: $(VIEWS_ABSTRACT)
+
+$(VIEWS_DIR)/inputs.md5: force $(ROUTE_DB)
+	$(call stamp,$(ROUTE_DIR)/inputs.md5 $(MODE_SDCS) flow/views.tcl,$(VIEW_CORNERS))
+
+# Each corner's Liberty comes from a session of its own, and from an SDC
+# without the driving cell, which would count into every arc of the model
+$(VIEWS_ABSTRACT): $(VIEWS_DIR)/inputs.md5 $(GDS) $(UPF_SRAMS)
+	@echo "hand-off views"
+	@mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/model_sdc
+	@cp $(MODE_SDCS) $(VIEWS_DIR)/sdc/
+	@sed 's|^load_upf .*|load_upf $(notdir $(UPF_SRAMS))|' $(UPF) > $(VIEWS_DIR)/$(notdir $(UPF))
+	@cp $(UPF_SRAMS) $(VIEWS_DIR)/
+	@for sdc in $(SDC_SOURCES); do \
+	    sed '/^ *set_driving_cell /d' $$sdc > $(VIEWS_DIR)/model_sdc/$$(basename $$sdc) || exit 1; \
+	done
+	@for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/model_sdc/$(notdir $(SDC_FUNC)) \
+	        $(call pnr,$(VIEWS_DIR)/timing_$$corner.log,flow/views.tcl) \
+	        || { tail -20 $(VIEWS_DIR)/timing_$$corner.log; exit 1; }; \
+	done
+	@cp $(GDS) $(VIEWS_DIR)/$(TOP).gds
+	@$(call pnr,$(VIEWS_DIR)/abstract.log,flow/views.tcl) \
+	    || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+	@ls -l $(VIEWS) $(VIEWS_DIR)/sdc/*.sdc
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/lanes $(BUILD)/.exists
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
+	    $(BUILD)/liberty $(BUILD)/upf $(BUILD)/gds $(BUILD)/handoff $(BUILD)/lanes $(BUILD)/.exists
 
 # ----------------------------------------------------------------------------
 # The project's own sign-off scripts: scan shift, reset in four states, IR
@@ -255,3 +394,46 @@ SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
 
 targets:
 	@$(PYTHON) scripts/targets.py --netlist $(FINAL_NETLIST) --report $(SIGNOFF_REPORT)
+
+# The sign-off configuration feeds the grid at the bumps that the floorplan
+# derives. signoff/pfv.sources.toml is that list, committed; a moved outline
+# must be copied into it (make sources-update).
+SOURCES = signoff/$(TOP).sources.toml
+
+.PHONY: sources-check sources-update
+sources-check: $(FLOOR_DB)
+	@tail -n +2 $(FLOOR_DIR)/power_sources.toml > $(FLOOR_DIR)/sources.compare
+	@tail -n +2 $(SOURCES) | cmp -s - $(FLOOR_DIR)/sources.compare \
+	    || { echo "$(SOURCES) differs from the floorplan's bumps; run make sources-update"; exit 1; }
+	@echo "bump feed points in $(SOURCES) match the floorplan"
+
+sources-update: $(FLOOR_DB)
+	@{ echo "# Generated by flow/floorplan.py through make sources-update: one feed point a bump, on its own net's M9 strap"; \
+	    tail -n +2 $(FLOOR_DIR)/power_sources.toml; } > $(SOURCES)
+
+# ----------------------------------------------------------------------------
+# Continuous integration: the function checks, the flow through placement with
+# its check and the lane-count trials, equivalence of the placed netlist with
+# the RTL, and the early sign-off of the placed design. The two branches are
+# independent, so make -j2 runs them side by side.
+
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+CI_DIR = $(BUILD)/ci
+CI_CHECKS = lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-function ci-layout equivalence early
+
+ci: ci-function ci-layout
+
+ci-function: | $(BUILD)/.exists
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/function -j $(THREADS)
+
+ci-layout: place sources-check lanes-check equivalence early
+
+equivalence: $(PLACE_DB)
+	@mkdir -p $(CI_DIR)
+	EQUIV_DIR=$$(readlink -f $(CI_DIR))/equivalence THREADS=$(THREADS) \
+	    $(EQUIV) $(PLACE_DIR)/$(TOP)_placed.v $(SYNTH_DIR)/stages
+
+early: $(PLACE_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP)_placed.def --out $(CI_DIR)/early -j $(THREADS)

@@ -34,6 +34,9 @@ FBUF_CHANNEL = 20.0
 ROW_GAP = 15.0
 # Rows narrower than this beside a macro get no tap cell
 NARROW_ROWS = 14.0
+# Macros side by side stand this far apart: their M4 obstructions reach their
+# edges, and closer than the layer's spacing the router can't clear them
+MACRO_GAP = 1.08
 
 TAP_WIDTH = 0.108
 TAP_DISTANCE = 25.0
@@ -161,10 +164,10 @@ def place_buffers(height, row_span, dfa_h, fbuf_size, table_size):
     fbufs = [(west, y, "MY"), (east, y, "R0")]
     fbuf_channel = (west + fbuf_w, y, east, y + fbuf_h)
 
-    # the table banks stand back to back with the west bank, one above the other
-    x = snap_down(west - table_w, SITE_WIDTH)
+    # the table banks stand just west of the west bank, one above the other
+    x = snap_down(west - MACRO_GAP - table_w, SITE_WIDTH)
     upper = snap_down(y + fbuf_h - table_h, PIN_TRACK)
-    lower = snap_down(upper - table_h, PIN_TRACK)
+    lower = snap_down(upper - MACRO_GAP - table_h, PIN_TRACK)
     tables = [(x, upper, "R0"), (x, lower, "R0")]
     if x < 0 or lower < 0:
         fail("the table banks do not fit west of the field buffer")

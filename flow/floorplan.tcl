@@ -37,12 +37,13 @@ foreach name $sram_instances {
 }
 cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x 1.0 -halo_width_y 1.0
 
-# Pins on M4 at the west and east edges and M5 at the south edge
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
-
 # Power grid
 source [file dirname [info script]]/supply.tcl
 source [file dirname [info script]]/pdn.tcl
+
+# Pins on M4 at the west and east edges and M5 at the south edge, placed
+# after the grid so that no south pin lands on an M5 strap
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Scan flops in place of the plain ones
 source [file dirname [info script]]/scan.tcl

@@ -1,0 +1,29 @@
+# Power intent of the block pfv: one always-on domain on VDD and VSS
+upf_version 2.1
+
+# Domain
+create_power_domain PD_TOP -include_scope
+
+# Supply ports and nets
+create_supply_port VDD -direction in
+create_supply_port VSS -direction in
+create_supply_net VDD
+create_supply_net VSS
+connect_supply_net VDD -ports VDD
+connect_supply_net VSS -ports VSS
+
+# Primary supply of the domain
+create_supply_set SS_TOP -function {power VDD} -function {ground VSS}
+associate_supply_set SS_TOP -handle PD_TOP.primary
+
+# Port states: VDD at 0.7 V typical, never off
+add_port_state VDD -state {ON 0.7}
+add_port_state VSS -state {ON 0.0}
+
+# SRAM supply pins. Every SRAM's VDD and VSS pin is connected by its
+# instance name, one connect_supply_net each, and never by a pattern that
+# the tool matches implicitly ("Hard Macro and Top-Level Port Supply Intent
+# in UPF 2.1", sections 2.3 and 3.4). The instance names follow the lane
+# count, so the list is written at build time from the netlist, by the same
+# query that the power grid uses.
+load_upf build/upf/pfv_srams.upf
