@@ -1,0 +1,71 @@
+Runs
+====
+
+One row a run that decided something. Slack is at SS (0.63 V, 100 C) with 5%
+OCV and 32 ps setup uncertainty; hold is at FF after the clock tree. Area is
+standard-cell area without macros, taps or fill. A dash means the stage did
+not measure it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells, area (um2)
+     - record
+   * - first synthesis, 8 lanes
+     - b6068a5 (LANES 8)
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 68,715
+     - first-synthesis.rst
+   * - trial at 6 lanes
+     - 5de9623
+     - placement
+     - +58.2
+     - 0
+     - -
+     - -
+     - -
+     - 56,458, 10,170
+     - placement-trial.rst
+   * - scan outputs gated
+     - 1458e59
+     - placement
+     - +70.1
+     - 0
+     - -
+     - -
+     - -
+     - 56,458, 10,170
+     - placement-trial.rst
+   * - first full pass
+     - 2541082
+     - routed GDS, whole sign-off
+     - +129.6
+     - 0
+     - +7.0
+     - not read
+     - 0 router, 5 deck (M9.W.5)
+     - 56,458 synthesized
+     - first-full-signoff.rst
+   * - walker at one beat a cycle
+     - dfe9fbf
+     - placement
+     - +16.7
+     - 0
+     - -
+     - -
+     - -
+     - 60,985, 10,777
+     - walker-throughput.rst
