@@ -98,9 +98,13 @@ with a reason. Run names are the testbench runs listed in the specification
        while bank A drains. Its queue fills, and the walker waits for a
        hand-over that needs a record only the walker can write.
      - serious (deadlock)
-     - The walker reserves descriptor slots at the record start and waits
-       there only for the queues it needs. Lanes read either bank, so the
-       queues always drain.
+     - A kept record's lane mask waits in the walker's reservation queue
+       until every lane it names has room, and reservations are sent in
+       record order. The walker goes on placing records, and each
+       descriptor leaves only after its own reservation, matched by ticket,
+       so a full lane queue stops the walker a few records later, when its
+       release queue is full. Lanes read either bank, so the queues always
+       drain.
      - ``order``, checking that the stream resumes and every verdict matches
    * - R8
      - MBIST started through the TAP while packets flow. Lanes step March

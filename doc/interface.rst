@@ -225,8 +225,10 @@ starts costs k cycles. ``fs_ready`` is low in these cases:
 * while ``CONTROL.enable`` is 0
 * for a few cycles while a ring write to the rule-group table waits for the
   lookups in flight
-* while the walker waits at a record start for room in a lane's descriptor
-  queue or for a free field-buffer bank
+* while the walker waits at a record start for a free field-buffer bank, at
+  a record end for room in its row write queue, or at any beat for room in
+  its release queue, which fills a few records after a lane's descriptor
+  queue is full
 * while the order queue has fewer than eight free entries, for every beat and
   not only one with ``fs_sop``, because ``fs_ready`` is registered and cannot
   see ``fs_sop`` in advance

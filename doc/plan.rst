@@ -234,30 +234,134 @@ Field walker
        beat. Nothing else is in this loop. One record start is handled per
        cycle, so a beat with two starts takes two cycles.
    * - W3
-     - The record's table entry is taken, slots are reserved in the target
-       lanes' descriptor queues, and the record is placed in the buffer.
+     - The beat's table entry is taken, and one operation places the tail of
+       the open record and the head of a record that starts in the pass.
+       Only kept bytes are counted, which drops the bytes of uncovered
+       records. A kept record's lane mask enters the reservation queue, and
+       the row writes of the operation are decided here.
    * - W4
-     - Uncovered bytes are dropped, A to Z are folded to a to z when the
-       entry's fold flag is set, and the kept bytes are rotated into the
-       two-row staging register.
+     - A to Z are folded to a to z where the record's entry sets the fold
+       flag. The old tail and the new head are rotated to their own offsets
+       by two rotators and merged into up to three staging rows.
    * - W5
-     - Whole 256-bit rows are written, and descriptors and packet closes are
-       released in order.
+     - Whole 256-bit rows leave through the write queue, one a cycle.
+       Reservations are sent to the dispatch, and descriptors and packet
+       closes leave the release queue in order.
 
 The buffer holds a record's L bytes. Its length byte goes into the descriptor
 and is never stepped. A kept record starts a new row unless it fits in what is
 left of the current one, so a record of up to 32 bytes lies in one row, and a
 longer record starts on a row boundary and fills the rows that follow. The
-SRAM has no byte enables, so rows are written whole. The staging row is
-written when it fills and again whenever a record ends in it, so a finished
-record is never left in the staging register. A record of length 0, or one
-cut before any of its bytes, writes no row but still gets a descriptor, and
-its lanes report from the root state.
+SRAM has no byte enables, so rows are written whole. A record of length 0, or
+one cut before any of its bytes, writes no row but still gets a descriptor,
+and its lanes report from the root state.
 
-At each kept record's start the walker reserves one slot in the descriptor
-queue of every target lane. It waits there, never inside a record, until all
-of them have room. The descriptor becomes visible to the lanes no earlier than
-the cycle after the record's last row is written.
+Staging row k is the row k rows past the fill row. Row 0 keeps the bytes
+already staged below the fill offset. Because the old tail and the new head
+come from one beat, a new record starts at most two rows past the fill row.
+For example, with the fill offset at 20, a 15-byte tail fills row 0 and puts
+3 bytes into row 1. A 40-byte record that starts in the same beat does not fit
+behind them, so its 16 head bytes go to row 2. Row 0 is written when it fills
+or a record ends in it, and row 1 when a record ends in it. Row 2 is written
+only for a new record that the packet end cuts behind an old tail that crossed
+into row 1. In the example rows 0 and 1 are written and row 2 is staged. The
+row that holds the fill position after the operation stays in the staging
+register, and since a row is written whenever a record ends in it, a finished
+record never waits there.
+
+Every kept record reserves one slot in the descriptor queue of each lane that
+its entry names. W3 pushes the lane mask into the reservation queue when it
+places the record's start, and the walker sends the oldest reservation
+(``reserve_valid``, ``reserve_lanes``) once every named lane shows
+``credit_ok``. The dispatch counts a reservation in ``credit_ok`` only from
+the cycle after ``reserve_valid``, so a lane named by the reservation on the
+port waits one cycle more, and one lane gets at most one reservation every
+other cycle. Without a wait, ``reserve_valid`` rises two cycles after the
+cycle in which W3 placed the record's start. The walker meanwhile goes on
+placing records.
+
+Reservations leave in record order, and each descriptor must follow its own.
+Each kept record takes a 4-bit ticket, the number of reservations made up to
+and including its own (modulo 16), and carries it to the release queue. The
+walker counts the reservations sent, and a descriptor may leave once that
+count has reached its ticket. One operation can end a record and start the
+next, so the next record's reservation can be sent before the first record's
+descriptor enters the release queue. A new entry therefore compares by the
+sign of the difference, and an older entry waits until the count equals its
+ticket, which it does because the count moves one step at a time.
+
+.. list-table:: Walker queues
+   :header-rows: 1
+   :widths: 18 14 26 42
+
+   * - queue
+     - depth
+     - entry
+     - leaves
+   * - write queue
+     - 2 rows, behind the row output register
+     - row data, bank and row
+     - in the order of the staging rows, one a cycle. The field buffer
+       takes walker writes ahead of lane reads, so the queue drains one row
+       every cycle.
+   * - reservation queue
+     - 4
+     - lane mask of a kept record
+     - oldest first, once every named lane has ``credit_ok`` and none was
+       named by the previous cycle's reservation
+   * - release queue
+     - 4
+     - descriptor or packet close, with the operation's row count and the
+       record's ticket
+     - oldest first, at most one a cycle, once the rows of its operation are
+       written and, for a descriptor, its reservation has been sent
+
+A descriptor therefore reaches the dispatch at least one cycle after its
+record's last row write and after its reservation. A packet close rides on
+the last entry of its operation and reaches the merge (``pkt_close_count``)
+at least two cycles after the packet's last descriptor, so the lane queues
+already hold that descriptor when the merge sees the packet closed.
+
+Inside the walker only W3 waits, and the stages before it back up into the
+skid, which lowers ``fs_ready``. W3 has three holds.
+
+.. list-table:: W3 holds
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - hold
+     - applies to
+     - waits while
+   * - bank
+     - a kept record start
+     - the record would not fit in the current bank if it started two rows
+       past the fill row, and the other bank is not free
+   * - row
+     - a pass that ends a kept record and holds some of its bytes
+     - the rows queued plus those of the operation in W4 exceed two, or
+       exceed one when a kept record that the packet end cuts also starts
+       in the pass
+   * - release
+     - every pass, inside a record too
+     - the release queue, with the entries that W4 adds and less the one
+       that leaves in this cycle, holds more than two
+
+The bank hold takes the farthest start row, two rows past the fill row, so
+the exact fit check, which only chooses the bank, stays out of the hold. Only
+a pass that ends a kept record and holds some of its bytes can give two row
+writes, and only one that also starts a cut kept record can give three, so an
+operation with at most one write never waits for the write queue. The release
+hold leaves room for the two entries that one operation can add. It also
+keeps at most four reservations unsent (two descriptors in the release queue,
+the record that ends in W4 and the record placed now), which is the
+reservation queue's depth.
+
+A lane whose descriptor queue is full therefore does not stop the walker at
+the record start. Its reservation waits, the walker places the records that
+follow, and it stops a few records later when descriptors waiting for their
+reservations fill the release queue. The queue bounds rest on the hold
+conditions alone, and no testbench assertion checks the depth of the three
+queues.
 
 The walker also frames packets. It counts packet sequence numbers (8 bits,
 zero after a core reset, one more per opened packet) and reports opens and
@@ -802,10 +906,10 @@ bind. What limits the packet rate is the lane that steps the long record. Take
 every 32nd packet holding a 255-byte record and the others one-beat DNS
 queries. When the queries' labels go to other lanes than the long record, the
 block carries close to the offered rate. When they go to the same lane, that
-lane's 16-deep descriptor queue fills while it steps the long record, the
-walker waits at the next record start for that lane, and the block carries
-0.128 packets a cycle. Sequence numbers are 8 bits, twice the queue depth, so
-the merge never confuses two packets in flight.
+lane's 16-deep descriptor queue fills while it steps the long record. The
+next reservation for that lane waits, the walker stops a few records later,
+and the block carries 0.128 packets a cycle. Sequence numbers are 8 bits,
+twice the queue depth, so the merge never confuses two packets in flight.
 
 Match queue
 -----------
@@ -819,8 +923,9 @@ queued stops stepping, which leaves room for the records already past its
 last stage, and goes on once the merge has drained it, so no match is lost.
 The descriptor queue (also 16) bounds the lane's lead in records of any kind.
 When one lane steps a 255-byte record of the head packet, the other lanes can
-go on with later packets until one of these bounds is reached, and the walker
-then waits at that lane's next record start. The stall ends when the long
+go on with later packets until one of these bounds is reached. The walker's
+next reservation for that lane then waits, and the walker stops a few records
+later once its release queue is full. The stall ends when the long
 record finishes, since the lane that holds the head never waits on another
 lane.
 

@@ -11,9 +11,11 @@ both staging rows stalled for a cycle, and a one-cycle guard on descriptor
 credit blocked the lanes reserved in the previous cycle.
 
 The walker now drains its row writes through a short queue, which the field
-buffer's write priority empties one row a cycle, places a fresh-row record in
-the same cycle, and counts reservations that the dispatch has not yet
-reflected instead of guarding them. Commit dfe9fbf.
+buffer's write priority empties one row a cycle, and places a fresh-row record
+in the same cycle. Reservations wait in a queue of their own, so the walker
+goes on placing records while a lane is blocked, and each descriptor leaves
+only after its own reservation. The one-cycle guard stays, on the reservation
+at the head of that queue. Commit dfe9fbf.
 
 .. list-table::
    :header-rows: 1
