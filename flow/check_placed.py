@@ -436,17 +436,19 @@ def check_bumps(report, design, plan):
             half = width / dbu / 2
             ys = sorted(p[1] / dbu for p in points[:2])
             straps[net].append((x - half, x + half, ys[0], ys[1]))
+    expected = {net: len(plan.get("m9_offsets_um", {}).get(net, [0.0])) for net in ("VDD", "VSS")}
     faults = []
     for x, y, net in plan["bumps"]:
         pad = (x - 8, x + 8)
         for strap_net in ("VDD", "VSS"):
             under = [s for s in straps[strap_net] if s[0] >= pad[0] - 1e-3 and s[1] <= pad[1] + 1e-3 and s[2] <= y <= s[3]]
-            if len(under) != 1:
-                faults.append(f"bump ({x}, {y}) covers {len(under)} {strap_net} M9 straps")
+            if len(under) != expected[strap_net]:
+                faults.append(f"bump ({x}, {y}) covers {len(under)} {strap_net} M9 straps, not {expected[strap_net]}")
     report.add("bumps on M9", not faults,
                f"{len(plan['bumps'])} bumps, VDD {sum(1 for b in plan['bumps'] if b[2] == 'VDD')}, "
                f"VSS {sum(1 for b in plan['bumps'] if b[2] == 'VSS')}"
-               + (f"; {len(faults)} faults, first: {faults[0]}" if faults else "; each pad covers one strap of each net"))
+               + (f"; {len(faults)} faults, first: {faults[0]}" if faults
+                  else f"; each pad covers {expected['VDD']} VDD and {expected['VSS']} VSS straps"))
 
 
 def check_layers(report, design, flow_script):

@@ -44,9 +44,19 @@ TAP_DISTANCE = 25.0
 BUMP_PITCH = 50.0
 BUMP_OFFSET = 25.0
 PAD = 16.0
-# Gap between the VDD and VSS M9 straps under one pad
+# Gap between the VDD and VSS M9 straps under one pad, and their margin to
+# the pad's edge
 M9_GAP = 2.4
 M9_EDGE = 0.5
+# The deck's widest M9 line, and the spacing between straps of one net under
+# a pad: the technology LEF's 1 um between wide M9 lines, with room for the
+# grid's snap of each strap to a track. The grid drops a strap that stands
+# 1.2 um from one of the other net, so the two nets keep the wider gap above.
+M9_MAX_WIDTH = 2.0
+M9_WIDE_SPACING = 1.2
+# Feed points on a strap under a pad, spread over the pad's length, since the
+# pad contacts the strap all along it
+PAD_POINTS = 9
 
 
 def snap_down(value, step):
@@ -202,9 +212,13 @@ def worst_span(bump_rows, height):
 def strap_widths(bump_list, height):
     """Per-net widths of the north-south straps. A strap fed at one end and
     loaded along its length drops in proportion to its length squared over
-    its width, so M9 width scales with the square of each net's worst span.
-    M7 is held to 0.544 um, so the net with the longer span gets two M7
-    straps a pitch in place of a wider one."""
+    its width, so M9 width scales with the square of each net's worst span,
+    from one strap of the widest M9 line (2 um) for the shorter span. A net
+    that needs more gets several straps, and every strap of both nets lies
+    under each pad, VDD to the west and VSS to the east of the bump's centre;
+    where they don't fit, the net with several gives up width. M7 is held to
+    0.544 um, so the net with the longer span gets two M7 straps a pitch in
+    place of a wider one."""
     spans = {}
     for net in ("VDD", "VSS"):
         rows = {y for _, y, n in bump_list if n == net}
@@ -212,14 +226,66 @@ def strap_widths(bump_list, height):
             fail(f"no {net} bump lies wholly inside the outline")
         spans[net] = worst_span(rows, height)
     shortest = min(spans.values())
-    room = PAD / 2 - M9_GAP / 2 - M9_EDGE
     widths = {}
     for net, span in spans.items():
         scale = (span / shortest) ** 2
-        widths[("M9", net)] = min(snap(1.6 * scale, 0.08), snap_down(room, 0.08))
+        wanted = snap(M9_MAX_WIDTH * scale, 0.08)
+        count = math.ceil(wanted / M9_MAX_WIDTH - 1e-9)
+        widths[("M9", net)] = min(M9_MAX_WIDTH, snap(wanted / count, 0.08))
+        widths[("M9 straps", net)] = count
         widths[("M7", net)] = 0.544
         widths[("M7 straps", net)] = 1 if scale < 1.5 else 2
+
+    room = PAD - 2 * M9_EDGE - M9_GAP
+    counts = {net: widths[("M9 straps", net)] for net in spans}
+    spacings = sum(count - 1 for count in counts.values()) * M9_WIDE_SPACING
+    metal = sum(widths[("M9", net)] * count for net, count in counts.items())
+    several = max(counts, key=counts.get)
+    if metal + spacings > room + 1e-9:
+        others = sum(widths[("M9", net)] * count for net, count in counts.items() if net != several)
+        widths[("M9", several)] = snap_down((room - spacings - others) / counts[several], 0.08)
+        if widths[("M9", several)] <= 0:
+            fail("the M9 straps do not fit under a pad")
+
+    # Midway between the bump columns, where no pad lands, both nets take
+    # straps of the widest line as well: as many as each has under a pad, and
+    # at least two, so that they lie symmetric about the middle
+    for net in spans:
+        widths[("M9 between", net)] = max(2, counts[net])
     return spans, widths
+
+
+def m9_between(widths):
+    """Groups of M9 straps midway between bump columns, as (net, centre line
+    of the first from the midpoint, count): the net with more straps in the
+    middle, flanked by the other's halves."""
+    inner = max(("VDD", "VSS"), key=lambda net: widths[("M9 between", net)])
+    outer = "VSS" if inner == "VDD" else "VDD"
+    half = widths[("M9 between", outer)] // 2
+    straps = [outer] * half + [inner] * widths[("M9 between", inner)] + [outer] * half
+    gaps = [M9_WIDE_SPACING if a == b else M9_GAP for a, b in zip(straps, straps[1:])]
+    footprint = M9_MAX_WIDTH * len(straps) + sum(gaps)
+    groups = []
+    edge = -footprint / 2
+    for index, (net, gap) in enumerate(zip(straps, gaps + [0.0])):
+        if index == 0 or straps[index - 1] != net:
+            groups.append([net, round(edge + M9_MAX_WIDTH / 2, 3), 0])
+        groups[-1][2] += 1
+        edge += M9_MAX_WIDTH + gap
+    return groups
+
+
+def m9_offsets(widths):
+    """Centre lines of each net's M9 straps, from the bump's centre."""
+    straps = [(net, widths[("M9", net)]) for net in ("VDD", "VSS") for _ in range(widths[("M9 straps", net)])]
+    gaps = [M9_WIDE_SPACING if a == b else M9_GAP for (a, _), (b, _) in zip(straps, straps[1:])]
+    footprint = sum(w for _, w in straps) + sum(gaps)
+    offsets = {"VDD": [], "VSS": []}
+    edge = -footprint / 2
+    for (net, w), gap in zip(straps, gaps + [0.0]):
+        offsets[net].append(round(edge + w / 2, 3))
+        edge += w + gap
+    return offsets
 
 
 def tcl_list(items):
@@ -227,7 +293,7 @@ def tcl_list(items):
 
 
 def write_plan(path, args, width, height, placed, channels, fbuf_channel, pins,
-               spans, widths, m9_columns):
+               spans, widths, m9_columns, offsets):
     """The plan's sizes (sizes.tcl), then its commands (the file named)."""
     keepout = (width - KEEPOUT, height - KEEPOUT, width, height)
     sizes = [
@@ -241,11 +307,18 @@ def write_plan(path, args, width, height, placed, channels, fbuf_channel, pins,
         "set sram_instances " + tcl_list(tcl_list([name]) for name, *_ in placed),
         f"set bump_pitch {BUMP_PITCH}",
         "set m9_columns " + tcl_list(f"{x:.3f}" for x in m9_columns),
-        f"set m9_gap {M9_GAP}",
+        f"set m9_spacing {M9_WIDE_SPACING}",
     ]
+    for net, values in offsets.items():
+        sizes.append(f"set m9_offsets({net}) " + tcl_list(f"{v:.3f}" for v in values))
+    sizes.append("set m9_between " + tcl_list(tcl_list([net, f"{offset:.3f}", str(count)])
+                                              for net, offset, count in m9_between(widths)))
+    sizes.append(f"set m9_between_width {M9_MAX_WIDTH}")
     for (layer, net), value in sorted(widths.items()):
         if layer.endswith("straps"):
             sizes.append(f"set strap_count({layer.split()[0]},{net}) {value}")
+        elif layer.endswith("between"):
+            continue
         else:
             sizes.append(f"set strap_width({layer},{net}) {value:.3f}")
     sizes.append(f"# worst span to a bump row: VDD {spans['VDD']:.1f} um, VSS {spans['VSS']:.1f} um")
@@ -274,17 +347,17 @@ def write_plan(path, args, width, height, placed, channels, fbuf_channel, pins,
         out.write("\n".join(lines) + "\n")
 
 
-def write_sources(path, bump_list, widths):
-    """signoff power.sources: one point a bump, on its own net's M9 strap."""
+def write_sources(path, bump_list, offsets):
+    """signoff power.sources: points along each of its own net's M9 straps
+    under each pad, over the pad's length."""
     points = {"VDD": [], "VSS": []}
+    step = PAD / (PAD_POINTS - 1)
     for x, y, net in bump_list:
-        if net == "VDD":
-            centre = x - M9_GAP / 2 - widths[("M9", "VDD")] / 2
-        else:
-            centre = x + M9_GAP / 2 + widths[("M9", "VSS")] / 2
-        points[net].append(["M9", round(centre, 3), round(y, 3)])
+        for offset in offsets[net]:
+            for index in range(PAD_POINTS):
+                points[net].append(["M9", round(x + offset, 3), round(y - PAD / 2 + index * step, 3)])
     with open(path, "w") as out:
-        out.write("# Generated by flow/floorplan.py: one feed point a bump, on its own net's M9 strap\n")
+        out.write("# Generated by flow/floorplan.py: feed points along its own net's M9 straps under each pad\n")
         out.write("[power]\n")
         for net, items in points.items():
             out.write(f"sources.{net} = {json.dumps(items)}\n")
@@ -353,11 +426,12 @@ def main():
 
     bump_list = bumps(width, height)
     spans, widths = strap_widths(bump_list, height)
+    offsets = m9_offsets(widths)
     m9_columns = sorted({x for x, _, _ in bump_list})
 
     write_plan(args.tcl, args, width, height, placed, channels, fbuf_channel, pins,
-               spans, widths, m9_columns)
-    write_sources(args.sources, bump_list, widths)
+               spans, widths, m9_columns, offsets)
+    write_sources(args.sources, bump_list, offsets)
     summary = {
         "lanes": lanes,
         "width_um": width,
@@ -375,6 +449,8 @@ def main():
         "bumps": bump_list,
         "span_um": spans,
         "strap_width_um": {f"{layer},{net}": w for (layer, net), w in widths.items()},
+        "m9_offsets_um": offsets,
+        "m9_between_um": m9_between(widths),
     }
     with open(args.summary, "w") as out:
         json.dump(summary, out, indent=1)

@@ -15,7 +15,9 @@ set_voltage_domain -power VDD -ground VSS
 # Grid shaping: obstructions that cut the straps below M8 out of the
 # keep-out, and thin out M5 and M7 over the lane channels to one strap of
 # each net in a window at the middle of the channel. They are removed once
-# the grid is built.
+# the grid is built. The channels keep the full grid over their last 12 um at
+# the north edge, where each DFA's clock buffer sits farthest from the bumps
+# (the first routed layouts had their worst drop there).
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
 proc to_dbu {box} {
@@ -26,8 +28,10 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7} {
     lappend shaping [odb::dbObstruction_create $block [$tech findLayer $layer] {*}[to_dbu $keepout]]
 }
 set window 6.0
+set full_grid_north 12.0
 foreach channel $lane_channels {
     lassign $channel x0 y0 x1 y1
+    set y1 [expr {$y1 - $full_grid_north}]
     set middle [expr {($x0 + $x1) / 2}]
     foreach layer {M5 M7} {
         set layer [$tech findLayer $layer]
@@ -44,7 +48,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 and M9 run north to south, so the net whose bump rows lie farther
-# apart gets more strap width there: wider M9 straps, and twice the M7
+# apart gets more strap width there: more M9 straps, and twice the M7
 # straps, since M7 is at its widest
 set m7_pitch 10.8
 foreach net {VDD VSS} start {1.0 6.4} {
@@ -54,14 +58,27 @@ foreach net {VDD VSS} start {1.0 6.4} {
 }
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
-# M9 pairs under each bump column: VDD just west and VSS just east of the
-# bump's centre, so that a pad covers one strap of each (offsets are to a
-# strap's centre line)
+# M9 straps under each bump column, VDD to the west and VSS to the east of
+# the bump's centre, so that every pad covers the straps of both nets and
+# lands on its own net's (offsets are to a strap's centre line). No M9 line
+# may be wider than 2 um, so the net with the longer span has several.
+# One call takes all of a net's straps, since the grid drops a strap that a
+# call of its own puts this close to another of its net.
 set first [lindex $m9_columns 0]
-add_pdn_stripe -grid core -layer M9 -nets VDD -width $strap_width(M9,VDD) -pitch $bump_pitch \
-    -offset [expr {$first - $m9_gap / 2 - $strap_width(M9,VDD) / 2}]
-add_pdn_stripe -grid core -layer M9 -nets VSS -width $strap_width(M9,VSS) -pitch $bump_pitch \
-    -offset [expr {$first + $m9_gap / 2 + $strap_width(M9,VSS) / 2}]
+foreach net {VDD VSS} {
+    set offsets $m9_offsets($net)
+    add_pdn_stripe -grid core -layer M9 -nets [lrepeat [llength $offsets] $net] -width $strap_width(M9,$net) \
+        -spacing $m9_spacing -pitch $bump_pitch -offset [expr {$first + [lindex $offsets 0]}]
+}
+
+# Both nets also have straps midway between the bump columns, where no pad
+# lands
+set middle [expr {$first + $bump_pitch / 2}]
+foreach group $m9_between {
+    lassign $group net offset count
+    add_pdn_stripe -grid core -layer M9 -nets [lrepeat $count $net] -width $m9_between_width \
+        -spacing $m9_spacing -pitch $bump_pitch -offset [expr {$middle + $offset}]
+}
 
 # Vias; the cut pitches above M5 keep the via arrays to the deck's spacing
 add_pdn_connect -grid core -layers {M1 M2}
