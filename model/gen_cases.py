@@ -437,16 +437,87 @@ def balanced_stream(case, beats, lanes_types, uncovered, lengths, load, packet_b
         position += nbeats
 
 
+def record_room(size, record):
+    """How many records of the given length fit in a packet of size bytes, with the rest left for
+    records of 31 bytes or more."""
+    count = size // (record + 1)
+    while count and 0 < size - count * (record + 1) < 32:
+        count -= 1
+    return count
+
+
+def steady_stream(case, blocks, lanes_types, uncovered, packet_beats, lead_blocks):
+    """Blocks of 32 full beats in which every lane gets exactly one 32-byte record, so each lane is
+    offered one byte a beat over any whole number of blocks.
+
+    Every lane gets two records in each of the first lead_blocks blocks. The extra records stay
+    queued, so a record that lands a few beats later in its block than in the one before does not
+    leave its lane idle. Packets never cross a block, and no record is shorter than 31 bytes, so a
+    beat holds one record start at most.
+    """
+    rng = case.rng
+    record = 32
+    # lane order in a block, with lanes 0 to 5, which every build has, spread apart
+    order = [0, 6, 3, 8, 1, 7, 4, 9, 2, 5]
+    for block in range(blocks):
+        lanes = order * (2 if block < lead_blocks else 1)
+        for _ in range(100):
+            sizes = []
+            left = 32
+            while left:
+                nbeats = min(rng.randrange(*packet_beats), left)
+                if left - nbeats < packet_beats[0]:
+                    nbeats = left
+                sizes.append(nbeats)
+                left -= nbeats
+            rooms = [record_room(32 * nbeats, record) for nbeats in sizes]
+            if sum(rooms) >= len(lanes):
+                break
+        else:
+            raise AssertionError("%s: no packet sizes hold %d records in block %d" % (case.name, len(lanes), block))
+
+        # covered records shared out by packet size, then spread between fillers
+        placed = 0
+        done = 0
+        given = [0] * LANE_LIMIT
+        for number, nbeats in enumerate(sizes):
+            done += nbeats
+            share = round(len(lanes) * done / 32) - placed
+            count = min(rooms[number], max(share, len(lanes) - placed - sum(rooms[number + 1:])))
+            filler = 32 * nbeats - count * (record + 1)
+            pieces = min(max(count + 1, -(-filler // 256)), filler // 32)
+            lengths = []
+            if pieces:
+                lengths = [filler // pieces - 1] * pieces
+                for k in range(filler % pieces):
+                    lengths[k] += 1
+            records = []
+            for k in range(max(count, pieces)):
+                if k < pieces:
+                    records.append((rng.choice(uncovered), lengths[k], text(rng, lengths[k])))
+                if k < count:
+                    lane = lanes[placed]
+                    placed += 1
+                    given[lane] += record
+                    records.append((rng.choice(lanes_types[lane]), record, text(rng, record)))
+            if sum(length + 1 for _, length, _ in records) != 32 * nbeats:
+                raise AssertionError("%s: block %d has a packet that does not fill its beats" % (case.name, block))
+            case.packet(records)
+        if placed != len(lanes) or len(set(given)) != 1:
+            raise AssertionError("%s: block %d gives the lanes %r bytes" % (case.name, block, given))
+
+
 # Cases
 
 def case_workload():
-    """0 tables and enable; 1 the sustained stream."""
+    """0 tables and enable; 1 the sustained stream, one byte a beat for every lane."""
     case = Case("workload", 101)
     states = [5, 130, 197, 200, 206, 211, 214]
     types = standard_tables(case, list(range(LANE_LIMIT)), states, spare_roots=False)
     case.enable()
     case.segment()
-    balanced_stream(case, 3200, types["single"], types["uncovered"], (31, 120), 0.95, (3, 13))
+    # The testbench measures the last four fifths of the beats, which are then 80 whole blocks.
+    steady_stream(case, 100, types["single"], types["uncovered"], (3, 13), 2)
     case.segment()
     return case
 
