@@ -1142,24 +1142,57 @@ second VSS row (y = 175 um) would need an outline at least 183 um tall.
 Straps
 ------
 
-M9 straps run north to south in VDD and VSS pairs under each bump column, so
-that each pad covers one strap of each net and lands on its own net's strap.
-M8 straps cross them from west to east. M5 to M7 straps are sparser over the
-lane channels, which carry the step loops. Inside the keep-out M8 and M9 may
-pass, with no via below M8.
+M9 straps run north to south under each bump column, VDD to the west and VSS
+to the east of the bump's centre, so that each pad covers straps of both nets
+and lands on its own net's. More straps of both nets run midway between the
+columns, where no pad lands. M8 straps cross them from west to east. M5 to M7
+straps are sparser over the lane channels, which carry the step loops, except
+over the channels' northmost 12 um, where each DFA's clock buffer sits at the
+die's edge. Inside the keep-out M8 and M9 may pass, with no via below M8.
 
 Each net is sized for its own worst span, the longest distance from any point
 of the core to that net's nearest bump row. The drop along a strip fed from
 one side under an even load grows with the square of that span and falls with
 the strip's width.
 
-At the six-lane outline the worst span is 50 um for VDD and 100 um for VSS,
-whose only row lies 100 um from the north edge. The VSS span thus reaches the
+At the six-lane outline the worst span is 52 um for VDD and 102 um for VSS,
+whose only row lies 102 um from the north edge. The VSS span thus reaches the
 DFA row, which is also the heaviest load, and is twice VDD's. At equal strap
-width VSS would see about four times VDD's drop there, so its M9 strap would
-need four times VDD's 1.6 um. The pad leaves room for 6.24 um, and VSS also
-gets two M7 straps a pitch against one for VDD. The grid script holds the
-widths, and the drop is checked per net at every trial outline.
+width VSS would see about four times VDD's drop there, so it needs about four
+times VDD's M9 width. The deck allows no M9 line wider than 2 um, so a net
+that needs more gets several straps 1.2 um apart, and the two nets keep 2.4 um
+between them. The pad leaves room for one VDD strap of 2 um and four VSS
+straps of 1.68 um. Midway between the columns VDD has two straps and VSS four,
+all 2 um wide. VSS also gets two M7 straps a pitch against one for VDD. The
+floorplan script derives the counts and widths, and the grid script draws
+them.
+
+M9 has 0.4 ohm a square, so the pad's width counts. The pad contacts its
+straps over its whole length, and the sign-off configuration feeds each net
+at nine points along each own-net strap under every pad.
+
+.. list-table:: Static drop at the workload's power, limit 16.8 mV
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - grid
+     - VDD
+     - VSS
+   * - one 1.6 um VDD and one 5.92 um VSS strap under each pad, one feed point a bump
+     - 30.5 mV (4.36%)
+     - 17.4 mV (2.48%)
+   * - feed points along the straps, VSS straps split, two VSS straps between columns
+     - 15.2 mV (2.17%)
+     - 17.0 mV (2.43%)
+   * - as built, with VDD straps between the columns and the full grid at the channels' north end
+     - 13.3 mV (1.90%)
+     - 14.5 mV (2.07%)
+
+The first row is the whole sign-off run of the first full pass. The other
+two use the sign-off's power of the second layout and its solver on each
+routed layout. In the second the worst points were a DFA clock buffer at the
+north end of a lane channel (VSS) and a table SRAM midway between the VDD
+rows (VDD).
 
 IR limit and power
 ------------------
