@@ -1433,6 +1433,7 @@ module pfv_tb;
     int beats_at_active;
     int unanswered;
     bit active_seen;
+    real dfa_run_start;
     logic [63:0] value;
     logic [31:0] captured;
     bit answered;
@@ -1541,8 +1542,18 @@ module pfv_tb;
 
     // the DFA group alone clears every row, and the lanes then step on zero rows
     tap_mbist_control(4'b0011, 4'b0000);
+    dfa_run_start = $realtime;
+
+    // A start for the table group rises while the DFA rows are marched. The run must ignore it,
+    // or the table that segments 4 and 6 still use would be cleared as well.
+    tap_dr(4, 32'b0010, captured);
+    if (captured[3:0] !== 4'b0011) fail($sformatf("MBIST_CTRL captured %b, expected 0011", captured[3:0]));
+    tap_dr(4, 32'b1001, captured);
+    if (captured[3:0] !== 4'b0010) fail($sformatf("MBIST_CTRL captured %b, expected 0010", captured[3:0]));
+    if ($realtime - dfa_run_start > 2000.0 * clk_period)
+      fail("the second start rose too late to fall inside the DFA run, so that case went unchecked");
     tap_wait_mbist_done(60000.0, 1'b1);
-    tap_mbist_control(4'b0000, 4'b0011);
+    tap_mbist_control(4'b0000, 4'b1001);
     read_expect(ADDR_STATE, STATE_MBIST_DONE | STATE_OQ_EMPTY | STATE_WALKER_IDLE, "STATE after the DFA memory test");
     enable_stream(1'b1);
     ring_flush();
