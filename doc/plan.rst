@@ -1185,14 +1185,13 @@ at nine points along each own-net strap under every pad.
      - 15.2 mV (2.17%)
      - 17.0 mV (2.43%)
    * - as built, with VDD straps between the columns and the full grid at the channels' north end
-     - 13.3 mV (1.90%)
+     - 13.3 mV (1.91%)
      - 14.5 mV (2.07%)
 
-The first row is the whole sign-off run of the first full pass. The other
-two use the sign-off's power of the second layout and its solver on each
-routed layout. In the second the worst points were a DFA clock buffer at the
-north end of a lane channel (VSS) and a table SRAM midway between the VDD
-rows (VDD).
+The first and last rows are the whole sign-off runs of the first and second
+full passes, and the middle row a sign-off run of power and drop alone. In
+the middle row the worst points were a DFA clock buffer at the north end of a
+lane channel (VSS) and a table SRAM midway between the VDD rows (VDD).
 
 IR limit and power
 ------------------

@@ -69,3 +69,33 @@ not measure it.
      - -
      - 60,985, 10,777
      - walker-throughput.rst
+   * - grid variant A, no thinning over the lane channels
+     - 855450e
+     - routed
+     - +45.1 (flow)
+     - 0
+     - +7.2 (flow)
+     - 0
+     - 0 router
+     - 60,989 synthesized
+     - second-full-signoff.rst
+   * - grid variant B, full grid at the channels' north end
+     - 855450e
+     - routed
+     - +68.4 (flow)
+     - 0
+     - +8.3 (flow)
+     - 0
+     - 0 router
+     - 60,989 synthesized
+     - second-full-signoff.rst
+   * - second full pass, ``make signoff`` at e099e8d
+     - 855450e
+     - routed GDS, whole sign-off, SIGNOFF PASS
+     - +86.6
+     - 0
+     - +6.9
+     - 0
+     - 0 router, 0 deck
+     - 61,461 synthesized, 13,575
+     - second-full-signoff.rst, peak-workload.rst

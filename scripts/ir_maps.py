@@ -72,10 +72,13 @@ def read_bumps(path):
 
 
 def draw(net, rows, outline, keepout, bumps, ceiling_mv, path):
-    import matplotlib
+    try:
+        import matplotlib
+        import numpy as np
+    except ImportError as error:
+        raise CannotRun(f"cannot draw the maps: {error} (python3 -m pip install -r requirements.txt)")
     matplotlib.use("Agg")
     import matplotlib.pyplot as plt
-    import numpy as np
     from matplotlib.patches import Rectangle
 
     width, height = outline
@@ -169,7 +172,11 @@ def main():
         failed += result == "FAIL"
         lines.append(f"{net:<5} {len(rows):>7} {worst[3] * 1e3:>8.2f} {100 * worst[3] / SUPPLY_V:>7.2f} "
                      f"{scaled * 1e3:>9.2f} {share:>8.2f}  {result:<6}  {worst[0]} ({worst[1]:g}, {worst[2]:g})")
-        draw(net, rows, outline, keepout, bumps, ceiling_mv, out / f"{net}.png")
+        try:
+            draw(net, rows, outline, keepout, bumps, ceiling_mv, out / f"{net}.png")
+        except CannotRun as error:
+            print(f"ir maps: cannot run: {error}")
+            return 2
     lines.append("")
     lines.append(f"ir maps: {len(NETS) - failed} passed, {failed} failed")
     text = "\n".join(lines) + "\n"

@@ -1,0 +1,20 @@
+name,figure,value
+pfv,bench_lane_steps_per_cycle,5.998
+pfv,bench_r3_other_lanes_pkt_per_cycle,0.196
+pfv,bench_r3_same_lane_pkt_per_cycle,0.066
+pfv,bench_stream_gbps,239.93
+pfv,bench_window_end_ns,13376.3
+pfv,bench_window_start_ns,10644.8
+pfv,cell_area_um2,13575.3
+pfv,core_area_um2,43614
+pfv,die_area_um2,43614
+pfv,excepted_endpoints,2457
+pfv,exceptions,37
+pfv,hold_slack_ns,0.006913
+pfv,max_delays_ns,36.0667
+pfv,period_ns,1.0667
+pfv,power_mw,65.0397
+pfv,setup_slack_ns,0.086575
+pfv,synth_cells,61461
+pfv,timed_endpoints,140249
+pfv,wire_length_um,620296
