@@ -45,7 +45,7 @@
       "+test=mix199",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_tap",
+      "+test=reset_tap +ram_stuck1=170:77:g_lane[2].u_lane.u_dfa.u_ram +ram_stuck0=85:50:g_lane[5].u_lane.u_dfa.u_ram",
       "+test=ring",
       "+test=mbist",
       "+test=stale"

@@ -1286,7 +1286,11 @@ stream, and checks every verdict against the model. Its runs are listed below.
        stream running, and a frame after the idle bytes.
    * - ``reset_tap``
      - ``trst_n`` with ``tck`` stopped in Shift-DR, and an access in the
-       first ``tck`` cycle after.
+       first ``tck`` cycle after. Then an MBIST run of the DFA group with a
+       cell stuck at 1 in lane 2's SRAM and one stuck at 0 in lane 5's, which
+       the SRAM model plants by plusargs (``+ram_stuck1``, ``+ram_stuck0``).
+       Exactly those two fail bits must be set, a TAP reset must leave them,
+       and the next start must clear them.
    * - ``ring``
      - Writes to every space, reads of every register, frames for other
        blocks, frames dropped while a request is pending, lanes above

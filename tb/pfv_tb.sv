@@ -753,7 +753,8 @@ module pfv_tb;
     status = captured[15:0];
   endtask
 
-  task automatic tap_wait_mbist_done(input real limit_ns, input bit first_must_be_busy);
+  task automatic tap_wait_mbist_done(input real limit_ns, input bit first_must_be_busy,
+                                     input logic [15:0] fail_bits = 16'h0000);
     logic [15:0] status;
     real start;
     bit first;
@@ -772,8 +773,26 @@ module pfv_tb;
         return;
       end
     end
-    if (status[15:1] !== 15'h0) fail($sformatf("MBIST_STATUS %h: fail bits set", status));
+    if (status[15:1] !== fail_bits[15:1])
+      fail($sformatf("MBIST_STATUS %h, expected fail bits %h", status, {fail_bits[15:1], 1'b0}));
     info($sformatf("memory test done after %0.0f ns, status %h", $realtime - start, status));
+  endtask
+
+  // MBIST_STATUS fail bits of the faults that the run plants in DFA SRAMs
+  task automatic planted_fail_bits(output logic [15:0] bits);
+    string value;
+    int row;
+    int column;
+    int lane;
+    bits = 16'h0000;
+    if ($value$plusargs("ram_stuck1=%s", value)) begin
+      if ($sscanf(value, "%d:%d:g_lane[%d]", row, column, lane) == 3 && lane >= 0 && lane < lanes) bits[2 + lane] = 1'b1;
+      else fail({"ram_stuck1 names no DFA SRAM: ", value});
+    end
+    if ($value$plusargs("ram_stuck0=%s", value)) begin
+      if ($sscanf(value, "%d:%d:g_lane[%d]", row, column, lane) == 3 && lane >= 0 && lane < lanes) bits[2 + lane] = 1'b1;
+      else fail({"ram_stuck0 names no DFA SRAM: ", value});
+    end
   endtask
 
   // stream helpers
@@ -1304,6 +1323,8 @@ module pfv_tb;
 
   task automatic test_reset_tap();
     logic [31:0] captured;
+    logic [15:0] faults;
+    logic [15:0] status;
     bit out;
     bit out_enable;
     load_frames(0);
@@ -1366,6 +1387,24 @@ module pfv_tb;
     vd_mode = 0;
     check_core_counters();
     epilogue(0);
+
+    // DFA group, with any planted faults
+    planted_fail_bits(faults);
+    tap_mbist_control(4'b0011, 4'b0000);
+    tap_wait_mbist_done(60000.0, 1'b1, faults);
+    tap_mbist_control(4'b0000, 4'b0011);
+    read_expect(ADDR_STATE, STATE_MBIST_DONE | STATE_OQ_EMPTY | STATE_WALKER_IDLE, "STATE after the DFA memory test");
+
+    // the result survives a TAP reset
+    tap_reset_by_tms();
+    tap_mbist_status(status);
+    if (status !== (faults | 16'h0001))
+      fail($sformatf("MBIST_STATUS %h after a TAP reset, expected %h", status, faults | 16'h0001));
+
+    // the next start clears every fail bit
+    tap_mbist_control(4'b0101, 4'b0000);
+    tap_wait_mbist_done(60000.0, 1'b1);
+    tap_mbist_control(4'b0000, 4'b0101);
   endtask
 
   task automatic test_ring();

@@ -10,10 +10,57 @@ module fakeram_256x128 (
 
   logic [127:0] mem [256];
 
+  // Planted faults
+  // +ram_stuck1=ROW:BIT:INSTANCE makes one cell of that instance read 1 (+ram_stuck0 reads 0).
+  // Names are compared on their letters and digits alone, as a suffix of %m, because the netlists
+  // escape the generate names and may add a prefix to them.
+  int           stuck_one_row = -1;
+  int           stuck_zero_row = -1;
+  logic [127:0] stuck_one_mask = '0;
+  logic [127:0] stuck_zero_mask = '0;
+  string        path;
+  string        value;
+  string        target;
+  int           row;
+  int           column;
+
+  function automatic string letters_digits(input string name);
+    string kept = "";
+    for (int i = 0; i < name.len(); i++) begin
+      byte c = name.getc(i);
+      if ((c >= "a" && c <= "z") || (c >= "A" && c <= "Z") || (c >= "0" && c <= "9")) kept = {kept, string'(c)};
+    end
+    return kept;
+  endfunction
+
+  function automatic bit names_me(input string target);
+    string mine = letters_digits(path);
+    string wanted = letters_digits(target);
+    if (wanted.len() == 0 || wanted.len() > mine.len()) return 1'b0;
+    return mine.substr(mine.len() - wanted.len(), mine.len() - 1) == wanted;
+  endfunction
+
+  initial begin
+    path = $sformatf("%m");
+    if ($value$plusargs("ram_stuck1=%s", value) && $sscanf(value, "%d:%d:%s", row, column, target) == 3
+        && names_me(target)) begin
+      stuck_one_row = row;
+      stuck_one_mask[column] = 1'b1;
+      $display("INFO %s: row %0d bit %0d stuck at 1", path, row, column);
+    end
+    if ($value$plusargs("ram_stuck0=%s", value) && $sscanf(value, "%d:%d:%s", row, column, target) == 3
+        && names_me(target)) begin
+      stuck_zero_row = row;
+      stuck_zero_mask[column] = 1'b1;
+      $display("INFO %s: row %0d bit %0d stuck at 0", path, row, column);
+    end
+  end
+
   // A read during a write returns the old word, because both use the same edge.
   always_ff @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= mem[addr_in];
+      rd_out <= (mem[addr_in] | (int'(addr_in) == stuck_one_row ? stuck_one_mask : '0))
+                & ~(int'(addr_in) == stuck_zero_row ? stuck_zero_mask : '0);
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
