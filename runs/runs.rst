@@ -99,3 +99,13 @@ not measure it.
      - 0 router, 0 deck
      - 61,461 synthesized, 13,575
      - second-full-signoff.rst, peak-workload.rst
+   * - ``make signoff`` at 031ccb7, bench with planted SRAM faults
+     - 855450e
+     - routed GDS, whole sign-off, SIGNOFF PASS
+     - +86.6
+     - 0
+     - +6.9
+     - 0
+     - 0 router, 0 deck
+     - 61,461 synthesized, 13,575
+     - second-full-signoff.rst

@@ -106,6 +106,17 @@ the same run's voltage files.
 .. image:: images/ir_VDD_second_pass.png
    :width: 400
 
-Not covered here: the mutant survivors of this run's draw (one SRAM
-comparator, MBIST's start inside a run, a counter's bit 22 and two lane
-efficiency conditions) are discussed in the README.
+Five mutants survived this run's draw: lane 2's SRAM test comparator, an
+MBIST start inside a run, a counter's bit 22 and two lane efficiency
+conditions. The bench then got two checks. The mbist run raises another
+group's start inside a run, and the reset_tap run plants a stuck-at-1 cell in
+lane 2's DFA SRAM and a stuck-at-0 cell in lane 5's, which MBIST must report
+in exactly those lanes. Each check failed with its mutant applied by hand.
+
+``make signoff`` then ran again on a clean clone of commit 031ccb7, in 47
+minutes. It gave SIGNOFF PASS with the same figures as above. Coverage rose to
+99.67% of lines and 99.64% of branches, and mutants to 30 of 30 (all) and 17
+of 20 (control). The three control survivors are the counter's bit 22, which
+needs 4 million packets, and the two lane efficiency conditions, with which
+every bench figure stays the same. The project's scripts passed as before,
+the IR maps included.
