@@ -315,7 +315,7 @@ clean:
 # maps and the targets that the sign-off command does not measure. Each fails
 # when an input is missing.
 
-.PHONY: scan-sim reset-sim ir-maps targets
+.PHONY: scan-sim reset-sim ir-maps targets walker-bounds
 
 # Netlist for scan shift and the targets, the stage that writes it, and its
 # chain record
@@ -380,6 +380,28 @@ reset-sim: $(RESET_NETLIST) $(SIM_DIR)/cells.f
 	    fi; \
 	done; exit $$status
 
+# Every testbench run on the RTL with the walker's queue depths checked at
+# each cycle, since only the holds at W3 keep them in bounds
+BOUNDS_DIR = $(BUILD)/sim/walker_bounds
+
+walker-bounds: | $(BUILD)/.exists
+	@mkdir -p $(BOUNDS_DIR)
+	@printf '%s\n' $(RTL) $(wildcard sim/cells/*.sv) $(MACRO_MODELS) tb/pfv_tb.sv \
+	    tests/harness/pfv_walker_bounds.sv > $(BOUNDS_DIR)/files.f
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	    > $(BOUNDS_DIR)/runs.txt || { echo "walker-bounds: cannot read the runs from design.json"; exit 1; }
+	@test -s $(BOUNDS_DIR)/runs.txt || { echo "walker-bounds: no runs in design.json"; exit 1; }
+	@status=0; while read -r run; do \
+	    name=$$(echo "$$run" | sed 's/^+test=\([a-z0-9_]*\).*/\1/'); \
+	    $(call sim,$(BOUNDS_DIR)/$$name.log,$(BOUNDS_DIR)/files.f,pfv_tb,$$run); result=$$?; \
+	    echo "$$name: $$(grep -h '^walker queues:' $(BOUNDS_DIR)/$$name.log)"; \
+	    if [ $$result -ne 0 ] || ! grep -qx 'BENCH PASS' $(BOUNDS_DIR)/$$name.log \
+	        || ! grep -q '^walker queues:' $(BOUNDS_DIR)/$$name.log; then \
+	        grep -m3 -E 'ERROR|rror' $(BOUNDS_DIR)/$$name.log; \
+	        echo "walker-bounds: FAIL in $$name, see $(BOUNDS_DIR)/$$name.log"; status=1; \
+	    fi; \
+	done < $(BOUNDS_DIR)/runs.txt; exit $$status
+
 # Static IR-drop maps at 1.25 times the peak workload's power, from the
 # sign-off run's voltage files or those in IR_DIR
 IR_DIR ?= $(BUILD)/signoff/$(TOP)/ir
@@ -427,10 +449,11 @@ signoff: gds views
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
-# Continuous integration: the function checks, the flow through placement with
-# its check and the lane-count trials, equivalence of the placed netlist with
-# the RTL, and the early sign-off of the placed design. The two branches are
-# independent, so make -j2 runs them side by side.
+# Continuous integration: the function checks and the walker's queue bounds,
+# the flow through placement with its check and the lane-count trials,
+# equivalence of the placed netlist with the RTL, and the early sign-off of the
+# placed design. The two branches are independent, so make -j2 runs them side
+# by side.
 
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_DIR = $(BUILD)/ci
@@ -442,6 +465,7 @@ ci: ci-function ci-layout
 
 ci-function: | $(BUILD)/.exists
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/function -j $(THREADS)
+	$(MAKE) --no-print-directory walker-bounds
 
 ci-layout: place sources-check lanes-check equivalence early
 
