@@ -6,8 +6,10 @@ Before any design work the plan was reviewed, by reading only, by reviewers
 who had no part in it and were given only the requirements and the plan. They
 worked concrete cases through it and reported the faults they could show
 (R1 to R13). A second review then worked six further cases through the fixed
-plan (S1 to S6). Every row below was fixed in the specification or answered
-with a reason. Run names are the testbench runs listed in the specification
+plan (S1 to S6). The walker's later throughput change, which replaced the
+wait at each record start by reservation and release queues, was reviewed
+the same way from the plan alone (W1 to W4). Every row below was fixed in the
+specification or answered with a reason. Run names are the testbench runs listed in the specification
 (*Sailfish-PFV specification*, Verification).
 
 .. list-table::
@@ -224,6 +226,51 @@ with a reason. Run names are the testbench runs listed in the specification
        the controller stays in Test-Logic-Reset whichever edge comes first.
      - ``reset_tap``, with an access in the first ``tck`` cycle after the
        reset
+   * - W1
+     - Read as the plan stated it, the row hold counts the rows queued and
+       those of the operation in W4, but not those of an operation in W5. A
+       pass that ends record A in rows 0 and 1 and starts record B in row 2,
+       a pass that fills row 2, and a packet end that ends B in row 4 and
+       cuts record C in row 5 then put a third row into the two-row queue,
+       and a row is lost.
+     - serious (wrong verdict), in the plan's text
+     - No operation stands between W4 and the queue. The W4 operation's rows
+       enter the row output register and the queue at the end of its own
+       cycle, so the hold counts every row that is decided and not yet
+       written. The plan now says so. The queue depths had no check, so a
+       check now binds bounds on all three walker queues into the RTL for
+       every bench run. Every run stays within them, and reaches 4, 4 and 2
+       in most runs.
+     - ``make walker-bounds`` (in CI), every run
+   * - W2
+     - The plan put the same-lane rate of the order case at 0.128 packets a
+       cycle and the other-lane rate close to the offered rate. If every
+       long record goes to one lane, that lane steps 255 bytes for every 32
+       packets, which caps both at 32/255 = 0.125 packets a cycle, and lower
+       once the labels add their bytes.
+     - minor (documentation)
+     - The plan now derives the bound and gives the measured rates of the
+       ``order`` run, which turns the long record's lane every 32 packets.
+     - ``order`` (0.066 and 0.196 packets a cycle)
+   * - W3
+     - Back-to-back kept records for one lane, each a zero-length record in a
+       one-byte beat, let a reservation leave only every other cycle, so the
+       unsent reservations grow until the release hold stops the walker at
+       half a beat a cycle. The interface promised one beat a cycle for any
+       beat with at most one record start.
+     - minor (throughput)
+     - The interface now qualifies the promise. A lane takes one reservation
+       every other cycle, and such a stream is far from any workload the
+       requirements name.
+     - not covered by a run
+   * - W4
+     - The depths of the write, reservation and release queues rest on the
+       hold conditions alone, with no assertion, so an overflow would show
+       only as a wrong verdict.
+     - minor (verification)
+     - Bounds on all three are checked at every cycle of every bench run on
+       the RTL.
+     - ``make walker-bounds`` (in CI)
 
 The reviewers found the two one-cycle loops and the port budgets closing on
 paper, with the DFA step at about 650 ps of the 1,035 ps left after

@@ -217,8 +217,11 @@ A beat is transferred at a rising edge of ``clk`` where ``fs_valid`` and
 depend on any input in the same cycle. Once the sender raises ``fs_valid`` it
 holds the beat unchanged until it is taken. The block may hold ``fs_ready``
 low for any number of cycles. In steady state it takes one beat a cycle as
-long as each beat holds at most one record start, and a beat with k record
-starts costs k cycles. ``fs_ready`` is low in these cases:
+long as each beat holds at most one record start and no lane is named by
+kept records in consecutive beats, and a beat with k record starts costs k
+cycles. A lane takes one reservation every other cycle, so a run of beats
+that each start a kept record for the same lane is taken at one beat every
+other cycle once the walker's release queue is full. ``fs_ready`` is low in these cases:
 
 * while ``rst_n`` is low, from the moment it falls, and after the reset
   until ``CONTROL.enable`` is set

@@ -346,6 +346,12 @@ skid, which lowers ``fs_ready``. W3 has three holds.
      - the release queue, with the entries that W4 adds and less the one
        that leaves in this cycle, holds more than two
 
+No operation stands between W4 and the write queue. The rows of the
+operation in W4 enter the row output register and the queue at the end of
+that cycle, and the register sends one row a cycle. The row hold therefore
+counts every row that is decided and not yet written, and a pass with three
+writes finds at most one row ahead of it.
+
 The bank hold takes the farthest start row, two rows past the fill row, so
 the exact fit check, which only chooses the bank, stays out of the hold. Only
 a pass that ends a kept record and holds some of its bytes can give two row
@@ -904,12 +910,18 @@ maximum-length record needs.
 Behind a maximum-length record the order queue itself therefore does not
 bind. What limits the packet rate is the lane that steps the long record. Take
 every 32nd packet holding a 255-byte record and the others one-beat DNS
-queries. When the queries' labels go to other lanes than the long record, the
-block carries close to the offered rate. When they go to the same lane, that
-lane's 16-deep descriptor queue fills while it steps the long record. The
-next reservation for that lane waits, the walker stops a few records later,
-and the block carries 0.128 packets a cycle. Sequence numbers are 8 bits,
-twice the queue depth, so the merge never confuses two packets in flight.
+queries. If every long record goes to one lane, that lane steps 255 bytes for
+every 32 packets, so the block carries at most 32 / 255 = 0.125 packets a
+cycle. When the queries' labels go to the same lane their bytes add to it,
+which gives 32 / (255 + 31 x L) for L label bytes a query, and the lane's
+16-deep descriptor queue fills while it steps the long record. The next
+reservation for that lane then waits, and the walker stops a few records
+later. The ``order`` run turns the long record's lane from one group of 32
+packets to the next, so another lane can step the next long record. It
+measures 0.066 packets a cycle with the labels on the long record's lane and
+0.196 with them on other lanes (second full pass). Sequence numbers are 8
+bits, twice the queue depth, so the merge never confuses two packets in
+flight.
 
 Match queue
 -----------
