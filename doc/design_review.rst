@@ -272,6 +272,13 @@ specification or answered with a reason. Run names are the testbench runs listed
        the RTL.
      - ``make walker-bounds`` (in CI)
 
+The review of the walker change also asked nine questions where the plan's
+text could be built more than one way. Among them are whether an older
+release entry keeps its reservation once the count has passed its ticket (it
+does, by a flag), how two packet closes in one operation are counted, and
+whether a table write held by an MBIST start can stop the open packet. The
+first was checked against the RTL; the others were not.
+
 The reviewers found the two one-cycle loops and the port budgets closing on
 paper, with the DFA step at about 650 ps of the 1,035 ps left after
 uncertainty. The specification's own estimate of that loop is about
