@@ -8,7 +8,7 @@ worked concrete cases through it and reported the faults they could show
 (R1 to R13). A second review then worked six further cases through the fixed
 plan (S1 to S6). The walker's later throughput change, which replaced the
 wait at each record start by reservation and release queues, was reviewed
-the same way from the plan alone (W1 to W4). Every row below was fixed in the
+the same way from the plan alone (W1 to W5). Every row below was fixed in the
 specification or answered with a reason. Run names are the testbench runs listed in the specification
 (*Sailfish-PFV specification*, Verification).
 
@@ -263,6 +263,16 @@ specification or answered with a reason. Run names are the testbench runs listed
        every other cycle, and such a stream is far from any workload the
        requirements name.
      - not covered by a run
+   * - W5
+     - The interface said that a beat with k record starts costs k cycles.
+       Kept starts in one beat share its type and name the same lanes, so
+       their reservations leave every other cycle, and a stream of two kept
+       15-byte records a beat took 2.9 cycles a beat, with the release hold
+       on every third cycle.
+     - minor (throughput)
+     - The interface now gives about 2k - 1 cycles for k kept starts. The
+       peak workload has at most one record start a beat.
+     - not covered by a run
    * - W4
      - The depths of the write, reservation and release queues rest on the
        hold conditions alone, with no assertion, so an overflow would show
@@ -273,11 +283,17 @@ specification or answered with a reason. Run names are the testbench runs listed
      - ``make walker-bounds`` (in CI)
 
 The review of the walker change also asked nine questions where the plan's
-text could be built more than one way. Among them are whether an older
-release entry keeps its reservation once the count has passed its ticket (it
-does, by a flag), how two packet closes in one operation are counted, and
-whether a table write held by an MBIST start can stop the open packet. The
-first was checked against the RTL; the others were not.
+text could be built more than one way. All were answered from the RTL, with
+checks bound into scratch copies of it across every bench run and a
+walker-only stimulus, none of which is kept in the repository. Each release
+entry latches its reservation and its rows, one operation carries at most one
+packet close, lanes report a descriptor to the merge two cycles before its
+packet's close arrives, packet opens reach the order queue from W0 and leave
+four entries of the reserve spare, a table write held by an MBIST start never
+holds the walker, and the lane mask has exactly LANES bits. The bank hold
+also holds zero-length records and records that would fit in the current row,
+as the plan's hold table says, which costs throughput only. One answer showed
+the fault in row W5.
 
 The reviewers found the two one-cycle loops and the port budgets closing on
 paper, with the DFA step at about 650 ps of the 1,035 ps left after

@@ -218,10 +218,13 @@ depend on any input in the same cycle. Once the sender raises ``fs_valid`` it
 holds the beat unchanged until it is taken. The block may hold ``fs_ready``
 low for any number of cycles. In steady state it takes one beat a cycle as
 long as each beat holds at most one record start and no lane is named by
-kept records in consecutive beats, and a beat with k record starts costs k
-cycles. A lane takes one reservation every other cycle, so a run of beats
-that each start a kept record for the same lane is taken at one beat every
-other cycle once the walker's release queue is full. ``fs_ready`` is low in these cases:
+kept records in consecutive beats. A lane takes one reservation every other
+cycle, so a run of beats that each start a kept record for the same lane is
+taken at one beat every other cycle once the walker's release queue is full.
+A beat with k record starts costs k cycles when they are not kept. Kept
+starts in one beat share its ``fs_type`` and so name the same lanes, and a
+beat with k of them costs about 2k - 1 cycles (two kept 15-byte records a
+beat took 2.9 cycles a beat). ``fs_ready`` is low in these cases:
 
 * while ``rst_n`` is low, from the moment it falls, and after the reset
   until ``CONTROL.enable`` is set
