@@ -1032,13 +1032,16 @@ um\ :sup:`2` in all at six lanes.
 
     core area = (cells + taps + macros) / 0.53, width = sqrt(1.4 x core area)
 
-The first synthesis at six lanes has 10,170 um\ :sup:`2` of cells, and taps
-and end cells add about 130 um\ :sup:`2`. The core area is then about 42,570
-um\ :sup:`2` and the width 244.1 um. The nearest outline on the 2.16 um step
-is 244.08 x 174.96 um (1.395:1), which stands until RTL freeze.
+The first synthesis at six lanes had 10,170 um\ :sup:`2` of cells, which gave
+a first outline of 244.08 x 174.96 um. At RTL freeze the frozen design has
+10,799 um\ :sup:`2` of cells and 132 um\ :sup:`2` of taps and end cells, so
+the core area is about 43,760 um\ :sup:`2`. The outline on the 2.16 um step
+nearest it is 246.24 x 177.12 um (43,614 um\ :sup:`2`, 1.39:1, 53.2%). The
+specification holds the die area between 43,000 and 43,800 um\ :sup:`2`,
+which admits that grid step and keeps utilization between 53% and 54%.
 
 A facing pair of DFA macros with its channel is 2 x 16.72 + 16 = 49.4 um wide,
-so the three pairs at six lanes take 148.3 um of the 214.1 um that lie west
+so the three pairs at six lanes take 148.3 um of the 216.2 um that lie west
 of the 25 um keep-out and a 5 um gap. The floorplan script places every count
 from 6 to 10, and at 9 and 10 lanes the easternmost macros step down below the
 keep-out.
@@ -1087,12 +1090,12 @@ at R0. The placement follows the data flow.
 * The merge sits at the east edge below the keep-out.
 * The ring node, TAP and MBIST engine run along the south edge.
 
-At six lanes the DFA row occupies x = 16.4 to 197.5 um and y = 91.0 to
-175.0 um, with about 16 um between pairs, and leaves 16.6 um to spare before
-the gap west of the keep-out. The keep-out spans x = 219.08 to 244.08 um and
-y = 149.96 to 174.96 um. The field-buffer banks stand at y = 29.1 to 75.9 um,
-15 um below the DFA row, on either side of a 20 um channel at x = 96.9 to
-116.9 um under the middle of the row. The table banks stand one above the
+At six lanes the DFA row occupies x = 16.9 to 199.1 um and y = 93.12 to
+177.12 um, with about 16 um between pairs, and leaves 17.2 um to spare before
+the gap west of the keep-out. The keep-out spans x = 221.24 to 246.24 um and
+y = 152.12 to 177.12 um. The field-buffer banks stand at y = 31.3 to 78.1 um,
+15 um below the DFA row, on either side of a 20 um channel at x = 97.9 to
+118.0 um under the middle of the row. The table banks stand one above the
 other just west of them.
 
 Pins
@@ -1109,32 +1112,34 @@ Pins
    * - west
      - ``fs_*``
      - 290
-     - M4, M6, below the DFA row
+     - M4, below the DFA row
    * - east
      - ``vd_*``
      - 82
-     - M4, M6, below the keep-out
+     - M4, below the keep-out
    * - south
      - ``clk``, ``rst_n``, ``ring_*``, ``tck``, ``trst_n``, ``tms``,
        ``tdi``, ``tdo``, ``tdo_en``, ``scan_*``, ``test_mode``
      - 47
-     - M5, M7
+     - M5
    * - north
      - none
      - 0
      -
 
-The 290 west pins are spread over y = 5 to 86 um, below the DFA row, about
-0.28 um a pin, which two horizontal layers carry easily. The 82 east pins lie
-at y = 5 to 145 um, below the keep-out. Signals route on M1 to M7, and M8 and
+The 290 west pins are spread over y = 8.7 to 88.1 um, below the DFA row, about
+0.28 um a pin, which is nearly six M4 tracks. The 82 east pins lie
+at y = 79.5 to 118.1 um, below the keep-out. Signals route on M1 to M7, and M8 and
 M9 carry power only.
 
 Power plan
 ==========
 
 The block has one supply, VDD at 0.7 V at the typical corner, and ground VSS.
-It is hardened flat, so the whole IR limit belongs to its own grid and none is
-shared out to a lower level.
+It is hardened flat, so no part of the IR limit goes to a lower level. The
+drop is solved from ideal feed points at the bumps. The package and the
+chip's grid above the bumps add their own drop, so the chip gets what the
+block leaves of the 3% (*Sailfish-PFV integration notes*, IR budget).
 
 Bumps
 -----
@@ -1246,7 +1251,7 @@ Power intent
 The power intent has one domain. It connects the VDD and VSS pins of every
 SRAM by instance name, 2 x (``LANES`` + 4) = 20 connections, and the grid
 script does the same, with no pattern that could match them implicitly
-(*UPF 2.1 Hard Macro and Top-Level Port Supply Intent*, sections 2.3 and 3.4).
+(*Hard Macro and Top-Level Port Supply Intent in UPF 2.1*, sections 2.3 and 3.4).
 
 Verification
 ============
@@ -1348,3 +1353,5 @@ Targets
      - SLVT at most 28% of cells
    * - utilization
      - 53% at RTL freeze
+   * - die area
+     - 43,000 to 43,800 um\ :sup:`2` (``die_area_um2``)
