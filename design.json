@@ -45,9 +45,9 @@
       "+test=mix199",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_tap +ram_stuck1=170:77:g_lane[2].u_lane.u_dfa.u_ram +ram_stuck0=85:50:g_lane[5].u_lane.u_dfa.u_ram",
+      "+test=reset_tap +ram_stuck1=170:77:g_lane[2].u_lane.u_dfa.u_ram,100:41:u_rgt.g_bank[0].u_bank.u_ram +ram_stuck0=85:50:g_lane[5].u_lane.u_dfa.u_ram,37:207:u_fbuf.g_bank[1].u_bank.u_ram",
       "+test=ring",
-      "+test=mbist",
+      "+test=mbist +ram_stuck1=37:207:u_fbuf.g_bank[0].u_bank.u_ram +ram_stuck0=100:41:u_rgt.g_bank[1].u_bank.u_ram",
       "+test=stale"
     ]
   },

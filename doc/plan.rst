@@ -1303,11 +1303,14 @@ stream, and checks every verdict against the model. Its runs are listed below.
        stream running, and a frame after the idle bytes.
    * - ``reset_tap``
      - ``trst_n`` with ``tck`` stopped in Shift-DR, and an access in the
-       first ``tck`` cycle after. Then an MBIST run of the DFA group with a
-       cell stuck at 1 in lane 2's SRAM and one stuck at 0 in lane 5's, which
-       the SRAM model plants by plusargs (``+ram_stuck1``, ``+ram_stuck0``).
-       Exactly those two fail bits must be set, a TAP reset must leave them,
-       and the next start must clear them.
+       first ``tck`` cycle after. Then MBIST runs with four planted cells,
+       which the SRAM models take from plusargs (``+ram_stuck1`` and
+       ``+ram_stuck0``, each a list of row, bit and instance). Lane 2's DFA
+       SRAM has a cell stuck at 1 and lane 5's one stuck at 0, field-buffer
+       bank 1 has one stuck at 0 and table bank 0 one stuck at 1. The groups
+       are run one at a time and then all together, and each run must set
+       exactly the fail bits of its own groups' planted banks. A TAP reset
+       must leave the bits, and the next start must clear them.
    * - ``ring``
      - Writes to every space, reads of every register, frames for other
        blocks, frames dropped while a request is pending, lanes above
@@ -1316,7 +1319,13 @@ stream, and checks every verdict against the model. Its runs are listed below.
    * - ``mbist``
      - MBIST started through the TAP in mid-traffic, including a beat with
        ``fs_sop`` while a packet is still open, its status, no handshake
-       during the run, and verdicts after the tables are reloaded.
+       during the run, and verdicts after the tables are reloaded. This run
+       plants a cell stuck at 1 in field-buffer bank 0 and one stuck at 0 in
+       table bank 1, the other kind in the other bank from ``reset_tap``, so
+       that each of the two comparisons in a group must find a cell on its
+       own in one of the runs. No planted cell changes a verdict of either
+       run. The table cells lie in entry bits with no meaning, and the
+       field-buffer cells were each tried in their run at six seeds.
    * - ``stale``
      - Short records that share a row with a row already held by a lane,
        and banks refilled while a lane holds an old row.

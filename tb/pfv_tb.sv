@@ -778,21 +778,43 @@ module pfv_tb;
     info($sformatf("memory test done after %0.0f ns, status %h", $realtime - start, status));
   endtask
 
-  // MBIST_STATUS fail bits of the faults that the run plants in DFA SRAMs
-  task automatic planted_fail_bits(output logic [15:0] bits);
-    string value;
+  // MBIST_STATUS fail bits of the cells that the run plants, with their groups' masks
+  localparam logic [15:0] FAIL_DFA = 16'h0FFC;
+  localparam logic [15:0] FAIL_FBUF = 16'h3000;
+  localparam logic [15:0] FAIL_RGT = 16'hC000;
+
+  function automatic int fail_bit_of(input string entry);
     int row;
     int column;
-    int lane;
+    int index;
+    if ($sscanf(entry, "%d:%d:g_lane[%d].u_lane.u_dfa.u_ram", row, column, index) == 3 && index >= 0 && index < lanes)
+      return 2 + index;
+    if ($sscanf(entry, "%d:%d:u_fbuf.g_bank[%d].u_bank.u_ram", row, column, index) == 3 && index >= 0 && index < 2)
+      return 12 + index;
+    if ($sscanf(entry, "%d:%d:u_rgt.g_bank[%d].u_bank.u_ram", row, column, index) == 3 && index >= 0 && index < 2)
+      return 14 + index;
+    return -1;
+  endfunction
+
+  task automatic add_fail_bits(input string name, input string list, inout logic [15:0] bits);
+    string entry;
+    int from = 0;
+    int position;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list.getc(i) != ",") continue;
+      entry = list.substr(from, i - 1);
+      from = i + 1;
+      position = fail_bit_of(entry);
+      if (position < 0) fail($sformatf("%s names no SRAM that MBIST tests: %s", name, entry));
+      else bits[position] = 1'b1;
+    end
+  endtask
+
+  task automatic planted_fail_bits(output logic [15:0] bits);
+    string list;
     bits = 16'h0000;
-    if ($value$plusargs("ram_stuck1=%s", value)) begin
-      if ($sscanf(value, "%d:%d:g_lane[%d]", row, column, lane) == 3 && lane >= 0 && lane < lanes) bits[2 + lane] = 1'b1;
-      else fail({"ram_stuck1 names no DFA SRAM: ", value});
-    end
-    if ($value$plusargs("ram_stuck0=%s", value)) begin
-      if ($sscanf(value, "%d:%d:g_lane[%d]", row, column, lane) == 3 && lane >= 0 && lane < lanes) bits[2 + lane] = 1'b1;
-      else fail({"ram_stuck0 names no DFA SRAM: ", value});
-    end
+    if ($value$plusargs("ram_stuck1=%s", list)) add_fail_bits("ram_stuck1", list, bits);
+    if ($value$plusargs("ram_stuck0=%s", list)) add_fail_bits("ram_stuck0", list, bits);
   endtask
 
   // stream helpers
@@ -1388,23 +1410,37 @@ module pfv_tb;
     check_core_counters();
     epilogue(0);
 
-    // DFA group, with any planted faults
+    // The run must plant a cell in every group, or a broken comparator there would pass.
     planted_fail_bits(faults);
+    if ((faults & FAIL_DFA) == 0) fail("no cell planted in a DFA SRAM");
+    if ((faults & FAIL_FBUF) == 0) fail("no cell planted in a field-buffer bank");
+    if ((faults & FAIL_RGT) == 0) fail("no cell planted in a table bank");
+
+    // DFA group
     tap_mbist_control(4'b0011, 4'b0000);
-    tap_wait_mbist_done(60000.0, 1'b1, faults);
+    tap_wait_mbist_done(60000.0, 1'b1, faults & FAIL_DFA);
     tap_mbist_control(4'b0000, 4'b0011);
     read_expect(ADDR_STATE, STATE_MBIST_DONE | STATE_OQ_EMPTY | STATE_WALKER_IDLE, "STATE after the DFA memory test");
 
     // the result survives a TAP reset
     tap_reset_by_tms();
     tap_mbist_status(status);
-    if (status !== (faults | 16'h0001))
-      fail($sformatf("MBIST_STATUS %h after a TAP reset, expected %h", status, faults | 16'h0001));
+    if (status !== ((faults & FAIL_DFA) | 16'h0001))
+      fail($sformatf("MBIST_STATUS %h after a TAP reset, expected %h", status, (faults & FAIL_DFA) | 16'h0001));
 
-    // the next start clears every fail bit
+    // field-buffer group, then table group
+    // Each start clears the last run's bits, so only the group's own planted bank may read failed.
     tap_mbist_control(4'b0101, 4'b0000);
-    tap_wait_mbist_done(60000.0, 1'b1);
+    tap_wait_mbist_done(60000.0, 1'b1, faults & FAIL_FBUF);
     tap_mbist_control(4'b0000, 4'b0101);
+    tap_mbist_control(4'b1001, 4'b0000);
+    tap_wait_mbist_done(60000.0, 1'b1, faults & FAIL_RGT);
+    tap_mbist_control(4'b0000, 4'b1001);
+
+    // all three groups in one run
+    tap_mbist_control(4'b1111, 4'b0000);
+    tap_wait_mbist_done(60000.0, 1'b1, faults);
+    tap_mbist_control(4'b0000, 4'b1111);
   endtask
 
   task automatic test_ring();
@@ -1475,7 +1511,15 @@ module pfv_tb;
     real dfa_run_start;
     logic [63:0] value;
     logic [31:0] captured;
+    logic [15:0] faults;
     bit answered;
+
+    // A bank's checker compares reads against 0 and against 1. This run plants the other kind of cell
+    // from reset_tap's, in the other bank, so a broken comparison of either kind fails one of the runs.
+    planted_fail_bits(faults);
+    if ((faults & FAIL_FBUF) == 0) fail("no cell planted in a field-buffer bank");
+    if ((faults & FAIL_RGT) == 0) fail("no cell planted in a table bank");
+
     load_frames(0);
     ring_flush();
     vd_mode = 0;
@@ -1522,7 +1566,7 @@ module pfv_tb;
       check_frames_dropped("after the STATE reads during the memory test");
     end
     if (!active_seen) fail("STATE never showed the memory test active");
-    tap_wait_mbist_done(150000.0, active_seen);
+    tap_wait_mbist_done(150000.0, active_seen, faults);
     if (active_seen && (vd_ptr != verdicts_at_active || taken_beats != beats_at_active))
       fail($sformatf("%0d beats and %0d verdicts transferred during the memory test",
                      taken_beats - beats_at_active, vd_ptr - verdicts_at_active));
@@ -1563,7 +1607,7 @@ module pfv_tb;
 
     // an idle run on the field buffer alone leaves the tables in place
     tap_mbist_control(4'b0101, 4'b0000);
-    tap_wait_mbist_done(60000.0, 1'b0);
+    tap_wait_mbist_done(60000.0, 1'b0, faults & FAIL_FBUF);
     tap_mbist_control(4'b0000, 4'b0101);
     read_expect(ADDR_STATE, STATE_MBIST_DONE | STATE_OQ_EMPTY | STATE_WALKER_IDLE, "STATE after the second memory test");
 
@@ -1591,7 +1635,7 @@ module pfv_tb;
     if (captured[3:0] !== 4'b0010) fail($sformatf("MBIST_CTRL captured %b, expected 0010", captured[3:0]));
     if ($realtime - dfa_run_start > 2000.0 * clk_period)
       fail("the second start rose too late to fall inside the DFA run, so that case went unchecked");
-    tap_wait_mbist_done(60000.0, 1'b1);
+    tap_wait_mbist_done(60000.0, 1'b1, faults & FAIL_DFA);
     tap_mbist_control(4'b0000, 4'b1001);
     read_expect(ADDR_STATE, STATE_MBIST_DONE | STATE_OQ_EMPTY | STATE_WALKER_IDLE, "STATE after the DFA memory test");
     enable_stream(1'b1);

@@ -12,17 +12,15 @@ module fakeram_256x128 (
 
   // Planted faults
   // +ram_stuck1=ROW:BIT:INSTANCE makes one cell of that instance read 1 (+ram_stuck0 reads 0).
-  // Names are compared on their letters and digits alone, as a suffix of %m, because the netlists
-  // escape the generate names and may add a prefix to them.
+  // Cells in several instances are given as a list separated by commas, with at most one row of
+  // each kind in an instance. Names are compared on their letters and digits alone, as a suffix
+  // of %m, because the netlists escape the generate names and may add a prefix to them.
   int           stuck_one_row = -1;
   int           stuck_zero_row = -1;
   logic [127:0] stuck_one_mask = '0;
   logic [127:0] stuck_zero_mask = '0;
   string        path;
   string        value;
-  string        target;
-  int           row;
-  int           column;
 
   function automatic string letters_digits(input string name);
     string kept = "";
@@ -40,20 +38,34 @@ module fakeram_256x128 (
     return mine.substr(mine.len() - wanted.len(), mine.len() - 1) == wanted;
   endfunction
 
+  task automatic plant(input string list, input bit level);
+    string entry;
+    string target;
+    int    row;
+    int    column;
+    int    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list.getc(i) != ",") continue;
+      entry = list.substr(from, i - 1);
+      from = i + 1;
+      if ($sscanf(entry, "%d:%d:%s", row, column, target) != 3 || !names_me(target)) continue;
+      if (level) begin
+        if (stuck_one_row >= 0 && stuck_one_row != row) $error("%s: a second row stuck at 1", path);
+        stuck_one_row = row;
+        stuck_one_mask[column] = 1'b1;
+      end else begin
+        if (stuck_zero_row >= 0 && stuck_zero_row != row) $error("%s: a second row stuck at 0", path);
+        stuck_zero_row = row;
+        stuck_zero_mask[column] = 1'b1;
+      end
+      $display("INFO %s: row %0d bit %0d stuck at %0d", path, row, column, level);
+    end
+  endtask
+
   initial begin
     path = $sformatf("%m");
-    if ($value$plusargs("ram_stuck1=%s", value) && $sscanf(value, "%d:%d:%s", row, column, target) == 3
-        && names_me(target)) begin
-      stuck_one_row = row;
-      stuck_one_mask[column] = 1'b1;
-      $display("INFO %s: row %0d bit %0d stuck at 1", path, row, column);
-    end
-    if ($value$plusargs("ram_stuck0=%s", value) && $sscanf(value, "%d:%d:%s", row, column, target) == 3
-        && names_me(target)) begin
-      stuck_zero_row = row;
-      stuck_zero_mask[column] = 1'b1;
-      $display("INFO %s: row %0d bit %0d stuck at 0", path, row, column);
-    end
+    if ($value$plusargs("ram_stuck1=%s", value)) plant(value, 1'b1);
+    if ($value$plusargs("ram_stuck0=%s", value)) plant(value, 1'b0);
   end
 
   // A read during a write returns the old word, because both use the same edge.
