@@ -315,7 +315,7 @@ clean:
 # maps and the targets that the sign-off command does not measure. Each fails
 # when an input is missing.
 
-.PHONY: scan-sim reset-sim ir-maps targets walker-bounds
+.PHONY: scan-sim reset-sim ir-maps targets walker-bounds lane-steps
 
 # Netlist for scan shift and the targets, the stage that writes it, and its
 # chain record
@@ -402,6 +402,24 @@ walker-bounds: | $(BUILD)/.exists
 	    fi; \
 	done < $(BOUNDS_DIR)/runs.txt; exit $$status
 
+# The workload run on the RTL with a step counter bound into every lane. The
+# testbench sees the ports alone, so by itself it counts only the lane bytes in
+# the beats it offers.
+LANE_STEPS_DIR = $(BUILD)/sim/lane_steps
+LANE_STEPS_LOG = $(LANE_STEPS_DIR)/workload.log
+
+lane-steps: | $(BUILD)/.exists
+	@mkdir -p $(LANE_STEPS_DIR)
+	@printf '%s\n' $(RTL) $(wildcard sim/cells/*.sv) $(MACRO_MODELS) tb/pfv_tb.sv \
+	    tests/harness/pfv_lane_steps.sv > $(LANE_STEPS_DIR)/files.f
+	@$(call sim,$(LANE_STEPS_LOG),$(LANE_STEPS_DIR)/files.f,pfv_tb,+test=workload); result=$$?; \
+	grep -h '^FIGURE lane_' $(LANE_STEPS_LOG); \
+	if [ $$result -ne 0 ] || ! grep -qx 'BENCH PASS' $(LANE_STEPS_LOG) \
+	    || ! grep -q '^FIGURE lane_steps_per_cycle ' $(LANE_STEPS_LOG); then \
+	    grep -m3 -E 'ERROR|rror' $(LANE_STEPS_LOG); \
+	    echo "lane-steps: FAIL, see $(LANE_STEPS_LOG)"; exit 1; \
+	fi
+
 # Static IR-drop maps at 1.25 times the peak workload's power, from the
 # sign-off run's voltage files or those in IR_DIR
 IR_DIR ?= $(BUILD)/signoff/$(TOP)/ir
@@ -411,11 +429,9 @@ ir-maps:
 	@$(PYTHON) scripts/ir_maps.py --ir $(IR_DIR) --plan $(FLOOR_DIR)/plan.json \
 	    --sources $(FLOOR_DIR)/power_sources.toml --out $(IR_MAPS_DIR)
 
-# Targets from the final netlist and the sign-off run's report
-SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
-
-targets:
-	@$(PYTHON) scripts/targets.py --netlist $(FINAL_NETLIST) --report $(SIGNOFF_REPORT)
+# Targets from the final netlist and the lanes' counted steps
+targets: lane-steps
+	@$(PYTHON) scripts/targets.py --netlist $(FINAL_NETLIST) --lane-steps $(LANE_STEPS_LOG)
 
 # The sign-off configuration feeds the grid at the bumps that the floorplan
 # derives. signoff/pfv.sources.toml is that list, committed; a moved outline
@@ -449,11 +465,11 @@ signoff: gds views
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
-# Continuous integration: the function checks and the walker's queue bounds,
-# the flow through placement with its check and the lane-count trials,
-# equivalence of the placed netlist with the RTL, and the early sign-off of the
-# placed design. The two branches are independent, so make -j2 runs them side
-# by side.
+# Continuous integration: the function checks, the walker's queue bounds and
+# the lanes' counted steps, the flow through placement with its check and the
+# lane-count trials, equivalence of the placed netlist with the RTL, and the
+# early sign-off of the placed design. The two branches are independent, so
+# make -j2 runs them side by side.
 
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_DIR = $(BUILD)/ci
@@ -466,6 +482,7 @@ ci: ci-function ci-layout
 ci-function: | $(BUILD)/.exists
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/function -j $(THREADS)
 	$(MAKE) --no-print-directory walker-bounds
+	$(MAKE) --no-print-directory lane-steps
 
 ci-layout: place sources-check lanes-check equivalence early
 

@@ -262,7 +262,9 @@ specification or answered with a reason. Run names are the testbench runs listed
      - The interface now qualifies the promise. A lane takes one reservation
        every other cycle, and such a stream is far from any workload the
        requirements name.
-     - not covered by a run
+     - ``order``, asserting half a beat a cycle for one lane in every beat,
+       and one beat a cycle with the equal verdict latency of every lane
+       when the lane turns from beat to beat
    * - W5
      - The interface said that a beat with k record starts costs k cycles.
        Kept starts in one beat share its type and name the same lanes, so
@@ -272,7 +274,8 @@ specification or answered with a reason. Run names are the testbench runs listed
      - minor (throughput)
      - The interface now gives about 2k - 1 cycles for k kept starts. The
        peak workload has at most one record start a beat.
-     - not covered by a run
+     - ``order``, asserting 2k - 1 cycles a beat for two and three kept
+       starts a beat (1/3 and 1/5 beats a cycle)
    * - W4
      - The depths of the write, reservation and release queues rest on the
        hold conditions alone, with no assertion, so an overflow would show

@@ -223,8 +223,9 @@ cycle, so a run of beats that each start a kept record for the same lane is
 taken at one beat every other cycle once the walker's release queue is full.
 A beat with k record starts costs k cycles when they are not kept. Kept
 starts in one beat share its ``fs_type`` and so name the same lanes, and a
-beat with k of them costs about 2k - 1 cycles (two kept 15-byte records a
-beat took 2.9 cycles a beat). ``fs_ready`` is low in these cases:
+beat with k of them costs 2k - 1 cycles, or 2k when the next beat names one of
+the same lanes, as long as no lane falls behind (two kept starts a beat are
+taken at one beat every three cycles). ``fs_ready`` is low in these cases:
 
 * while ``rst_n`` is low, from the moment it falls, and after the reset
   until ``CONTROL.enable`` is set

@@ -1272,7 +1272,11 @@ stream, and checks every verdict against the model. Its runs are listed below.
      - The peak workload, 32 bytes a cycle with every lane stepping each
        cycle. It prints ``FIGURE stream_gbps`` for the accepted stream rate
        over its sustained window at ``+period_ns``, and its activity gives the
-       power.
+       power. Over the same window it prints the lane steps per cycle
+       (``lane_steps_per_cycle``) where a step counter is bound into every
+       lane, and otherwise says that they were not counted, together with the
+       lane bytes offered per cycle in the beats taken
+       (``lane_bytes_offered_per_cycle``).
    * - ``backpressure``
      - Random stalls on ``fs_valid`` and ``vd_ready``, including long stops
        of ``vd_ready`` that fill the order queue.
@@ -1288,8 +1292,8 @@ stream, and checks every verdict against the model. Its runs are listed below.
      - The order queue filling while a record is half written (32 verdicts in
        order), every 32nd packet with a 255-byte record among one-beat DNS
        queries (accepted packet rate), more short records for one lane in one
-       packet than its queue holds, and match queues filling while the head
-       packet waits on a long record.
+       packet than its queue holds, match queues filling while the head
+       packet waits on a long record, and the four start-rate streams below.
    * - ``mix199``
      - 199-byte records split two-and-one over the lanes, printing
        ``FIGURE stream_gbps``.
@@ -1330,6 +1334,79 @@ stream, and checks every verdict against the model. Its runs are listed below.
      - Short records that share a row with a row already held by a lane,
        and banks refilled while a lane holds an old row.
 
+The testbench sees the ports alone, so in the sign-off's runs, on the RTL and
+on netlists alike, the workload run reports its lane steps as not counted.
+``make lane-steps`` runs it on the RTL with a counter bound into every lane,
+which counts a step in each cycle that a lane's run stage hands a byte's class
+to its state loop. The lane-step target is judged on that count, never on the
+offered bytes, which a lane that falls behind still reaches while its queue
+absorbs the difference.
+
+Walker start rates
+------------------
+
+The ``order`` run ends with four streams that hold the walker at its
+reservation rate (review rows W3 and W5). Every beat carries k kept record
+starts. The starts in one beat share its ``fs_type`` and so name the same
+lane. The walker handles one start a cycle, and a lane takes one reservation
+every other cycle (`Field walker`_), so the k reservations of one beat leave
+over 2k - 1 cycles. If the next beat names another lane, its first reservation
+leaves in the cycle after, and a beat costs 2k - 1 cycles. If it names the same
+lane, that reservation waits one cycle more, and a beat costs 2k cycles. Once
+the reservation and release queues are full, the walker takes beats at exactly
+this rate. The words of the W5 streams are at most 3 bytes long and their
+lane turns over lanes 0 to 5, so no lane gets more than a third of a byte a
+cycle to step, and none limits the rate.
+
+.. list-table:: Start-rate streams of the ``order`` run
+   :header-rows: 1
+   :widths: 40 6 14 14 26
+
+   * - stream
+     - k
+     - next beat
+     - beats a cycle
+     - figure
+   * - zero-length records for lane 0, one-byte beats, 16 beats a packet
+     - 1
+     - same lane
+     - 1/2
+     - ``w3_one_lane_beats_per_cycle``
+   * - the same with the lane turning from beat to beat
+     - 1
+     - other lane
+     - 1
+     - ``w3_turning_lanes_beats_per_cycle``
+   * - two words a beat, 8 beats a packet
+     - 2
+     - other lane
+     - 1/3
+     - ``w5_two_starts_beats_per_cycle``
+   * - three words a beat, 8 beats a packet
+     - 3
+     - other lane
+     - 1/5
+     - ``w5_three_starts_beats_per_cycle``
+
+The rate is taken over the last four fifths of each stream's beats, from the
+cycle in which the first beat of that window is taken to the cycle of the
+last, and must lie within 1% of the derived rate. The window holds at least
+190 beats and 500 cycles, and the steady state repeats exactly, so only where
+the two ends of the window fall in the repeating pattern can move the measured
+rate, by a few cycles in 500 at most. One lost cycle in every packet moves it
+by 2.5% or more, and a beat of 2k cycles instead of 2k - 1 by 16% or more.
+
+In the turning stream every lane is idle when its record arrives. The lanes
+are copies of one module, so each packet's verdict follows the cycle in which
+its last beat is taken by the same number of cycles, whichever lane its last
+record names. The run checks this for every packet whose last beat lies in the
+window and prints the latency (``w3_turning_lanes_verdict_cycles``, 15 cycles
+at six lanes). Every verdict of the four streams is checked against the model,
+as in the other runs.
+
+Checks beside the runs
+----------------------
+
 The project's own scripts cover scan shift through every chain, a four-state
 reset simulation, utilization, keep-out, pin sides, macro orientation,
 routing layers, the SLVT share (at most 28% of cells), and IR maps at 1.25
@@ -1354,6 +1431,9 @@ Targets
        ``func``, ``shift`` and ``mbist``
    * - stream rate
      - ``stream_gbps`` at least 239 in the workload run
+   * - lane steps
+     - ``lane_steps_per_cycle`` at least 239/240 of the lane count (5.975 at
+       six lanes) in the workload run with a counter in every lane
    * - IR drop
      - 3% per rail at 1.25 times the workload's power (2.4% at its own)
    * - port budgets

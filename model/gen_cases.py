@@ -768,7 +768,9 @@ def r3_mix(case, types, label_lane):
 def case_order():
     """0 tables and enable; 1 R1 (bench holds vd_ready low); 2 R3 mix; 3 R7; 4 long lane 0
     record, then minimum packets for lane 1; 5 R3 with every query label on the long record's
-    lane; 6 R3 with no query label on it; 7 match queues filling behind a long record."""
+    lane; 6 R3 with no query label on it; 7 match queues filling behind a long record; 8 and 9
+    one kept start a beat for lane 0, then for a lane that turns from beat to beat (W3); 10 and 11
+    two and three kept starts a beat (W5)."""
     case = Case("order", 505)
     rng = case.rng
     types = order_tables(case)
@@ -828,6 +830,29 @@ def case_order():
                 records.append((types["single"][lane][n % 2], len(word), word))
             case.packet(records, widths=[len(word) + 1 for _, _, word in records])
     case.segment()
+
+    # W3: a zero-length record for lane 0 in every one-byte beat, then the same with the lane
+    # turning over lanes 0 to 5 from beat to beat
+    for turn in (False, True):
+        for number in range(40):
+            lanes = [(number * 16 + k) % 6 if turn else 0 for k in range(16)]
+            case.packet([(types["single"][lane][0], 0, b"") for lane in lanes], widths=[1])
+        case.segment()
+
+    # W5: k kept starts in every beat, all of its lane, the lane turning from beat to beat
+    for starts in (2, 3):
+        for number in range(40 if starts == 2 else 30):
+            records = []
+            for k in range(8):
+                lane = (number * 8 + k) % 6
+                word = rng.choice(types["words"][lane]).encode()[:3]
+                for _ in range(starts):
+                    records.append((types["single"][lane][0], len(word), word))
+            widths = []
+            for k in range(0, len(records), starts):
+                widths.append(sum(len(word) + 1 for _, _, word in records[k:k + starts]))
+            case.packet(records, widths=widths)
+        case.segment()
     return case
 
 

@@ -109,3 +109,13 @@ not measure it.
      - 0 router, 0 deck
      - 61,461 synthesized, 13,575
      - second-full-signoff.rst
+   * - lanes' counted steps and the walker start-rate streams
+     - 855450e
+     - bench (RTL), ``make lane-steps``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - lane-steps-and-start-rates.rst

@@ -2,11 +2,10 @@
 """The specification's targets that neither the sign-off command nor the placement check measures.
 
 Exits 0 when every target is met, 1 when one is missed and 2 when a netlist,
-report or figure is missing or cannot be read.
+log or figure is missing or cannot be read.
 """
 
 import argparse
-import json
 import re
 import sys
 from collections import Counter
@@ -15,8 +14,11 @@ SLVT_SHARE = 28.0
 LANES = (6, 10)
 DFA = "fakeram_256x128"
 # Steps per cycle over all lanes in the peak workload, as a share of the lane
-# count. It takes the stream goal's own margin (239 of 240 Gb/s).
+# count. It takes the stream goal's own margin (239 of 240 Gb/s). The figure is
+# the lanes' own count from the run with a counter bound into each lane, never
+# the testbench's offered load, which a lane that falls behind still reaches.
 STEP_SHARE = 239.0 / 240.0
+STEP_FIGURE = "lane_steps_per_cycle"
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 
@@ -41,27 +43,32 @@ def count_masters(path):
     return masters
 
 
-def read_figures(path):
+def run_figure(path, name):
+    """A FIGURE line of a testbench log whose run passed."""
     try:
-        report = json.load(open(path))
-        return report["figures"]
+        lines = open(path).read().splitlines()
     except OSError as error:
         raise CannotRun(f"cannot read {path}: {error.strerror}")
-    except (ValueError, KeyError, TypeError) as error:
-        raise CannotRun(f"{path} is no sign-off report: {error}")
-
-
-def figure(figures, name, path):
-    value = figures.get(name)
-    if not isinstance(value, (int, float)):
-        raise CannotRun(f"{path} has no figure {name}")
-    return float(value)
+    if "BENCH PASS" not in lines or "BENCH FAIL" in lines:
+        raise CannotRun(f"{path} is no passing testbench run")
+    values = []
+    for line in lines:
+        words = line.split()
+        if len(words) >= 2 and words[0] == "FIGURE" and words[1] == name:
+            try:
+                values.append(float(words[2]))
+            except (IndexError, ValueError):
+                raise CannotRun(f"{path}: unreadable line '{line}'")
+    if len(values) != 1:
+        raise CannotRun(f"{path} has {len(values)} FIGURE lines {name}, expected one")
+    return values[0]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="the flow's final netlist")
-    parser.add_argument("--report", required=True, help="report.json of a sign-off run with the bench")
+    parser.add_argument("--lane-steps", required=True,
+                        help="log of the workload run with a step counter in every lane (make lane-steps)")
     args = parser.parse_args()
 
     rows = []
@@ -81,11 +88,10 @@ def main():
         rows.append(("automaton lanes", f"{LANES[0]} to {LANES[1]}", f"{lanes} ({DFA})",
                      args.netlist, LANES[0] <= lanes <= LANES[1]))
 
-        figures = read_figures(args.report)
-        steps = figure(figures, "bench_lane_steps_per_cycle", args.report)
+        steps = run_figure(args.lane_steps, STEP_FIGURE)
         floor = STEP_SHARE * lanes
         rows.append(("peak workload lane steps", f">= {floor:.3f} a cycle", f"{steps:.3f} a cycle",
-                     args.report, lanes > 0 and steps >= floor))
+                     args.lane_steps, lanes > 0 and steps >= floor))
     except CannotRun as error:
         for row in rows:
             print(f"{'PASS' if row[4] else 'FAIL':<5} {row[0]:<26} {row[1]:<20} {row[2]}")

@@ -234,6 +234,29 @@ module pfv_tb;
     end
   endtask
 
+  // Lane steps. Only a probe bound into the lanes (make lane-steps) counts them, because the
+  // testbench itself sees the ports alone.
+  bit lane_probed [16];
+  longint lane_steps [16];
+  longint steps_at_take [MAX_BEATS];
+  longint take_cycle [MAX_BEATS];
+  longint clk_cycles = 0;
+
+  always @(posedge clk) clk_cycles++;
+
+  function automatic bit lanes_probed();
+    for (int lane = 0; lane < lanes; lane++)
+      if (!lane_probed[lane]) return 1'b0;
+    return lanes > 0;
+  endfunction
+
+  function automatic longint lane_steps_now();
+    longint total;
+    total = 0;
+    for (int lane = 0; lane < 16; lane++) total += lane_steps[lane];
+    return total;
+  endfunction
+
   // field stream source
   int drv_ptr = 0;
   int drv_end = 0;
@@ -281,7 +304,11 @@ module pfv_tb;
     if (fs_valid === 1'b1 && fs_ready === 1'b1) begin
       if (rst_n !== 1'b1) fail("beat taken while rst_n is low");
       if (ready_must_be_low) fail($sformatf("beat %0d taken while the stream must be stopped", drv_ptr));
-      if (drv_ptr < MAX_BEATS) take_time[drv_ptr] = $realtime;
+      if (drv_ptr < MAX_BEATS) begin
+        take_time[drv_ptr] = $realtime;
+        take_cycle[drv_ptr] = clk_cycles;
+        steps_at_take[drv_ptr] = lane_steps_now();
+      end
       if (taken_beats == 0) first_take_time = $realtime;
       last_take_time = $realtime;
       taken_beats++;
@@ -352,6 +379,7 @@ module pfv_tb;
   int alt_main_count = 0;
   int alt_other_count = 0;
   real last_verdict_time = 0.0;
+  longint verdict_cycle [MAX_VERDICTS];
   bit stall_prev = 1'b0;
   logic [63:0] stall_match;
   logic [15:0] stall_flow;
@@ -395,6 +423,7 @@ module pfv_tb;
     end else if (vd_match !== expected) begin
       fail($sformatf("verdict %0d flow %h: match %h, expected %h", vd_ptr, vd_flow, vd_match, expected));
     end
+    if (vd_ptr < MAX_VERDICTS) verdict_cycle[vd_ptr] = clk_cycles;
     vd_ptr++;
     last_verdict_time = $realtime;
   endtask
@@ -889,11 +918,12 @@ module pfv_tb;
     return real'(bytes) * 8.0 / (take_time[last] - take_time[first]);
   endfunction
 
-  function automatic real lane_steps_per_cycle(input int first, input int last, input real span_ns);
-    longint steps;
-    steps = 0;
-    for (int i = first; i <= last; i++) steps += beat_lane_bytes(i);
-    return real'(steps) / (span_ns / clk_period);
+  // lane bytes in the beats taken, which the lanes are offered and need not have stepped yet
+  function automatic real lane_bytes_per_cycle(input int first, input int last, input real span_ns);
+    longint bytes;
+    bytes = 0;
+    for (int i = first; i <= last; i++) bytes += beat_lane_bytes(i);
+    return real'(bytes) / (span_ns / clk_period);
   endfunction
 
   // resets at random phases
@@ -992,8 +1022,9 @@ module pfv_tb;
     int last;
     int window_first;
     real gbps;
-    real steps;
     real span;
+    real cycles;
+    longint offered;
     load_frames(0);
     ring_flush();
     vd_mode = 0;
@@ -1004,12 +1035,19 @@ module pfv_tb;
     if (drv_ptr == end_beat(1)) begin
       span = take_time[last] - take_time[window_first];
       gbps = rate_gbps(window_first, last);
-      steps = lane_steps_per_cycle(window_first + 1, last, span);
-      info($sformatf("sustained window beats %0d to %0d, %0.1f ns", window_first, last, span));
+      cycles = real'(take_cycle[last] - take_cycle[window_first]);
+      offered = 0;
+      for (int i = window_first + 1; i <= last; i++) offered += beat_lane_bytes(i);
+      info($sformatf("sustained window beats %0d to %0d, %0.1f ns, %0.0f cycles", window_first, last, span, cycles));
       $display("FIGURE window_start_ns %0.1f", take_time[window_first]);
       $display("FIGURE window_end_ns %0.1f", take_time[last]);
       $display("FIGURE stream_gbps %0.2f", gbps);
-      $display("FIGURE lane_steps_per_cycle %0.3f", steps);
+      $display("FIGURE lane_bytes_offered_per_cycle %0.3f", real'(offered) / cycles);
+      if (lanes_probed()) begin
+        info($sformatf("%0d lane steps counted in the window", steps_at_take[last] - steps_at_take[window_first]));
+        $display("FIGURE lane_steps_per_cycle %0.3f", real'(steps_at_take[last] - steps_at_take[window_first]) / cycles);
+      end else
+        info("lane steps not counted: no probe is bound into the lanes of this build");
       info($sformatf("whole run %0.2f Gb/s, %0d verdicts", rate_gbps(first, last), vd_ptr - first_verdict(1)));
     end
     check_core_counters();
@@ -1061,7 +1099,7 @@ module pfv_tb;
       run_segment(segment);
       span = last_verdict_time - take_time[first_beat(segment)];
       info($sformatf("packed %0d-byte records: %0.3f lane steps per cycle at LANES = %0d, stream %0.2f Gb/s",
-                     sizes[segment - 2], lane_steps_per_cycle(first_beat(segment), end_beat(segment) - 1, span),
+                     sizes[segment - 2], lane_bytes_per_cycle(first_beat(segment), end_beat(segment) - 1, span),
                      lanes, rate_gbps(first_beat(segment), end_beat(segment) - 1)));
       check_core_counters();
     end
@@ -1146,7 +1184,82 @@ module pfv_tb;
     // match queues filling while the head packet waits on a long record
     run_segment(7);
     check_core_counters();
+
+    // W3: a kept start for lane 0 in every beat, then for a lane that turns from beat to beat
+    start_rate_run(8, "w3_one_lane", 1, 1'b1);
+    start_rate_run(9, "w3_turning_lanes", 1, 1'b0);
+    same_latency_check(9, "w3_turning_lanes");
+
+    // W5: two and three kept starts in every beat, the lane turning from beat to beat
+    start_rate_run(10, "w5_two_starts", 2, 1'b0);
+    start_rate_run(11, "w5_three_starts", 3, 1'b0);
     epilogue(0);
+  endtask
+
+  // Accepted beats a cycle of a stream whose beats each hold the given number of kept starts, all
+  // naming one lane, measured over the last four fifths of the segment's beats. A beat costs
+  // 2k - 1 cycles, and one more when the next beat names the same lane.
+  localparam real START_RATE_TOLERANCE = 0.01;
+
+  task automatic start_rate_run(input int segment, input string name, input int starts, input bit one_lane);
+    int first;
+    int last;
+    real expected;
+    real rate;
+    run_segment(segment);
+    check_core_counters();
+    first = first_beat(segment) + (end_beat(segment) - first_beat(segment)) / 5;
+    last = end_beat(segment) - 1;
+    if (drv_ptr != end_beat(segment)) begin
+      fail($sformatf("%s: the stream did not finish, so its rate was not measured", name));
+      return;
+    end
+    expected = 1.0 / real'(2 * starts - 1 + int'(one_lane));
+    rate = real'(last - first) / real'(take_cycle[last] - take_cycle[first]);
+    info($sformatf("%s: beats %0d to %0d, %0d cycles, %0.4f beats a cycle, expected %0.4f",
+                   name, first, last, take_cycle[last] - take_cycle[first], rate, expected));
+    $display("FIGURE %s_beats_per_cycle %0.3f", name, rate);
+    if (rate < expected * (1.0 - START_RATE_TOLERANCE) || rate > expected * (1.0 + START_RATE_TOLERANCE))
+      fail($sformatf("%s: %0.4f beats a cycle, expected %0.4f within %0.0f%%",
+                     name, rate, expected, 100.0 * START_RATE_TOLERANCE));
+  endtask
+
+  // Cycles from the last beat of a packet to its verdict, the same for every packet in the last four
+  // fifths of a segment whose lanes are never busy when a record arrives
+  task automatic same_latency_check(input int segment, input string name);
+    int first;
+    int packet;
+    int latency;
+    int common;
+    int common_packet;
+    int differing;
+    first = first_beat(segment) + (end_beat(segment) - first_beat(segment)) / 5;
+    packet = 0;
+    common = -1;
+    differing = 0;
+    for (int i = first_beat(segment); i < end_beat(segment); i++) begin
+      if (!beat_mem[i][353]) continue;
+      if (i >= first && first_verdict(segment) + packet < vd_ptr) begin
+        latency = int'(verdict_cycle[first_verdict(segment) + packet] - take_cycle[i]);
+        if (common < 0) begin
+          common = latency;
+          common_packet = packet;
+        end
+        if (latency != common) begin
+          if (differing == 0)
+            fail($sformatf("%s: packet %0d gives its verdict %0d cycles after its last beat, packet %0d after %0d",
+                           name, packet, latency, common_packet, common));
+          differing++;
+        end
+      end
+      packet++;
+    end
+    if (common < 0) begin
+      fail($sformatf("%s: no verdict in the window, so no latency was measured", name));
+      return;
+    end
+    info($sformatf("%s: verdicts %0d cycles after the last beat, %0d packets differ", name, common, differing));
+    $display("FIGURE %s_verdict_cycles %0d", name, common);
   endtask
 
   // accepted packet rate of one R3 segment, from its first beat to its last
@@ -1183,8 +1296,8 @@ module pfv_tb;
     window_first = first + (last - first) / 5;
     if (drv_ptr == end_beat(1)) begin
       span = take_time[last] - take_time[window_first];
-      info($sformatf("199-byte records: window beats %0d to %0d, %0.3f lane steps per cycle",
-                     window_first, last, lane_steps_per_cycle(window_first + 1, last, span)));
+      info($sformatf("199-byte records: window beats %0d to %0d, %0.3f lane bytes offered per cycle",
+                     window_first, last, lane_bytes_per_cycle(window_first + 1, last, span)));
       $display("FIGURE stream_gbps %0.2f", rate_gbps(window_first, last));
     end
     check_core_counters();
