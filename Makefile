@@ -246,8 +246,10 @@ export UPF_SRAMS
 
 upf: $(UPF_SRAMS)
 
-$(UPF_SRAMS): $(FLOOR_DB) flow/upf.tcl $(UPF)
-	@mkdir -p $(dir $@)
+$(BUILD)/upf/inputs.md5: force $(FLOOR_DB)
+	$(call stamp,$(FLOOR_DIR)/inputs.md5 flow/upf.tcl $(UPF),)
+
+$(UPF_SRAMS): $(BUILD)/upf/inputs.md5
 	@$(call pnr,$(BUILD)/upf/upf.log,flow/upf.tcl) || { tail -20 $(BUILD)/upf/upf.log; exit 1; }
 	@tail -1 $(BUILD)/upf/upf.log
 
@@ -272,43 +274,132 @@ $(GDS): $(GDS_DIR)/inputs.md5
 	@mv $@.new $@
 	@tail -1 $(GDS_DIR)/stream.log
 
-# Hand-off views: abstract, netlist, Liberty and SPEF at each corner, each
-# mode's SDC and the GDS
+# Hand-off views: abstract, netlists, Liberty and SPEF at each corner, each
+# mode's SDC, the power intent and the GDS. The abstract leaves the keep-out
+# open below M8, where the chip places its monitor.
 VIEW_CORNERS = SS FF
-VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(notdir $(UPF)) \
+VIEW_MODES = func shift mbist
+VIEWS_LOG_DIR = $(VIEWS_DIR)/logs
+VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_logic.v $(VIEWS_DIR)/$(TOP).gds \
+    $(VIEWS_DIR)/$(notdir $(UPF)) $(VIEWS_DIR)/$(notdir $(UPF_SRAMS)) \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
 
 VIEWS_ABSTRACT = $(VIEWS_DIR)/$(TOP).lef
+VIEWS_UPF = $(VIEWS_DIR)/$(notdir $(UPF))
 
-views: $(VIEWS_ABSTRACT)
+views: $(VIEWS_ABSTRACT) $(VIEWS_UPF)
 
 $(VIEWS_DIR)/inputs.md5: force $(ROUTE_DB)
-	$(call stamp,$(ROUTE_DIR)/inputs.md5 $(MODE_SDCS) flow/views.tcl,$(VIEW_CORNERS))
+	$(call stamp,$(ROUTE_DIR)/inputs.md5 $(MODE_SDCS) flow/views.tcl flow/lef_keepout.py,$(VIEW_CORNERS))
+
+# The hand-off power intent loads its SRAM list from its own folder, whatever
+# the folder that a tool runs in, so neither file may hold a path into the
+# build folder or an absolute one
+$(VIEWS_UPF): $(UPF_SRAMS) | $(BUILD)/.exists
+	@mkdir -p $(VIEWS_DIR)
+	@cp $(UPF_SRAMS) $(VIEWS_DIR)/
+	@sed 's|^load_upf .*|load_upf [file join [file dirname [info script]] $(notdir $(UPF_SRAMS))]|' $(UPF) > $@.new
+	@! grep -nE '$(BUILD)/|(^|[[:space:]"{])/' $@.new $(VIEWS_DIR)/$(notdir $(UPF_SRAMS)) \
+	    || { echo "the hand-off power intent names a path outside its folder"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
 
 # Each corner's Liberty comes from a session of its own, and from an SDC
 # without the driving cell, which would count into every arc of the model
-$(VIEWS_ABSTRACT): $(VIEWS_DIR)/inputs.md5 $(GDS) $(UPF_SRAMS)
+$(VIEWS_ABSTRACT): $(VIEWS_DIR)/inputs.md5 $(GDS)
 	@echo "hand-off views"
-	@mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/model_sdc
+	@mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/model_sdc $(VIEWS_LOG_DIR)
 	@cp $(MODE_SDCS) $(VIEWS_DIR)/sdc/
-	@sed 's|^load_upf .*|load_upf $(notdir $(UPF_SRAMS))|' $(UPF) > $(VIEWS_DIR)/$(notdir $(UPF))
-	@cp $(UPF_SRAMS) $(VIEWS_DIR)/
 	@for sdc in $(SDC_SOURCES); do \
 	    sed '/^ *set_driving_cell /d' $$sdc > $(VIEWS_DIR)/model_sdc/$$(basename $$sdc) || exit 1; \
 	done
 	@for corner in $(VIEW_CORNERS); do \
 	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/model_sdc/$(notdir $(SDC_FUNC)) \
-	        $(call pnr,$(VIEWS_DIR)/timing_$$corner.log,flow/views.tcl) \
-	        || { tail -20 $(VIEWS_DIR)/timing_$$corner.log; exit 1; }; \
+	        $(call pnr,$(VIEWS_LOG_DIR)/model_$$corner.log,flow/views.tcl) \
+	        || { tail -20 $(VIEWS_LOG_DIR)/model_$$corner.log; exit 1; }; \
 	done
 	@cp $(GDS) $(VIEWS_DIR)/$(TOP).gds
-	@$(call pnr,$(VIEWS_DIR)/abstract.log,flow/views.tcl) \
-	    || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
-	@ls -l $(VIEWS) $(VIEWS_DIR)/sdc/*.sdc
+	@$(call pnr,$(VIEWS_LOG_DIR)/abstract.log,flow/views.tcl) \
+	    || { tail -20 $(VIEWS_LOG_DIR)/abstract.log; exit 1; }
+	@$(PYTHON) flow/lef_keepout.py --lef $(VIEWS_DIR)/$(TOP).lef --plan $(FLOOR_DIR)/plan.json \
+	    --out $(VIEWS_DIR)/$(TOP).lef.open && mv $(VIEWS_DIR)/$(TOP).lef.open $(VIEWS_DIR)/$(TOP).lef
+	@ls -l $(filter-out $(VIEWS_DIR)/%.upf,$(VIEWS)) $(VIEWS_DIR)/sdc/*.sdc
+
+# Hand-off timing: each mode at each corner in a session of its own, on the
+# routed database with the hand-off SPEF of that corner
+TIMING_DIR = $(VIEWS_DIR)/timing
+TIMING_SUMMARY = $(TIMING_DIR)/summary.txt
+
+$(TIMING_DIR)/inputs.md5: force $(VIEWS_ABSTRACT)
+	$(call stamp,$(VIEWS_DIR)/inputs.md5 $(MODE_SDCS) flow/handoff_timing.tcl,$(VIEW_MODES) $(VIEW_CORNERS))
+
+$(TIMING_SUMMARY): $(TIMING_DIR)/inputs.md5
+	@echo "hand-off timing"
+	@mkdir -p $(VIEWS_LOG_DIR)
+	@rm -f $(TIMING_DIR)/*.row
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SDC=$(VIEWS_DIR)/sdc/$(TOP)_$$mode.sdc \
+	    REPORT_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef REPORT_FILE=$(TIMING_DIR)/$${mode}_$$corner.rpt \
+	        $(call pnr,$(VIEWS_LOG_DIR)/timing_$${mode}_$$corner.log,flow/handoff_timing.tcl) \
+	        || { tail -20 $(VIEWS_LOG_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
+	    test -s $(TIMING_DIR)/$${mode}_$$corner.rpt.row || { echo "no summary from $$mode at $$corner"; exit 1; }; \
+	done; done
+	@{ echo "Hand-off timing of $(TOP) on the routed layout, with the hand-off SPEF and 5% OCV, at"; \
+	    echo "SS (0.63 V, 100 C) and FF (0.77 V, 0 C). This is not a sign-off result. Slack and TNS"; \
+	    echo "are in ps, and failing counts the endpoints with negative slack."; echo; \
+	    printf '%-6s %-6s %-6s %12s %12s %10s\n' mode corner check worst TNS failing; \
+	    cat $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TIMING_DIR)/$(mode)_$(corner).rpt.row)) \
+	        | awk '{ printf "%-6s %-6s %-6s %12s %12s %10s\n", $$1, $$2, $$3, $$4, $$5, $$6 }'; } > $@.new
+	@rm -f $(TIMING_DIR)/*.row
+	@mv $@.new $@
+	@cat $@
+
+# IR maps for the hand-off. The voltage files are those of the sign-off run
+# in IR_DIR when that run judged the files as they are now; otherwise the
+# sign-off command runs its power and drop checks alone, in HANDOFF_IR_DIR.
+HANDOFF_IR_DIR = $(BUILD)/handoff_ir
+HANDOFF_IR_SOURCE = $(HANDOFF_IR_DIR).source
+HANDOFF_IR_INPUTS = $(ROUTE_DIR)/inputs.md5 $(MODE_SDCS) $(SIGNOFF_CONFIG) $(wildcard signoff/$(TOP).*.toml) \
+    $(wildcard signoff/pending) design.json tb/pfv_tb.sv $(MACRO_MODELS) $(sort $(wildcard tests/cases/*))
+HANDOFF_IR_MAPS = $(VIEWS_DIR)/ir/summary.txt
+
+$(HANDOFF_IR_DIR).md5: force $(ROUTE_DB)
+	$(call stamp,$(HANDOFF_IR_INPUTS),$(IR_DIR))
+
+$(HANDOFF_IR_SOURCE): $(HANDOFF_IR_DIR).md5
+	@if $(PYTHON) scripts/ir_maps.py --current $(IR_DIR); then \
+	    echo $(IR_DIR) > $@; \
+	else \
+	    echo "signoff run --only power,ir on the routed layout, in $(HANDOFF_IR_DIR)"; \
+	    signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(HANDOFF_IR_DIR) -j $(THREADS) \
+	        > $(HANDOFF_IR_DIR).log 2>&1 || { tail -20 $(HANDOFF_IR_DIR).log; exit 1; }; \
+	    grep -E '^(PASS|FAIL|OPEN) +(power|ir) ' $(HANDOFF_IR_DIR).log; \
+	    $(PYTHON) scripts/ir_maps.py --current $(HANDOFF_IR_DIR)/ir && echo $(HANDOFF_IR_DIR)/ir > $@; \
+	fi
+
+$(VIEWS_DIR)/ir/inputs.md5: force $(HANDOFF_IR_SOURCE)
+	$(call stamp,$(HANDOFF_IR_DIR).md5 $(HANDOFF_IR_SOURCE) scripts/ir_maps.py \
+	    $(FLOOR_DIR)/plan.json $(FLOOR_DIR)/power_sources.toml,)
+
+# A drop over the limit is drawn and tabulated like any other, and stands in
+# the summary; only a run that cannot read its inputs stops the hand-off.
+$(HANDOFF_IR_MAPS): $(VIEWS_DIR)/ir/inputs.md5
+	@echo "hand-off IR maps from $$(cat $(HANDOFF_IR_SOURCE))"
+	@$(PYTHON) scripts/ir_maps.py --ir $$(cat $(HANDOFF_IR_SOURCE)) --plan $(FLOOR_DIR)/plan.json \
+	    --sources $(FLOOR_DIR)/power_sources.toml --worst 20 --out $(VIEWS_DIR)/ir; \
+	    status=$$?; [ $$status -le 1 ] && test -s $@ && test -s $(VIEWS_DIR)/ir/worst.txt
+
+# The whole hand-off set, with its manifest
+HANDOFF_MANIFEST = $(VIEWS_DIR)/MANIFEST.txt
+
+.PHONY: handoff
+handoff: $(VIEWS_ABSTRACT) $(VIEWS_UPF) $(TIMING_SUMMARY) $(HANDOFF_IR_MAPS)
+	@$(PYTHON) scripts/manifest.py --folder $(VIEWS_DIR) --top $(TOP) --modes $(VIEW_MODES) \
+	    --corners $(VIEW_CORNERS) --out $(HANDOFF_MANIFEST)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
-	    $(BUILD)/liberty $(BUILD)/upf $(BUILD)/gds $(BUILD)/handoff $(BUILD)/lanes $(BUILD)/.exists
+	    $(BUILD)/liberty $(BUILD)/upf $(BUILD)/gds $(BUILD)/handoff $(BUILD)/handoff_ir* \
+	    $(BUILD)/lanes $(BUILD)/.exists
 
 # ----------------------------------------------------------------------------
 # The project's own sign-off scripts: scan shift, reset in four states, IR

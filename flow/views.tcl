@@ -1,6 +1,6 @@
 # Hand-off views of the routed block. With VIEW_CORNER set, the session
 # loads that corner alone and writes its Liberty model and SPEF; without it,
-# the abstract and the netlist.
+# the abstract and the netlists.
 set platform $::env(PLATFORM_DIR)
 set results $::env(VIEWS_DIR)
 set top $::env(TOP)
@@ -26,10 +26,18 @@ if {[info exists ::env(VIEW_CORNER)]} {
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
-    report_checks -path_delay min_max -digits 1 > $results/timing_$corner.rpt
     write_timing_model -library_name ${top}_$corner -cell_name $top $results/${top}_$corner.lib
 } else {
     read_db $::env(ROUTE_DIR)/${top}_routed.odb
     write_abstract_lef -bloat_occupied_layers $results/$top.lef
     write_verilog $results/$top.v
+
+    # Netlist without taps, fill and decap, for timing and simulation
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} { lappend physical [$master getName] }
+        }
+    }
+    write_verilog -remove_cells $physical $results/${top}_logic.v
 }

@@ -119,3 +119,13 @@ not measure it.
      - -
      - -
      - lane-steps-and-start-rates.rst
+   * - hand-off set, ``make handoff`` on that layout
+     - 855450e
+     - hand-off views, IR maps, timing reports
+     - +68.4 (hand-off)
+     - 0
+     - +8.3 (hand-off)
+     - -
+     - -
+     - -
+     - first-handoff.rst

@@ -3,10 +3,13 @@
 
 Exits 0 when the scaled drop of every net is within the limit, 1 when one is
 over, and 2 when a voltage file, the plan or the bump list cannot be read.
+With --current it only tells whether a sign-off run's voltage files belong
+to the files that it judged, as they are now (0), or not (1).
 """
 
 import argparse
 import csv
+import hashlib
 import json
 import math
 import sys
@@ -19,8 +22,10 @@ LIMIT_PCT = 3.0
 BUMP_PITCH = 50.0
 BUMP_OFFSET = 25.0
 NETS = {"VDD": SUPPLY_V, "VSS": 0.0}
-COLUMNS = ("Instance", "X location", "Y location", "Voltage")
+COLUMNS = ("Instance", "Terminal", "X location", "Y location", "Voltage")
 BIN_UM = 2.0
+PAD_RADIUS_UM = 8.0
+TILE_UM = 5.0
 
 
 class CannotRun(Exception):
@@ -28,7 +33,7 @@ class CannotRun(Exception):
 
 
 def read_voltages(path, nominal):
-    """Rows of (instance, x, y, drop in volts) from the solver's voltage file."""
+    """Rows of (instance, x, y, drop in volts, pin) from the solver's voltage file."""
     try:
         stream = open(path, newline="")
     except OSError as error:
@@ -40,23 +45,82 @@ def read_voltages(path, nominal):
             raise CannotRun(f"{path}: header {reader.fieldnames}, wants the columns {', '.join(COLUMNS)}")
         for number, row in enumerate(reader, 2):
             try:
-                x, y, volts = (float(row[name]) for name in COLUMNS[1:])
+                x, y, volts = (float(row[name]) for name in COLUMNS[2:])
             except (TypeError, ValueError):
                 raise CannotRun(f"{path}:{number}: unparsed row")
             if not all(math.isfinite(value) for value in (x, y, volts)):
                 raise CannotRun(f"{path}:{number}: a value is not finite")
-            rows.append((row["Instance"].replace("\\", ""), x, y, abs(volts - nominal)))
+            rows.append((row["Instance"].replace("\\", ""), x, y, abs(volts - nominal), row["Terminal"]))
     if not rows:
         raise CannotRun(f"{path}: no rows")
     return rows
 
 
 def read_outline(path):
+    """Die size, keep-out and bump centres by net from the floorplan summary."""
     try:
         plan = json.loads(Path(path).read_text())
-        return (float(plan["width_um"]), float(plan["height_um"])), [float(v) for v in plan["keepout"]]
+        pads = {net: [(float(x), float(y)) for x, y, own in plan["bumps"] if own == net] for net in NETS}
+        return (float(plan["width_um"]), float(plan["height_um"])), [float(v) for v in plan["keepout"]], pads
     except (OSError, ValueError, KeyError, TypeError) as error:
-        raise CannotRun(f"cannot take the outline and keep-out from {path}: {error}")
+        raise CannotRun(f"cannot take the outline, keep-out and bumps from {path}: {error}")
+
+
+def run_is_current(folder):
+    """Whether the sign-off run that wrote the voltage files in folder judged
+    the files that stand in the project now, and ran its drop check."""
+    report_path = Path(folder).parent / "report.json"
+    try:
+        report = json.loads(report_path.read_text())
+        inputs = report["inputs"]
+        ran = "ir" in report["checks"] and "ir" not in report.get("not_run", [])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        return f"no readable run record {report_path} ({error})"
+    if not ran:
+        return f"the run of {report_path} left out the drop check"
+    if not any(name.endswith(".def") or name.endswith(".odb") for name in inputs):
+        return f"{report_path} names no layout"
+    for name, digest in inputs.items():
+        try:
+            now = hashlib.sha256(Path(name).read_bytes()).hexdigest()
+        except OSError:
+            return f"{name}, which the run judged, is gone"
+        if now != digest:
+            return f"{name} has changed since that run"
+    for net in NETS:
+        if not (Path(folder) / f"{net}.voltage.csv").is_file():
+            return f"{folder} has no {net}.voltage.csv"
+    return None
+
+
+def nearest(point, pads):
+    return min(pads, key=lambda pad: math.dist(point, pad))
+
+
+def worst_table(voltages, pads, count):
+    """The worst points of each net, one pin for each square of TILE_UM, with
+    the nearest bump of that net."""
+    lines = [f"Worst {count} points of each net: the pin with the most static drop in each {TILE_UM:g} um square,",
+             f"from the sign-off run at 1x and scaled to {SCALE:g}x peak-workload power, and the nearest bump of",
+             f"the same net. Coordinates in um from the die's southwest corner; bumps on a {BUMP_PITCH:g} um grid",
+             f"offset {BUMP_OFFSET:g} um. Limit {LIMIT_PCT:g}% of {SUPPLY_V:g} V at {SCALE:g}x.",
+             ""]
+    for net, rows in voltages.items():
+        tiles = {}
+        for row in rows:
+            tile = (int(row[1] // TILE_UM), int(row[2] // TILE_UM))
+            if tile not in tiles or row[3] > tiles[tile][3]:
+                tiles[tile] = row
+        lines.append(f"{net}")
+        lines.append(f"{'rank':>4} {'x':>8} {'y':>8} {'1x mV':>7} {f'{SCALE:g}x mV':>8} {f'{SCALE:g}x %':>7}"
+                     f" {'bump x':>7} {'bump y':>7} {'dist':>6}  pin")
+        for rank, (instance, x, y, drop, pin) in enumerate(sorted(tiles.values(), key=lambda row: -row[3])[:count], 1):
+            bump = nearest((x, y), pads[net])
+            lines.append(f"{rank:>4} {x:>8.3f} {y:>8.3f} {drop * 1e3:>7.2f} {drop * SCALE * 1e3:>8.2f}"
+                         f" {100 * drop * SCALE / SUPPLY_V:>7.2f} {bump[0]:>7g} {bump[1]:>7g}"
+                         f" {math.dist((x, y), bump):>6.1f}  {instance}/{pin}")
+        lines.append("")
+    return "\n".join(lines)
 
 
 def read_bumps(path):
@@ -71,7 +135,7 @@ def read_bumps(path):
     return bumps
 
 
-def draw(net, rows, outline, keepout, bumps, ceiling_mv, path):
+def draw(net, rows, outline, keepout, bumps, pads, ceiling_mv, path):
     try:
         import matplotlib
         import numpy as np
@@ -79,7 +143,7 @@ def draw(net, rows, outline, keepout, bumps, ceiling_mv, path):
         raise CannotRun(f"cannot draw the maps: {error} (python3 -m pip install -r requirements.txt)")
     matplotlib.use("Agg")
     import matplotlib.pyplot as plt
-    from matplotlib.patches import Rectangle
+    from matplotlib.patches import Circle, Rectangle
 
     width, height = outline
     columns = max(1, math.ceil(width / BIN_UM))
@@ -87,7 +151,7 @@ def draw(net, rows, outline, keepout, bumps, ceiling_mv, path):
 
     # worst scaled drop in each bin; bins without a supply pin stay empty
     grid = np.full((lines, columns), np.nan)
-    for _, x, y, drop in rows:
+    for _, x, y, drop, _ in rows:
         column = min(columns - 1, max(0, int(x / BIN_UM)))
         line = min(lines - 1, max(0, int(y / BIN_UM)))
         value = drop * SCALE * 1e3
@@ -117,6 +181,15 @@ def draw(net, rows, outline, keepout, bumps, ceiling_mv, path):
                      facecolors="none", edgecolors="tab:blue" if own else "grey",
                      label=f"{other} bump feed" + (" (this net)" if own else ""))
 
+    # bump pads by net
+    for other, centres in pads.items():
+        for number, (x, y) in enumerate(centres):
+            axes.add_patch(Circle((x, y), PAD_RADIUS_UM, fill=False, linewidth=1.2, linestyle="--",
+                                  edgecolor="tab:blue" if other == net else "dimgrey",
+                                  label=f"{other} bump" if number == 0 else None))
+            axes.text(x, y - PAD_RADIUS_UM - 2.5, other, ha="center", va="top", fontsize=7,
+                      color="tab:blue" if other == net else "dimgrey")
+
     # bump grid
     ticks_x = [BUMP_OFFSET + BUMP_PITCH * k for k in range(int((width - BUMP_OFFSET) // BUMP_PITCH) + 1)]
     ticks_y = [BUMP_OFFSET + BUMP_PITCH * k for k in range(int((height - BUMP_OFFSET) // BUMP_PITCH) + 1)]
@@ -141,13 +214,25 @@ def draw(net, rows, outline, keepout, bumps, ceiling_mv, path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--ir", default="build/signoff/pfv/ir", help="folder of NET.voltage.csv")
-    parser.add_argument("--plan", required=True, help="floorplan summary with the outline and keep-out")
-    parser.add_argument("--sources", required=True, help="bump feed points, as the sign-off configuration takes them")
-    parser.add_argument("--out", required=True, help="folder for the maps and the summary")
+    parser.add_argument("--current", metavar="FOLDER", help="only check that the run in FOLDER is of the files as they are")
+    parser.add_argument("--plan", help="floorplan summary with the outline, keep-out and bumps")
+    parser.add_argument("--sources", help="bump feed points, as the sign-off configuration takes them")
+    parser.add_argument("--out", help="folder for the maps and the summary")
+    parser.add_argument("--worst", type=int, default=20, help="pins of each net in the table of worst points")
     args = parser.parse_args()
 
+    if args.current:
+        reason = run_is_current(args.current)
+        if reason:
+            print(f"ir maps: not taking {args.current}: {reason}")
+            return 1
+        print(f"ir maps: {args.current} is of the current layout")
+        return 0
+    if not (args.plan and args.sources and args.out):
+        parser.error("--plan, --sources and --out are needed")
+
     try:
-        outline, keepout = read_outline(args.plan)
+        outline, keepout, pads = read_outline(args.plan)
         bumps = read_bumps(args.sources)
         voltages = {net: read_voltages(Path(args.ir) / f"{net}.voltage.csv", nominal) for net, nominal in NETS.items()}
     except CannotRun as error:
@@ -173,7 +258,7 @@ def main():
         lines.append(f"{net:<5} {len(rows):>7} {worst[3] * 1e3:>8.2f} {100 * worst[3] / SUPPLY_V:>7.2f} "
                      f"{scaled * 1e3:>9.2f} {share:>8.2f}  {result:<6}  {worst[0]} ({worst[1]:g}, {worst[2]:g})")
         try:
-            draw(net, rows, outline, keepout, bumps, ceiling_mv, out / f"{net}.png")
+            draw(net, rows, outline, keepout, bumps, pads, ceiling_mv, out / f"{net}.png")
         except CannotRun as error:
             print(f"ir maps: cannot run: {error}")
             return 2
@@ -181,6 +266,7 @@ def main():
     lines.append(f"ir maps: {len(NETS) - failed} passed, {failed} failed")
     text = "\n".join(lines) + "\n"
     (out / "summary.txt").write_text(text)
+    (out / "worst.txt").write_text(worst_table(voltages, pads, args.worst))
     print(text, end="")
     print(f"maps: {', '.join(str(out / f'{net}.png') for net in NETS)}")
     return 1 if failed else 0
