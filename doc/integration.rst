@@ -1,0 +1,712 @@
+==============================
+Sailfish-PFV integration notes
+==============================
+
+Each 200GbE port of the chip gets a copy of ``pfv``, so the chip holds
+eight. A copy is a flat hard block of 246.24 x 177.12 um. It takes the header
+parser's field stream on its west edge and gives verdicts on its east edge.
+The ring, the test port, the scan ports and the clocks enter on its south
+edge. The block has one supply, which the chip's bumps feed straight onto the
+block's M9 straps. The ports and registers are specified in *Sailfish-PFV
+interface*, and the design in *Sailfish-PFV specification*.
+
+Unless a table names another source, the figures below come from the whole
+sign-off run at commit 031ccb7 (``make signoff`` on a clean clone, run record
+*Second full pass*). It gave SIGNOFF PASS. Its routed layout is the one that
+the hand-off views are written from.
+
+Outline and pins
+================
+
+Outline
+-------
+
+The outline is a rectangle of 246.24 x 177.12 um (43,614 um\ :sup:`2`, 1.39:1),
+with its origin at the southwest corner, and the core fills the whole die.
+Each copy is placed in R0. The pin edges, the bump rows, the straps under
+them and the IR analysis all assume R0, and no other orientation has been
+analysed.
+
+Pins
+----
+
+All 419 signal pins sit on three edges. Each pin is a 0.024 x 0.084 um shape
+at the die edge, on M4 at the west and east edges and on M5 at the south
+edge. The table gives the span that each group takes along its edge, counted
+from the LEF abstract. The exact positions are in the LEF.
+
+.. list-table:: Signal pins by edge (LEF abstract of the 031ccb7 build)
+   :header-rows: 1
+   :widths: 10 42 10 8 8 22
+
+   * - edge
+     - ports
+     - direction
+     - pins
+     - layer
+     - span (um)
+   * - west
+     - ``fs_data[255:0]``
+     - in
+     - 256
+     - M4
+     - y = 8.69 to 88.08
+   * -
+     - ``fs_flow[15:0]``
+     - in
+     - 16
+     - M4
+     - y = 39.31 to 55.44
+   * -
+     - ``fs_type[7:0]``, ``fs_bytes[5:0]``, ``fs_valid``, ``fs_sop``,
+       ``fs_eop``
+     - in
+     - 17
+     - M4
+     - y = 82.51 to 86.93
+   * -
+     - ``fs_ready``
+     - out
+     - 1
+     - M4
+     - y = 87.12
+   * - east
+     - ``vd_flow[15:0]``
+     - out
+     - 16
+     - M4
+     - y = 79.54 to 82.99
+   * -
+     - ``vd_valid``
+     - out
+     - 1
+     - M4
+     - y = 99.98
+   * -
+     - ``vd_ready``
+     - in
+     - 1
+     - M4
+     - y = 100.18
+   * -
+     - ``vd_match[63:0]``
+     - out
+     - 64
+     - M4
+     - y = 104.69 to 118.13
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 18
+     - M5
+     - x = 5.04 to 108.05
+   * -
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - in, out
+     - 6
+     - M5
+     - x = 71.47 to 74.06
+   * -
+     - ``clk``, ``rst_n``
+     - in
+     - 2
+     - M5
+     - x = 113.14 to 113.23
+   * -
+     - ``ring_clk``, ``ring_rst_n``, ``ring_id[2:0]``, ``ring_in[7:0]``,
+       ``ring_out[7:0]``
+     - in, out
+     - 21
+     - M5
+     - x = 138.19 to 140.11
+   * - north
+     - none
+     -
+     - 0
+     -
+     -
+
+That makes 290 pins on the west edge, 82 on the east edge and 47 on the south
+edge. The scan pins spread over the whole test span, around the TAP pins. The
+two supply pins, VDD and VSS, are described under `Supplies`_.
+
+Keep-out
+--------
+
+The northeast corner holds a keep-out of 25 x 25 um (x = 221.24 to 246.24 um,
+y = 152.12 to 177.12 um) for the chip's process and thermal monitor. The
+block puts no cell, macro, signal wire or grid via below M8 into it. Its DEF
+carries placement and routing blockages on M1 to M7 over the square, and in
+the routed DEF of the 031ccb7 build the only shapes inside are the M8 and M9
+supply straps and the vias between them.
+
+The LEF abstract obstructs M1 to M7 over the whole outline except the
+keep-out, so the chip can place its monitor there and route to it below M8.
+M8 and M9 stay obstructed over the keep-out too, since the block's straps
+cross it.
+
+Layers
+------
+
+Signals route on M1 to M7. In the 031ccb7 run no signal net rises above M7,
+and no signal wire lies on M8 or M9, which carry only the VDD and VSS straps.
+The abstract obstructs M1 to M9 over the whole outline but the keep-out, so
+the block leaves the chip no routing layer over it. The chip reaches the block from
+above only through the bumps that land on its M9 straps.
+
+The straps end at the die edge, and the LEF gives the ends as VDD and VSS
+pins: M1, M2, M6 and M8 at the west and east edges, and M9 at the south and
+north edges. The chip's grid can join the block there.
+
+Supplies
+========
+
+The block has one always-on supply, VDD at 0.7 V typical, and ground VSS.
+Timing was signed off at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C).
+
+Bumps
+-----
+
+The block expects bumps on a 50 um grid offset 25 um from its southwest
+corner, with VDD and VSS alternating by row and VDD in the first row. Only
+bumps whose 16 um pad lies wholly inside the outline count, which gives 15
+bumps in five columns (x = 25, 75, 125, 175 and 225 um).
+
+.. list-table:: Bumps that feed a copy (derived from the outline by the floorplan script)
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - row (y, um)
+     - net
+     - bumps
+   * - 25
+     - VDD
+     - 5, at x = 25 to 225 um
+   * - 75
+     - VSS
+     - 5, at x = 25 to 225 um
+   * - 125
+     - VDD
+     - 5, at x = 25 to 225 um
+
+VDD thus has 10 bumps and VSS 5. The next row (VSS at y = 175 um) would
+reach past the north edge, so the analysis leaves it out. For each copy to
+see VDD in its first row, copies side by side must stand a multiple of 50 um
+apart (250 um at least), and copies above one another a multiple of 100 um
+apart (200 um at least). These pitches follow from the bump grid and the
+outline.
+
+Straps
+------
+
+M9 straps run north to south under each bump column, VDD to the west of the
+bump's centre and VSS to the east. Each pad therefore covers straps of both
+nets, so the chip's bump via must land on its own net's straps alone. The
+sign-off run fed each net at nine points 2 um apart along each of its
+straps under a pad, which assumes that the pad contacts them over its whole
+16 um. The outermost straps lie 7.36 um from the bump's centre, so a pad
+narrower than 14.72 um would miss part of them.
+
+.. list-table:: Straps that meet the bumps (floorplan of the 031ccb7 build, offsets from the bump column with east positive)
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - layer
+     - VDD
+     - VSS
+   * - M9 under each column
+     - one 2.0 um strap at -6.36 um
+     - four 1.68 um straps at -2.12, 0.76, 3.64 and 6.52 um
+   * - M9 midway between columns
+     - two 2.0 um straps at -9.2 and 9.2 um from the midpoint
+     - four 2.0 um straps at -4.8, -1.6, 1.6 and 4.8 um from the midpoint
+   * - M8, west to east
+     - one 1.6 um strap every 10.8 um
+     - one 1.6 um strap every 10.8 um, 5.4 um from VDD's
+   * - M7, north to south
+     - one 0.544 um strap every 10.8 um
+     - two 0.544 um straps every 10.8 um
+
+In all, VDD has 14 straps on M9 and VSS 37. VSS has one bump row against two
+for VDD, and its farthest point lies 102 um from its row against 52 um for
+VDD, which is why it gets more M9 and M7 width. M5 and M6 straps and the M1
+and M2 rails complete the grid, and the SRAM supply pins on M4 join the M5
+straps above them.
+
+Power intent
+------------
+
+The hand-off power intent is two files, ``pfv.upf`` and ``pfv_srams.upf``.
+``pfv.upf`` makes one always-on domain, ``PD_TOP``, with the supply ports
+``VDD`` and ``VSS`` and the supply set ``SS_TOP`` as its primary supply. It
+gives VDD a single state, on at 0.7 V, so the chip's power states must keep
+each copy on. The block has no isolation or retention.
+
+``pfv_srams.upf`` connects the VDD and VSS pin of each of the ten SRAMs by
+instance name, 20 ``connect_supply_net`` commands, with no pattern that a
+tool could match implicitly. The grid script connects the same pins by the
+same names. This follows *Hard Macro and Top-Level Port Supply Intent in UPF
+2.1*, sections 2.3 and 3.4, and the block's supply ports follow its section
+3.1, one port for each supply. At its end ``pfv.upf`` loads ``pfv_srams.upf``
+from the folder that holds ``pfv.upf`` itself, so the two files must stay
+together. Neither names a path into the build.
+
+The chip loads ``pfv.upf`` into the scope of each copy and connects its
+supply nets to each copy's ``VDD`` and ``VSS`` ports by instance name, 16
+connections for eight copies, as in section 4.2 of the same document.
+
+IR budget
+=========
+
+The limit is a static drop of 3% per rail at 1.25 times the peak workload's
+power, 21 mV of 0.7 V. The block's figure was solved with all feed points held
+ideal (90 points for VDD and 180 for VSS, nine along each own-net strap under
+each pad), so it is the drop from the bumps down and leaves out the package
+and the chip's distribution above the bumps. Those drops add to the block's,
+so the levels above get what the block leaves of the 3%.
+
+.. list-table:: Static drop per rail
+   :header-rows: 1
+   :widths: 8 17 17 20 22 16
+
+   * - rail
+     - block, at 1x
+     - block, at 1.25x
+     - left for the levels above, at 1.25x
+     - worst point (um)
+     - run
+   * - VDD
+     - 13.35 mV (1.91%)
+     - 16.69 mV (2.38%)
+     - 4.31 mV (0.62%)
+     - ``u_rgt.g_bank[0].u_bank.u_ram`` (55.232, 67.296)
+     - ``make signoff`` at 031ccb7
+   * - VSS
+     - 14.52 mV (2.07%)
+     - 18.15 mV (2.59%)
+     - 2.85 mV (0.41%)
+     - ``u_walker.release_queue[3][3]`` (35.613, 135.0)
+     - ``make signoff`` at 031ccb7
+
+The drop at 1x is the sign-off run's, and the project's IR map script scales
+it by 1.25, since static drop scales with current. The power in that run was
+65.04 mW at TT on the peak workload, an estimate (see `Estimates`_). That is
+92.9 mA a copy at 0.7 V, or 116.1 mA at 1.25 times, and 929 mA for eight
+copies (derived from the power figure). On average each VDD bump carries 11.6
+mA and each VSS bump 23.2 mA at 1.25 times.
+
+As an example, if the path above one copy's VSS bumps were a plain resistance
+that carried only that copy's current, it could have at most 2.85 mV /
+116.1 mA = 25 milliohms (37 milliohms for VDD). A path shared by several
+copies carries the sum of their currents.
+
+Clocks, resets and port budgets
+===============================
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. All modes use 32 ps of
+uncertainty for setup and 8 ps for hold.
+
+.. list-table:: Clocks, with the mean arrival at the block's registers in the 031ccb7 run (func)
+   :header-rows: 1
+   :widths: 12 13 11 34 10 10 10
+
+   * - clock
+     - frequency
+     - period
+     - drives
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 937.5 MHz
+     - 1.0667 ns
+     - stream, lanes, verdicts, core side of the ring, MBIST
+     - 256.9
+     - 195.6
+     - 162.8
+   * - ``ring_clk``
+     - 200 MHz
+     - 5 ns
+     - ring node
+     - 194.5
+     - 148.1
+     - 123.2
+   * - ``tck``
+     - 50 MHz
+     - 20 ns
+     - TAP
+     - 94.3
+     - 73.3
+     - 62.0
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. The chip must therefore allow for the latency in the
+table when it balances its clock to the eight copies. The Liberty models give
+it as the clock-tree path of each clock pin. The port registers lie within
+5.9 ps of the mean (``clk`` at SS).
+
+Resets
+------
+
+Each domain has its own active-low reset pin, and a reset of one domain
+leaves the other two running. A port in reset allows no transfer from the
+moment its pin falls, even with its clock stopped. The core and ring resets
+are released through synchronizers inside the block, and the TAP's reset
+clears its flops directly.
+
+.. list-table:: Resets of one domain alone
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - pin
+     - at the ports while it is low
+     - after the release
+   * - ``rst_n``
+     - ``fs_ready`` and ``vd_valid`` fall at once, and a verdict at the port
+       is lost. Ring reads of core registers go unanswered. A ring write
+       already raised is abandoned, and one that arrives waits for the core.
+     - ``fs_ready`` stays low until the ring sets ``CONTROL.enable``.
+       Packets in flight get no verdict. The tables are kept.
+   * - ``ring_rst_n``
+     - ``ring_out`` carries the idle byte (0x00), so the ring is cut at this
+       copy. The stream and the verdicts go on.
+     - Bytes are forwarded again from about the fifth ``ring_clk`` edge. The
+       ring master sends at least 20 idle bytes before the next frame.
+   * - ``trst_n``
+     - The TAP enters Test-Logic-Reset and ``tdo_en`` falls, with or without
+       ``tck``. An MBIST run already started completes.
+     - IDCODE is selected. The chip holds ``tms`` high while it releases
+       ``trst_n``.
+
+A write cut by a core or a ring reset is performed once, before the reset
+takes hold, or not at all. The outcome of the other collisions is listed in
+*Sailfish-PFV interface*, Where requests meet.
+
+Port budgets
+------------
+
+A budget is the part of the period that lies outside the block, given as the
+input or output delay. All minimum delays are 0. The budgets assume that
+each input is driven by ``BUFx2_ASAP7_75t_R`` and each output is loaded
+with 10 fF, and the chip must stay within both.
+
+.. list-table:: Port budgets by mode (the specification's limits and the mode constraints)
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - ports
+     - ``func`` and ``mbist``
+     - ``shift``
+   * - ``fs_*``, both directions
+     - 480 ps on ``clk``
+     - 5 ns
+   * - ``vd_*``, both directions
+     - 430 ps on ``clk``
+     - 5 ns
+   * - ``ring_in``, ``ring_out``, ``ring_id``
+     - 2.5 ns on ``ring_clk``
+     - 5 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 50%, 533 ps on ``clk``
+     - 50%, 5 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - 50%, 2.5 ns on ``ring_clk``
+     - 50%, 5 ns
+   * - ``tms``, ``tdi``
+     - 50%, 10 ns on ``tck``
+     - 50%, 10 ns
+   * - ``tdo``, ``tdo_en``
+     - 50%, 10 ns from the falling edge of ``tck``
+     - 50%, 10 ns
+
+In ``shift`` the tester drives ``clk`` and ``ring_clk`` at 100 MHz, and
+every port on those clocks gets half of that period. In ``func`` and
+``mbist``, ``scan_en`` and ``test_mode`` are held at 0. The reset pins are
+asynchronous. Inside the block an assertion reaches the port gates within one
+period of the pin's clock, and the release of ``rst_n`` and
+``ring_rst_n`` is timed by their synchronizers, so the chip can drive these
+two at any phase. ``ring_id`` is tied at the chip and must not change while
+``ring_rst_n`` is high.
+
+The chip's constraints for each copy must match those in ``sdc/``.
+``pfv_func.sdc``, ``pfv_shift.sdc`` and ``pfv_mbist.sdc`` each set the periods
+and the case analysis of one mode and then read ``pfv_common.sdc``, which
+holds the clocks, the environment, the test ports, the reset bounds and the
+crossings. ``pfv_common.sdc`` sources ``/opt/signoff/sdc.tcl`` from the
+sign-off installation for ``at_mean_arrival``, which refers each budget to the
+mean register arrival. A chip flow without that file must replace it.
+
+.. list-table:: Worst slack in the 031ccb7 run (5% OCV, extracted parasitics)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - mode
+     - setup at SS
+     - hold at FF
+     - worst output port
+   * - ``func``
+     - +86.6 ps
+     - +6.9 ps
+     - setup +261.6 ps (``fs_ready``, SS), hold +65.9 ps (``vd_match[8]``, FF)
+   * - ``mbist``
+     - +86.6 ps
+     - +6.9 ps
+     - as ``func``
+   * - ``shift``
+     - +605.5 ps
+     - +6.9 ps
+     - setup +4.27 ns (``scan_out[4]``, SS)
+
+Bring-up and table load
+=======================
+
+The tables of the rule groups, DFA rows, class bounds and accept maps are
+undefined at power-up and are loaded over the control ring. The ring passes
+one byte per ``ring_clk`` cycle through every copy in turn, with one register
+stage in each, so the chip connects ``ring_out`` of one copy to ``ring_in``
+of the next. Each copy gets a distinct ``ring_id`` from 0 to 7, tied at the
+chip, and acts only on frames whose header names that ID.
+
+A copy is brought up as follows.
+
+1. The clocks run while ``rst_n``, ``ring_rst_n`` and ``trst_n`` are low.
+   The resets can then be released in any order, ``trst_n`` with ``tms``
+   high.
+2. The ring master sends at least 20 idle bytes, then the write frames for
+   the DFA rows, the rule-group table, the class bounds and the accept maps.
+3. The master writes ``CONTROL.enable`` = 1, and ``fs_ready`` can rise.
+
+At six lanes one copy takes 1,823 frames of 20 bytes, 182.3 us at 200 MHz,
+and all eight copies about 1.46 ms over one ring. After an MBIST run only the
+DFA rows, the table and ``CONTROL`` are written again (1,793 frames, 179.3 us
+a copy). These times are derived in *Sailfish-PFV specification*, Ring
+bandwidth and table load times. The frame format and the spacing rules are
+in *Sailfish-PFV interface*, Control ring.
+
+Test access
+===========
+
+TAP
+---
+
+Each copy has an IEEE 1149.1 TAP with a 4-bit instruction register
+(capture value 0b0001) and no boundary-scan register. ``tdo`` and ``tdo_en``
+change on the falling edge of ``tck``, and ``tdo_en`` is high only in
+Shift-IR and Shift-DR, so copies can share a ``tdo`` line. Data shift in at
+``tdi`` into the top bit and out of ``tdo`` from bit 0. All copies return
+the same IDCODE, so the chip tells copies apart by their place in its TAP
+chain.
+
+.. list-table:: Instructions
+   :header-rows: 1
+   :widths: 14 22 14 50
+
+   * - opcode
+     - instruction
+     - length
+     - register
+   * - 0b0010
+     - IDCODE
+     - 32
+     - 0x1504_6001, selected by a TAP reset
+   * - 0b1000
+     - MBIST_CTRL
+     - 4
+     - bit 0 start, bit 1 DFA group, bit 2 field-buffer group, bit 3 table
+       group. Capture returns the register and Update-DR writes it. Cleared
+       by a TAP reset.
+   * - 0b1001
+     - MBIST_STATUS
+     - 16
+     - bit 0 done, bit 1 reads 0, bits 11:2 DFA lanes 0 to 9 failed (bits of
+       lanes 6 to 9 read 0), bits 13:12 field-buffer banks, bits 15:14 table
+       banks. The fail bits read 0 while done is 0. A core reset clears it.
+   * - any other
+     - BYPASS
+     - 1
+     - captures 0
+
+Scan
+----
+
+The block has eight scan chains of ``SDFH`` flops. Chains 0 to 6 hold the
+flops on ``clk``, balanced by length, and chain 7 the flops on ``ring_clk``.
+The TAP, the synchronizers and the reset synchronizers (72 flops) are not
+scanned. Shift needs ``scan_en`` = 1 and ``test_mode`` = 1, which opens all
+clock gates, with ``clk`` and ``ring_clk`` at 100 MHz from the tester.
+
+.. list-table:: Scan chains (chain record of the 031ccb7 build, placement stage)
+   :header-rows: 1
+   :widths: 14 20 22 22 22
+
+   * - chain
+     - clock
+     - flops
+     - inversions
+     - ``scan_out`` shows
+   * - 0
+     - ``clk``
+     - 3,128
+     - 3,152
+     - ``scan_in``
+   * - 1
+     - ``clk``
+     - 3,129
+     - 3,145
+     - its complement
+   * - 2
+     - ``clk``
+     - 3,129
+     - 3,169
+     - its complement
+   * - 3
+     - ``clk``
+     - 3,128
+     - 3,148
+     - ``scan_in``
+   * - 4
+     - ``clk``
+     - 3,129
+     - 3,191
+     - its complement
+   * - 5
+     - ``clk``
+     - 3,129
+     - 3,143
+     - its complement
+   * - 6
+     - ``clk``
+     - 3,129
+     - 3,143
+     - its complement
+   * - 7
+     - ``ring_clk``
+     - 451
+     - 455
+     - its complement
+
+The ``SDFH`` flop has only an inverting output, so a value shifted in reaches
+``scan_out`` inverted when the chain's inversion count is odd. The longest
+chain takes 3,129 shift cycles, 31.3 us at 100 MHz. Each ``scan_out`` is
+gated with ``scan_en``, so it reads 0 while ``scan_en`` is 0. The routed
+layout keeps the chain order of placement, and the scan shift simulation of
+the 031ccb7 run passed all eight chains on the routed netlist. Only shift is
+a timed test mode, and the project generates no scan patterns.
+
+Memory BIST
+-----------
+
+MBIST runs March C- at ``clk`` through the SRAM wrappers' test ports, with
+solid backgrounds only, so coupling between bits of one word is not covered.
+It is started and read through the TAP.
+
+1. Write MBIST_CTRL with start = 0, then with start = 1 and the groups to
+   test.
+2. The block stops the stream at a packet boundary, waits until every
+   verdict has been taken and no ring request is in progress, and clears
+   ``CONTROL.enable``. Ring writes wait and ring reads are still answered.
+3. The groups are tested in turn: the DFA SRAMs of all lanes together, the
+   field-buffer banks, then the table banks.
+4. Poll MBIST_STATUS until done reads 1, and read the fail bits.
+5. Reload the DFA rows and the table over the ring, since March C- leaves
+   them cleared, and set ``CONTROL.enable``.
+
+.. list-table:: MBIST run time, derived from the sequencer of ``pfv_mbist``
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - part
+     - words
+     - ``clk`` cycles
+   * - DFA SRAMs, all lanes together
+     - 256
+     - 2,569
+   * - field-buffer banks
+     - 64
+     - 649
+   * - table banks
+     - 128
+     - 1,289
+   * - fixed steps of a run
+     -
+     - 12
+   * - all three groups
+     - 448
+     - 4,519 (4.82 us)
+
+March C- takes 10 operations a word, and the engine issues one a cycle. Each
+group adds one cycle to select it and eight to drain the last compare into
+its fail flag, so a group of N words takes 10N + 9 cycles. The fixed steps
+are eight cycles for the units to settle after the hold, one to find the
+block quiet, one to clear ``CONTROL.enable``, one final select and one to set
+done. The count runs from the cycle in which the engine sees the
+synchronized start to the cycle that sets done, with the stream already
+quiet. The start crosses a two-flop synchronizer first, and done reaches the
+TAP through another on ``tck`` (two to three cycles each). How long the
+block takes to become quiet depends on the open packet and on ``vd_ready``.
+
+Estimates
+=========
+
+The ten SRAMs are black boxes. Their LEF gives pins and obstructions only,
+the GDS holds them as empty cells by their macro names because the kit has
+no layout for them, and DRC and LVS took them as their LEF pins. Their
+Liberty views are typical only, so all corners time them from the typical
+view with a 10% derate on their delays. SRAM timing at SS and FF, including
+the worst hold path (+6.9 ps into a DFA SRAM's address pin), is therefore an
+estimate.
+
+The SRAMs' power is the stated figure per instance at 937.5 MHz (3.0 mW per
+256x128, 2.0 mW per 64x256, 1.0 mW per 128x64). The rest of the power comes
+from the peak workload's activity in a simulation without cell delays, which
+leaves out glitch power. The power, the currents and the IR drop above are
+therefore estimates.
+
+Hand-off set
+============
+
+``make handoff`` builds the set into ``build/handoff`` from the routed
+database of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - contents
+   * - ``pfv.gds``
+     - merged layout, the SRAMs as empty cells
+   * - ``pfv.v``, ``pfv_logic.v``
+     - routed netlist with every cell, and without the taps, fill and decaps
+   * - ``pfv.lef``
+     - abstract, open below M8 over the keep-out
+   * - ``pfv_SS.lib``, ``pfv_FF.lib``
+     - timing models of ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - ``pfv_SS.spef``, ``pfv_FF.spef``
+     - parasitics. The kit has one set of extraction rules, so both hold the
+       same values to rounding.
+   * - ``sdc/``
+     - ``pfv_common.sdc``, ``pfv_func.sdc``, ``pfv_shift.sdc``,
+       ``pfv_mbist.sdc``
+   * - ``model_sdc/``
+     - the ``func`` constraints without the driving cell, from which the
+       Liberty models were written
+   * - ``pfv.upf``, ``pfv_srams.upf``
+     - power intent and the SRAM supply connections. ``pfv.upf`` loads
+       the SRAM list from its own folder.
+   * - ``ir/VDD.png``, ``ir/VSS.png``
+     - static drop per rail at 1.25 times peak power, on the bump grid with
+       the bumps of both nets marked
+   * - ``ir/worst.txt``, ``ir/summary.txt``
+     - the 20 worst points of each rail (one a 5 um square) with their
+       coordinates and nearest own-net bump, and each rail's worst drop
+       against the limit
+   * - ``timing/``
+     - setup and hold of each mode at SS and FF with 5% OCV, on the hand-off
+       SPEF, as a summary and the five worst paths of each kind. These are
+       the hand-off's own reports, not the sign-off's.
+   * - ``MANIFEST.txt``
+     - every file of the set, with its size, content and corner or mode
