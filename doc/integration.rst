@@ -11,9 +11,9 @@ block's M9 straps. The ports and registers are specified in *Sailfish-PFV
 interface*, and the design in *Sailfish-PFV specification*.
 
 Unless a table names another source, the figures below come from the whole
-sign-off run at commit 031ccb7 (``make signoff`` on a clean clone, run record
-*Second full pass*). It gave SIGNOFF PASS. Its routed layout is the one that
-the hand-off views are written from.
+sign-off run of release 1.0, commit 9e898b3 (``make signoff`` on a clean
+clone, run record *Release 1.0*). It gave SIGNOFF PASS. Its routed layout is
+the one that the hand-off views are written from.
 
 Outline and pins
 ================
@@ -35,7 +35,7 @@ at the die edge, on M4 at the west and east edges and on M5 at the south
 edge. The table gives the span that each group takes along its edge, counted
 from the LEF abstract. The exact positions are in the LEF.
 
-.. list-table:: Signal pins by edge (LEF abstract of the 031ccb7 build)
+.. list-table:: Signal pins by edge (LEF abstract of the release build)
    :header-rows: 1
    :widths: 10 42 10 8 8 22
 
@@ -137,7 +137,7 @@ The northeast corner holds a keep-out of 25 x 25 um (x = 221.24 to 246.24 um,
 y = 152.12 to 177.12 um) for the chip's process and thermal monitor. The
 block puts no cell, macro, signal wire or grid via below M8 into it. Its DEF
 carries placement and routing blockages on M1 to M7 over the square, and in
-the routed DEF of the 031ccb7 build the only shapes inside are the M8 and M9
+the routed DEF of the release build the only shapes inside are the M8 and M9
 supply straps and the vias between them.
 
 The LEF abstract obstructs M1 to M7 over the whole outline except the
@@ -148,7 +148,7 @@ cross it.
 Layers
 ------
 
-Signals route on M1 to M7. In the 031ccb7 run no signal net rises above M7,
+Signals route on M1 to M7. In the release run no signal net rises above M7,
 and no signal wire lies on M8 or M9, which carry only the VDD and VSS straps.
 The abstract obstructs M1 to M9 over the whole outline but the keep-out, so
 the block leaves the chip no routing layer over it. The chip reaches the block from
@@ -207,7 +207,7 @@ straps under a pad, which assumes that the pad contacts them over its whole
 16 um. The outermost straps lie 7.36 um from the bump's centre, so a pad
 narrower than 14.72 um would miss part of them.
 
-.. list-table:: Straps that meet the bumps (floorplan of the 031ccb7 build, offsets from the bump column with east positive)
+.. list-table:: Straps that meet the bumps (floorplan of the release build, offsets from the bump column with east positive)
    :header-rows: 1
    :widths: 22 39 39
 
@@ -280,13 +280,13 @@ so the levels above get what the block leaves of the 3%.
      - 16.69 mV (2.38%)
      - 4.31 mV (0.62%)
      - ``u_rgt.g_bank[0].u_bank.u_ram`` (55.232, 67.296)
-     - ``make signoff`` at 031ccb7
+     - ``make signoff``, release 1.0
    * - VSS
      - 14.52 mV (2.07%)
      - 18.15 mV (2.59%)
      - 2.85 mV (0.41%)
      - ``u_walker.release_queue[3][3]`` (35.613, 135.0)
-     - ``make signoff`` at 031ccb7
+     - ``make signoff``, release 1.0
 
 The drop at 1x is the sign-off run's, and the project's IR map script scales
 it by 1.25, since static drop scales with current. The power in that run was
@@ -309,7 +309,7 @@ Clocks
 The three clocks are asynchronous to each other. All modes use 32 ps of
 uncertainty for setup and 8 ps for hold.
 
-.. list-table:: Clocks, with the mean arrival at the block's registers in the 031ccb7 run (func)
+.. list-table:: Clocks, with the mean arrival at the block's registers in the release run (func)
    :header-rows: 1
    :widths: 12 13 11 34 10 10 10
 
@@ -439,7 +439,7 @@ crossings. ``pfv_common.sdc`` sources ``/opt/signoff/sdc.tcl`` from the
 sign-off installation for ``at_mean_arrival``, which refers each budget to the
 mean register arrival. A chip flow without that file must replace it.
 
-.. list-table:: Worst slack in the 031ccb7 run (5% OCV, extracted parasitics)
+.. list-table:: Worst slack in the release run (5% OCV, extracted parasitics)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -538,7 +538,7 @@ The TAP, the synchronizers and the reset synchronizers (72 flops) are not
 scanned. Shift needs ``scan_en`` = 1 and ``test_mode`` = 1, which opens all
 clock gates, with ``clk`` and ``ring_clk`` at 100 MHz from the tester.
 
-.. list-table:: Scan chains (chain record of the 031ccb7 build, placement stage)
+.. list-table:: Scan chains (chain record of the release build, placement stage)
    :header-rows: 1
    :widths: 14 20 22 22 22
 
@@ -593,7 +593,7 @@ The ``SDFH`` flop has only an inverting output, so a value shifted in reaches
 chain takes 3,129 shift cycles, 31.3 us at 100 MHz. Each ``scan_out`` is
 gated with ``scan_en``, so it reads 0 while ``scan_en`` is 0. The routed
 layout keeps the chain order of placement, and the scan shift simulation of
-the 031ccb7 run passed all eight chains on the routed netlist. Only shift is
+the release run passed all eight chains on the routed netlist. Only shift is
 a timed test mode, and the project generates no scan patterns.
 
 Memory BIST

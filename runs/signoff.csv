@@ -1,8 +1,13 @@
 name,figure,value
-pfv,bench_lane_steps_per_cycle,5.998
+pfv,bench_lane_bytes_offered_per_cycle,6
 pfv,bench_r3_other_lanes_pkt_per_cycle,0.196
 pfv,bench_r3_same_lane_pkt_per_cycle,0.066
 pfv,bench_stream_gbps,239.93
+pfv,bench_w3_one_lane_beats_per_cycle,0.5
+pfv,bench_w3_turning_lanes_beats_per_cycle,1
+pfv,bench_w3_turning_lanes_verdict_cycles,15
+pfv,bench_w5_three_starts_beats_per_cycle,0.2
+pfv,bench_w5_two_starts_beats_per_cycle,0.333
 pfv,bench_window_end_ns,13376.3
 pfv,bench_window_start_ns,10644.8
 pfv,cell_area_um2,13575.3
