@@ -129,3 +129,13 @@ not measure it.
      - -
      - -
      - first-handoff.rst
+   * - release 1.0, ``make signoff`` and ``--release`` at 9e898b3
+     - 855450e
+     - routed GDS, whole sign-off, SIGNOFF PASS; hand-off set
+     - +86.6
+     - 0
+     - +6.9
+     - 0
+     - 0 router, 0 deck
+     - 61,461 synthesized, 13,575
+     - release-1.0.rst
