@@ -43,11 +43,11 @@
       "+test=framing",
       "+test=order",
       "+test=mix199",
-      "+test=reset_core",
+      "+test=reset_core +ram_stuck1=128:31:g_lane[1].u_lane.u_dfa.u_ram,255:127:g_lane[5].u_lane.u_dfa.u_ram +ram_stuck0=0:120:g_lane[2].u_lane.u_dfa.u_ram,63:8:g_lane[4].u_lane.u_dfa.u_ram",
       "+test=reset_ring",
-      "+test=reset_tap +ram_stuck1=170:77:g_lane[2].u_lane.u_dfa.u_ram,100:41:u_rgt.g_bank[0].u_bank.u_ram +ram_stuck0=85:50:g_lane[5].u_lane.u_dfa.u_ram,37:207:u_fbuf.g_bank[1].u_bank.u_ram",
+      "+test=reset_tap +ram_stuck1=170:77:g_lane[2].u_lane.u_dfa.u_ram,0:0:g_lane[3].u_lane.u_dfa.u_ram,100:41:u_rgt.g_bank[0].u_bank.u_ram +ram_stuck0=85:50:g_lane[5].u_lane.u_dfa.u_ram,255:127:g_lane[0].u_lane.u_dfa.u_ram,37:207:u_fbuf.g_bank[1].u_bank.u_ram",
       "+test=ring",
-      "+test=mbist +ram_stuck1=37:207:u_fbuf.g_bank[0].u_bank.u_ram +ram_stuck0=100:41:u_rgt.g_bank[1].u_bank.u_ram",
+      "+test=mbist +ram_stuck1=129:64:g_lane[0].u_lane.u_dfa.u_ram,211:13:g_lane[4].u_lane.u_dfa.u_ram,37:207:u_fbuf.g_bank[0].u_bank.u_ram +ram_stuck0=255:0:g_lane[1].u_lane.u_dfa.u_ram,42:99:g_lane[3].u_lane.u_dfa.u_ram,100:41:u_rgt.g_bank[1].u_bank.u_ram",
       "+test=stale"
     ]
   },

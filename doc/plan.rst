@@ -1301,17 +1301,20 @@ stream, and checks every verdict against the model. Its runs are listed below.
      - ``rst_n`` at random phases in mid-traffic with ``fs_valid`` and
        ``vd_ready`` high, during a ring write, and with a write frame
        arriving while the core is in reset, with an access in the first
-       cycle after the reset.
+       cycle after the reset. It ends with a DFA memory test, with cells
+       stuck at 1 in lanes 1 and 5 and stuck at 0 in lanes 2 and 4, after
+       which a core reset must leave ``MBIST_STATUS`` at 0000.
    * - ``reset_ring``
      - ``ring_rst_n`` in mid-frame and during a pending write, with the
        stream running, and a frame after the idle bytes.
    * - ``reset_tap``
      - ``trst_n`` with ``tck`` stopped in Shift-DR, and an access in the
-       first ``tck`` cycle after. Then MBIST runs with four planted cells,
+       first ``tck`` cycle after. Then MBIST runs with six planted cells,
        which the SRAM models take from plusargs (``+ram_stuck1`` and
-       ``+ram_stuck0``, each a list of row, bit and instance). Lane 2's DFA
-       SRAM has a cell stuck at 1 and lane 5's one stuck at 0, field-buffer
-       bank 1 has one stuck at 0 and table bank 0 one stuck at 1. The groups
+       ``+ram_stuck0``, each a list of row, bit and instance). The DFA SRAMs
+       of lanes 2 and 3 have a cell stuck at 1 and those of lanes 0 and 5 one
+       stuck at 0, field-buffer bank 1 has one stuck at 0 and table bank 0
+       one stuck at 1. The groups
        are run one at a time and then all together, and each run must set
        exactly the fail bits of its own groups' planted banks. A TAP reset
        must leave the bits, and the next start must clear them.
@@ -1327,7 +1330,11 @@ stream, and checks every verdict against the model. Its runs are listed below.
        plants a cell stuck at 1 in field-buffer bank 0 and one stuck at 0 in
        table bank 1, the other kind in the other bank from ``reset_tap``, so
        that each of the two comparisons in a group must find a cell on its
-       own in one of the runs. No planted cell changes a verdict of either
+       own in one of the runs. Its DFA cells are stuck at 1 in lanes 0 and
+       4 and stuck at 0 in lanes 1 and 3. Over ``reset_core``, ``reset_tap``
+       and ``mbist`` each lane has no cell in one run, a cell stuck at 1 in
+       another and one stuck at 0 in the third, and every run must report
+       exactly its planted lanes. No planted cell changes a verdict of any
        run. The table cells lie in entry bits with no meaning, and the
        field-buffer cells were each tried in their run at six seeds.
    * - ``stale``

@@ -803,7 +803,9 @@ module pfv_tb;
       end
     end
     if (status[15:1] !== fail_bits[15:1])
-      fail($sformatf("MBIST_STATUS %h, expected fail bits %h", status, {fail_bits[15:1], 1'b0}));
+      fail($sformatf("MBIST_STATUS %h, expected fail bits %h%s%s", status, {fail_bits[15:1], 1'b0},
+                     fail_bit_list("; planted but not reported: ", fail_bits & ~status),
+                     fail_bit_list("; reported with no planted cell: ", status & ~fail_bits)));
     info($sformatf("memory test done after %0.0f ns, status %h", $realtime - start, status));
   endtask
 
@@ -839,12 +841,54 @@ module pfv_tb;
     end
   endtask
 
-  task automatic planted_fail_bits(output logic [15:0] bits);
+  task automatic planted_kinds(output logic [15:0] stuck_one, output logic [15:0] stuck_zero);
     string list;
-    bits = 16'h0000;
-    if ($value$plusargs("ram_stuck1=%s", list)) add_fail_bits("ram_stuck1", list, bits);
-    if ($value$plusargs("ram_stuck0=%s", list)) add_fail_bits("ram_stuck0", list, bits);
+    stuck_one = 16'h0000;
+    stuck_zero = 16'h0000;
+    if ($value$plusargs("ram_stuck1=%s", list)) add_fail_bits("ram_stuck1", list, stuck_one);
+    if ($value$plusargs("ram_stuck0=%s", list)) add_fail_bits("ram_stuck0", list, stuck_zero);
   endtask
+
+  task automatic planted_fail_bits(output logic [15:0] bits);
+    logic [15:0] stuck_one;
+    logic [15:0] stuck_zero;
+    planted_kinds(stuck_one, stuck_zero);
+    bits = stuck_one | stuck_zero;
+  endtask
+
+  // A run that tests the DFA group must leave a lane without a cell, or a lane reported for another
+  // lane's cell would pass, and must give each lane one kind only, or the other comparison would hide
+  // a broken one. Over reset_tap, mbist and reset_core every lane goes without a cell once and has
+  // each kind alone once. The cells lie in rows that the run's tables never reach, and mbist keeps
+  // them off row 0, which its lanes step through on cleared rows.
+  task automatic check_dfa_plants();
+    logic [15:0] stuck_one;
+    logic [15:0] stuck_zero;
+    logic [15:0] lanes_present;
+    planted_kinds(stuck_one, stuck_zero);
+    lanes_present = 16'(((1 << lanes) - 1) << 2);
+    if ((stuck_one & FAIL_DFA) == 0) fail("no DFA SRAM has a cell stuck at 1");
+    if ((stuck_zero & FAIL_DFA) == 0) fail("no DFA SRAM has a cell stuck at 0");
+    if (((stuck_one | stuck_zero) & lanes_present) == lanes_present)
+      fail("every DFA lane has a planted cell, so a lane reported without one would go unseen");
+    if ((stuck_one & stuck_zero & FAIL_DFA) != 0)
+      fail($sformatf("cells of both kinds in %s", fail_bit_list("", stuck_one & stuck_zero & FAIL_DFA)));
+    info($sformatf("planted cells stuck at 1 in %s, stuck at 0 in %s",
+                   fail_bit_list("", stuck_one), fail_bit_list("", stuck_zero)));
+  endtask
+
+  function automatic string fail_bit_list(input string lead, input logic [15:0] bits);
+    string names;
+    names = "";
+    for (int position = 2; position < 16; position++) begin
+      if (bits[position] !== 1'b1) continue;
+      if (names.len() > 0) names = {names, ", "};
+      if (position < 12) names = {names, $sformatf("DFA lane %0d", position - 2)};
+      else if (position < 14) names = {names, $sformatf("field-buffer bank %0d", position - 12)};
+      else names = {names, $sformatf("table bank %0d", position - 14)};
+    end
+    return names.len() > 0 ? {lead, names} : "";
+  endfunction
 
   // stream helpers
   longint expected_counter [7];
@@ -1307,6 +1351,8 @@ module pfv_tb;
   task automatic test_reset_core();
     int start;
     logic [63:0] value;
+    logic [15:0] faults;
+    logic [15:0] status;
     bit answered;
     load_frames(0);
     ring_flush();
@@ -1412,6 +1458,19 @@ module pfv_tb;
     run_segment(7);
     check_core_counters();
     epilogue(-1);
+
+    // DFA memory test on this run's planted cells, then a core reset clears the result
+    planted_fail_bits(faults);
+    check_dfa_plants();
+    wait (tap_free);
+    tap_mbist_control(4'b0011, 4'b0000);
+    tap_wait_mbist_done(60000.0, 1'b1, faults & FAIL_DFA);
+    tap_mbist_control(4'b0000, 4'b0011);
+    read_expect(ADDR_STATE, STATE_MBIST_DONE | STATE_OQ_EMPTY | STATE_WALKER_IDLE, "STATE after the DFA memory test");
+    core_reset_pulse(20);
+    repeat (10) @(posedge clk);
+    tap_mbist_status(status);
+    if (status !== 16'h0000) fail($sformatf("MBIST_STATUS %h after a core reset, expected 0000", status));
   endtask
 
   task automatic test_reset_ring();
@@ -1525,7 +1584,7 @@ module pfv_tb;
 
     // The run must plant a cell in every group, or a broken comparator there would pass.
     planted_fail_bits(faults);
-    if ((faults & FAIL_DFA) == 0) fail("no cell planted in a DFA SRAM");
+    check_dfa_plants();
     if ((faults & FAIL_FBUF) == 0) fail("no cell planted in a field-buffer bank");
     if ((faults & FAIL_RGT) == 0) fail("no cell planted in a table bank");
 
@@ -1630,6 +1689,7 @@ module pfv_tb;
     // A bank's checker compares reads against 0 and against 1. This run plants the other kind of cell
     // from reset_tap's, in the other bank, so a broken comparison of either kind fails one of the runs.
     planted_fail_bits(faults);
+    check_dfa_plants();
     if ((faults & FAIL_FBUF) == 0) fail("no cell planted in a field-buffer bank");
     if ((faults & FAIL_RGT) == 0) fail("no cell planted in a table bank");
 
