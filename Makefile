@@ -274,23 +274,27 @@ $(GDS): $(GDS_DIR)/inputs.md5
 	@mv $@.new $@
 	@tail -1 $(GDS_DIR)/stream.log
 
-# Hand-off views: abstract, netlists, Liberty and SPEF at each corner, each
-# mode's SDC, the power intent and the GDS. The abstract leaves the keep-out
-# open below M8, where the chip places its monitor.
+# Hand-off views: abstract, netlists, SPEF at each corner, and each mode's
+# self-contained SDC and Liberty model at each corner, the power intent and
+# the GDS. The abstract leaves the keep-out open below M8, where the chip
+# places its monitor.
 VIEW_CORNERS = SS FF
 VIEW_MODES = func shift mbist
-VIEWS_LOG_DIR = $(VIEWS_DIR)/logs
-VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_logic.v $(VIEWS_DIR)/$(TOP).gds \
-    $(VIEWS_DIR)/$(notdir $(UPF)) $(VIEWS_DIR)/$(notdir $(UPF_SRAMS)) \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
-
+VIEW_SETS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEWS_WORK = $(BUILD)/handoff_work
+VIEWS_LOG_DIR = $(VIEWS_WORK)/logs
 VIEWS_ABSTRACT = $(VIEWS_DIR)/$(TOP).lef
 VIEWS_UPF = $(VIEWS_DIR)/$(notdir $(UPF))
+VIEWS_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEWS_SDC = $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/sdc/$(TOP)_$(set).sdc)
+VIEWS_LIB = $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/$(TOP)_$(set).lib)
+VIEWS = $(VIEWS_ABSTRACT) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_logic.v $(VIEWS_DIR)/$(TOP).gds \
+    $(VIEWS_UPF) $(VIEWS_DIR)/$(notdir $(UPF_SRAMS)) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIB)
 
-views: $(VIEWS_ABSTRACT) $(VIEWS_UPF)
+views: $(VIEWS_ABSTRACT) $(VIEWS_UPF) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIB)
 
-$(VIEWS_DIR)/inputs.md5: force $(ROUTE_DB)
-	$(call stamp,$(ROUTE_DIR)/inputs.md5 $(MODE_SDCS) flow/views.tcl flow/lef_keepout.py,$(VIEW_CORNERS))
+$(VIEWS_WORK)/views.md5: force $(ROUTE_DB)
+	$(call stamp,$(ROUTE_DIR)/inputs.md5 $(MODE_SDCS) flow/views.tcl flow/sdc_flatten.tcl flow/lef_keepout.py,$(VIEW_SETS))
 
 # The hand-off power intent loads its SRAM list from its own folder, whatever
 # the folder that a tool runs in, so neither file may hold a path into the
@@ -303,41 +307,59 @@ $(VIEWS_UPF): $(UPF_SRAMS) | $(BUILD)/.exists
 	    || { echo "the hand-off power intent names a path outside its folder"; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
-# Each corner's Liberty comes from a session of its own, and from an SDC
-# without the driving cell, which would count into every arc of the model
-$(VIEWS_ABSTRACT): $(VIEWS_DIR)/inputs.md5 $(GDS)
-	@echo "hand-off views"
-	@mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/model_sdc $(VIEWS_LOG_DIR)
-	@cp $(MODE_SDCS) $(VIEWS_DIR)/sdc/
-	@for sdc in $(SDC_SOURCES); do \
-	    sed '/^ *set_driving_cell /d' $$sdc > $(VIEWS_DIR)/model_sdc/$$(basename $$sdc) || exit 1; \
-	done
-	@for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/model_sdc/$(notdir $(SDC_FUNC)) \
-	        $(call pnr,$(VIEWS_LOG_DIR)/model_$$corner.log,flow/views.tcl) \
-	        || { tail -20 $(VIEWS_LOG_DIR)/model_$$corner.log; exit 1; }; \
-	done
+# Abstract, netlists and GDS
+$(VIEWS_ABSTRACT): $(VIEWS_WORK)/views.md5 $(GDS)
+	@echo "hand-off abstract and netlists"
+	@mkdir -p $(VIEWS_LOG_DIR)
 	@cp $(GDS) $(VIEWS_DIR)/$(TOP).gds
-	@$(call pnr,$(VIEWS_LOG_DIR)/abstract.log,flow/views.tcl) \
+	@VIEW_STEP=abstract $(call pnr,$(VIEWS_LOG_DIR)/abstract.log,flow/views.tcl) \
 	    || { tail -20 $(VIEWS_LOG_DIR)/abstract.log; exit 1; }
 	@$(PYTHON) flow/lef_keepout.py --lef $(VIEWS_DIR)/$(TOP).lef --plan $(FLOOR_DIR)/plan.json \
 	    --out $(VIEWS_DIR)/$(TOP).lef.open && mv $(VIEWS_DIR)/$(TOP).lef.open $(VIEWS_DIR)/$(TOP).lef
-	@ls -l $(filter-out $(VIEWS_DIR)/%.upf,$(VIEWS)) $(VIEWS_DIR)/sdc/*.sdc
+
+# Parasitics of each corner
+$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_WORK)/views.md5
+	@echo "hand-off SPEF at $*"
+	@mkdir -p $(VIEWS_LOG_DIR)
+	@VIEW_STEP=spef VIEW_CORNER=$* $(call pnr,$(VIEWS_LOG_DIR)/spef_$*.log,flow/views.tcl) \
+	    || { tail -20 $(VIEWS_LOG_DIR)/spef_$*.log; exit 1; }
+	@test -s $@
+
+# Each mode's SDC at each corner, with the mean clock arrivals as numbers, and
+# its copy without the driving cell; then the Liberty model from that copy.
+# Each corner's model comes from a session of its own.
+define view_rules
+$(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).sdc: $(VIEWS_DIR)/$(TOP)_$(2).spef $(SDC_$(shell echo $(1) | tr a-z A-Z))
+	@echo "hand-off SDC of $(1) at $(2)"
+	@mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/model_sdc
+	@VIEW_STEP=sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(SDC_$(shell echo $(1) | tr a-z A-Z)) \
+	    $$(call pnr,$(VIEWS_LOG_DIR)/sdc_$(1)_$(2).log,flow/views.tcl) \
+	    || { tail -20 $(VIEWS_LOG_DIR)/sdc_$(1)_$(2).log; exit 1; }
+	@test -s $(VIEWS_DIR)/model_sdc/$(TOP)_$(1)_$(2).sdc && test -s $$@
+
+$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).sdc
+	@echo "hand-off Liberty model of $(1) at $(2)"
+	@VIEW_STEP=model VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	    $$(call pnr,$(VIEWS_LOG_DIR)/model_$(1)_$(2).log,flow/views.tcl) \
+	    || { tail -20 $(VIEWS_LOG_DIR)/model_$(1)_$(2).log; exit 1; }
+	@test -s $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(mode),$(corner)))))
 
 # Hand-off timing: each mode at each corner in a session of its own, on the
 # routed database with the hand-off SPEF of that corner
 TIMING_DIR = $(VIEWS_DIR)/timing
 TIMING_SUMMARY = $(TIMING_DIR)/summary.txt
 
-$(TIMING_DIR)/inputs.md5: force $(VIEWS_ABSTRACT)
-	$(call stamp,$(VIEWS_DIR)/inputs.md5 $(MODE_SDCS) flow/handoff_timing.tcl,$(VIEW_MODES) $(VIEW_CORNERS))
+$(VIEWS_WORK)/timing.md5: force $(VIEWS_SDC) $(VIEWS_SPEF)
+	$(call stamp,$(VIEWS_WORK)/views.md5 $(VIEWS_SDC) flow/handoff_timing.tcl,$(VIEW_MODES) $(VIEW_CORNERS))
 
-$(TIMING_SUMMARY): $(TIMING_DIR)/inputs.md5
+$(TIMING_SUMMARY): $(VIEWS_WORK)/timing.md5
 	@echo "hand-off timing"
 	@mkdir -p $(VIEWS_LOG_DIR)
 	@rm -f $(TIMING_DIR)/*.row
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	    REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SDC=$(VIEWS_DIR)/sdc/$(TOP)_$$mode.sdc \
+	    REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SDC=$(VIEWS_DIR)/sdc/$(TOP)_$${mode}_$$corner.sdc \
 	    REPORT_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef REPORT_FILE=$(TIMING_DIR)/$${mode}_$$corner.rpt \
 	        $(call pnr,$(VIEWS_LOG_DIR)/timing_$${mode}_$$corner.log,flow/handoff_timing.tcl) \
 	        || { tail -20 $(VIEWS_LOG_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
@@ -376,29 +398,69 @@ $(HANDOFF_IR_SOURCE): $(HANDOFF_IR_DIR).md5
 	    $(PYTHON) scripts/ir_maps.py --current $(HANDOFF_IR_DIR)/ir && echo $(HANDOFF_IR_DIR)/ir > $@; \
 	fi
 
-$(VIEWS_DIR)/ir/inputs.md5: force $(HANDOFF_IR_SOURCE)
+$(VIEWS_WORK)/ir.md5: force $(HANDOFF_IR_SOURCE)
 	$(call stamp,$(HANDOFF_IR_DIR).md5 $(HANDOFF_IR_SOURCE) scripts/ir_maps.py \
 	    $(FLOOR_DIR)/plan.json $(FLOOR_DIR)/power_sources.toml,)
 
 # A drop over the limit is drawn and tabulated like any other, and stands in
 # the summary; only a run that cannot read its inputs stops the hand-off.
-$(HANDOFF_IR_MAPS): $(VIEWS_DIR)/ir/inputs.md5
+$(HANDOFF_IR_MAPS): $(VIEWS_WORK)/ir.md5
 	@echo "hand-off IR maps from $$(cat $(HANDOFF_IR_SOURCE))"
-	@$(PYTHON) scripts/ir_maps.py --ir $$(cat $(HANDOFF_IR_SOURCE)) --plan $(FLOOR_DIR)/plan.json \
+	@$(PYTHON) scripts/ir_maps.py --ir $$(cat $(HANDOFF_IR_SOURCE)) --label "the sign-off command's ir check" \
+	    --plan $(FLOOR_DIR)/plan.json \
 	    --sources $(FLOOR_DIR)/power_sources.toml --worst 20 --out $(VIEWS_DIR)/ir; \
 	    status=$$?; [ $$status -le 1 ] && test -s $@ && test -s $(VIEWS_DIR)/ir/worst.txt
 
 # The whole hand-off set, with its manifest
 HANDOFF_MANIFEST = $(VIEWS_DIR)/MANIFEST.txt
 
-.PHONY: handoff
-handoff: $(VIEWS_ABSTRACT) $(VIEWS_UPF) $(TIMING_SUMMARY) $(HANDOFF_IR_MAPS)
+# Timing of the hand-off from its own folder and the kit, for the chip team.
+# The kit's Liberty files are named without their folder.
+HANDOFF_SESSION = $(TIMING_DIR)/session.tcl
+
+$(HANDOFF_SESSION): flow/handoff_session.tcl $(VIEWS_WORK)/views.md5
+	@mkdir -p $(TIMING_DIR)
+	@{ echo "# Generated by make handoff from flow/handoff_session.tcl. Run it in OpenSTA with KIT, MODE, CORNER and SCRATCH set."; \
+	    echo "set top $(TOP)"; \
+	    echo "set kit_libs [dict create SS {$(notdir $(SLOW_LIBS) $(MACRO_LIBS))} FF {$(notdir $(FAST_LIBS) $(MACRO_LIBS))}]"; \
+	    echo; cat flow/handoff_session.tcl; } > $@.new
+	@mv $@.new $@
+
+.PHONY: handoff handoff-check
+handoff: $(VIEWS_ABSTRACT) $(VIEWS_UPF) $(VIEWS_LIB) $(TIMING_SUMMARY) $(HANDOFF_SESSION) $(HANDOFF_IR_MAPS)
 	@$(PYTHON) scripts/manifest.py --folder $(VIEWS_DIR) --top $(TOP) --modes $(VIEW_MODES) \
 	    --corners $(VIEW_CORNERS) --out $(HANDOFF_MANIFEST)
+	@$(MAKE) --no-print-directory handoff-check
+
+# The hand-off must stand on its own. A copy of the folder in another place
+# may name no absolute path and no path into the build folder, and a fresh
+# timing session there, from the copy and the kit alone, must read the same
+# worst slack as the hand-off's own timing in every mode and corner.
+HANDOFF_CHECK_DIR ?= $(VIEWS_DIR)
+HANDOFF_CHECK = $(VIEWS_WORK)/check.txt
+
+handoff-check:
+	@test -f $(HANDOFF_CHECK_DIR)/timing/summary.txt || { echo "handoff-check: no $(HANDOFF_CHECK_DIR)/timing/summary.txt"; exit 1; }
+	@mkdir -p $(VIEWS_WORK)
+	@copy=$$(mktemp -d $${TMPDIR:-/tmp}/$(TOP)_handoff.XXXXXX) || exit 1; \
+	cp -r $(HANDOFF_CHECK_DIR) $$copy/handoff || { rm -rf $$copy; exit 1; }; \
+	status=0; \
+	echo "hand-off read back from a copy in another folder"; \
+	$(PYTHON) scripts/handoff_check.py paths $$copy/handoff > $(HANDOFF_CHECK).new || status=1; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    ( cd $$copy && KIT=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner SCRATCH=$$copy/scratch \
+	        $(call pnr,$$copy/session_$${mode}_$$corner.log,$$copy/handoff/timing/session.tcl) ) \
+	        || { echo "session $$mode $$corner stopped:"; tail -5 $$copy/session_$${mode}_$$corner.log; status=1; }; \
+	done; done >> $(HANDOFF_CHECK).new; \
+	$(PYTHON) scripts/handoff_check.py compare --summary $$copy/handoff/timing/summary.txt \
+	    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$$copy/session_$(mode)_$(corner).log)) \
+	    >> $(HANDOFF_CHECK).new || status=1; \
+	rm -rf $$copy; mv $(HANDOFF_CHECK).new $(HANDOFF_CHECK); cat $(HANDOFF_CHECK); \
+	[ $$status -eq 0 ] && echo "handoff-check: PASS" || echo "handoff-check: FAIL, see $(HANDOFF_CHECK)"; exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
-	    $(BUILD)/liberty $(BUILD)/upf $(BUILD)/gds $(BUILD)/handoff $(BUILD)/handoff_ir* \
+	    $(BUILD)/liberty $(BUILD)/upf $(BUILD)/gds $(BUILD)/handoff $(BUILD)/handoff_ir* $(BUILD)/handoff_work \
 	    $(BUILD)/lanes $(BUILD)/.exists
 
 # ----------------------------------------------------------------------------

@@ -218,6 +218,7 @@ def main():
     parser.add_argument("--plan", help="floorplan summary with the outline, keep-out and bumps")
     parser.add_argument("--sources", help="bump feed points, as the sign-off configuration takes them")
     parser.add_argument("--out", help="folder for the maps and the summary")
+    parser.add_argument("--label", help="name of the voltage files in the summary, in place of their folder")
     parser.add_argument("--worst", type=int, default=20, help="pins of each net in the table of worst points")
     args = parser.parse_args()
 
@@ -244,7 +245,7 @@ def main():
     ceiling_mv = max(max(row[3] for row in rows) for rows in voltages.values()) * SCALE * 1e3
     ceiling_mv = max(ceiling_mv, LIMIT_PCT / 100 * SUPPLY_V * 1e3)
 
-    lines = [f"Static IR drop from {args.ir}, scaled by {SCALE:g}; limit {LIMIT_PCT:g}% of {SUPPLY_V:g} V at {SCALE:g} x",
+    lines = [f"Static IR drop from {args.label or args.ir}, scaled by {SCALE:g}; limit {LIMIT_PCT:g}% of {SUPPLY_V:g} V at {SCALE:g} x",
              "",
              f"{'net':<5} {'pins':>7} {'1x mV':>8} {'1x %':>7} {f'{SCALE:g}x mV':>9} {f'{SCALE:g}x %':>8}  result  worst pin",
              ]

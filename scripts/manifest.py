@@ -18,18 +18,21 @@ def entries(top, modes, corners):
         (f"{top}_logic.v", "routed netlist without taps, fill and decap", "all"),
         (f"{top}.lef", "LEF abstract of the block", "all"),
     ]
-    for corner in corners:
-        rows.append((f"{top}_{corner}.lib", "Liberty model, written alone at its corner from model_sdc/",
-                     CORNERS.get(corner, corner)))
+    for mode in modes:
+        for corner in corners:
+            rows.append((f"{top}_{mode}_{corner}.lib", f"Liberty model of mode {mode}, written alone at its "
+                         f"corner from model_sdc/{top}_{mode}_{corner}.sdc", f"{mode}, {CORNERS.get(corner, corner)}"))
     for corner in corners:
         rows.append((f"{top}_{corner}.spef", "parasitics extracted from the routed layout; the kit has one "
                      "rule set, so both corners' files agree to rounding", CORNERS.get(corner, corner)))
     for mode in modes:
-        rows.append((f"sdc/{top}_{mode}.sdc", "constraints of the mode; sources the common file", mode))
-    rows.append((f"sdc/{top}_common.sdc", "clocks, ports, exceptions and OCV of every mode; "
-                 "sources /opt/signoff/sdc.tcl for at_mean_arrival", "all modes"))
-    rows.append((f"model_sdc/{top}_func.sdc", "functional SDC without set_driving_cell, for the Liberty models", "func"))
-    rows.append((f"model_sdc/{top}_common.sdc", "common SDC without set_driving_cell", "func"))
+        for corner in corners:
+            rows.append((f"sdc/{top}_{mode}_{corner}.sdc", "self-contained constraints of the mode; port delays "
+                         "hold the mean clock arrival at this corner", f"{mode}, {CORNERS.get(corner, corner)}"))
+    for mode in modes:
+        for corner in corners:
+            rows.append((f"model_sdc/{top}_{mode}_{corner}.sdc", "the same without set_driving_cell, "
+                         "for the Liberty model", f"{mode}, {CORNERS.get(corner, corner)}"))
     rows.append((f"{top}.upf", f"power intent (UPF 2.1), one always-on domain; follows {UPF_CITATION}; "
                  f"loads {top}_srams.upf from its own folder", "all"))
     rows.append((f"{top}_srams.upf", "VDD and VSS of every SRAM, connected by instance name", "all"))
@@ -38,6 +41,8 @@ def entries(top, modes, corners):
     rows.append(("ir/worst.txt", "worst 20 points of each net (one pin a 5 um square), drop at 1x and "
                  "1.25x, nearest bump of the net", "TT, func"))
     rows.append(("ir/summary.txt", "worst drop of each net against the 3% limit", "TT, func"))
+    rows.append(("timing/session.tcl", "timing of one mode at one corner from this folder and the kit alone "
+                 "(KIT, MODE, CORNER and SCRATCH set; OpenSTA commands)", "all"))
     rows.append(("timing/summary.txt", "setup and hold of every mode and corner: worst slack, TNS, "
                  "failing endpoints (not sign-off)", "all"))
     for mode in modes:
@@ -62,7 +67,12 @@ def main():
                if not (folder / name).is_file() or (folder / name).stat().st_size == 0]
     for name in missing:
         print(f"manifest: {folder / name} is missing or empty")
-    if missing:
+    listed = {name for name, _, _ in rows} | {Path(args.out).name}
+    stray = sorted(str(path.relative_to(folder)) for path in folder.rglob("*")
+                   if path.is_file() and str(path.relative_to(folder)) not in listed)
+    for name in stray:
+        print(f"manifest: {folder / name} is not part of the hand-off")
+    if missing or stray:
         return 1
 
     width = max(len(name) for name, _, _ in rows)
