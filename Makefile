@@ -468,7 +468,7 @@ clean:
 # maps and the targets that the sign-off command does not measure. Each fails
 # when an input is missing.
 
-.PHONY: scan-sim reset-sim ir-maps targets walker-bounds lane-steps
+.PHONY: scan-sim reset-sim ir-maps targets walker-bounds lane-steps lane-reads
 
 # Netlist for scan shift and the targets, the stage that writes it, and its
 # chain record
@@ -573,6 +573,33 @@ lane-steps: | $(BUILD)/.exists
 	    echo "lane-steps: FAIL, see $(LANE_STEPS_LOG)"; exit 1; \
 	fi
 
+# Every testbench run on the RTL with a checker bound into every lane that
+# matches the rows it takes from the field buffer against the rows its records
+# need. A lost shared read changes no port, so only this check sees it. Each
+# lane must print its summary line, which a checker that was not bound never
+# does.
+LANE_READS_DIR ?= $(BUILD)/sim/lane_reads
+
+lane-reads: | $(BUILD)/.exists
+	@mkdir -p $(LANE_READS_DIR)
+	@printf '%s\n' $(RTL) $(wildcard sim/cells/*.sv) $(MACRO_MODELS) tb/pfv_tb.sv \
+	    tests/harness/pfv_lane_reads.sv > $(LANE_READS_DIR)/files.f
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	    > $(LANE_READS_DIR)/runs.txt || { echo "lane-reads: cannot read the runs from design.json"; exit 1; }
+	@test -s $(LANE_READS_DIR)/runs.txt || { echo "lane-reads: no runs in design.json"; exit 1; }
+	@test -n "$(LANES)" || { echo "lane-reads: no lane count in rtl/pfv.sv"; exit 1; }
+	@status=0; while read -r run; do \
+	    name=$$(echo "$$run" | sed 's/^+test=\([a-z0-9_]*\).*/\1/'); \
+	    $(call sim,$(LANE_READS_DIR)/$$name.log,$(LANE_READS_DIR)/files.f,pfv_tb,$$run +lane_reads); result=$$?; \
+	    summaries=$$(grep -c '^lane reads: lane [0-9]*, ' $(LANE_READS_DIR)/$$name.log); \
+	    echo "$$name:"; grep -h '^lane reads: ' $(LANE_READS_DIR)/$$name.log | sed 's/^lane reads: /  /'; \
+	    if [ $$result -ne 0 ] || ! grep -qx 'BENCH PASS' $(LANE_READS_DIR)/$$name.log \
+	        || [ "$$summaries" -ne $(LANES) ] || grep -q '^lane reads: .*, [1-9][0-9]* faults$$' $(LANE_READS_DIR)/$$name.log; then \
+	        grep -m3 -E 'ERROR|rror' $(LANE_READS_DIR)/$$name.log; \
+	        echo "lane-reads: FAIL in $$name ($$summaries of $(LANES) lane summaries), see $(LANE_READS_DIR)/$$name.log"; status=1; \
+	    fi; \
+	done < $(LANE_READS_DIR)/runs.txt; exit $$status
+
 # Static IR-drop maps at 1.25 times the peak workload's power, from the
 # sign-off run's voltage files or those in IR_DIR
 IR_DIR ?= $(BUILD)/signoff/$(TOP)/ir
@@ -636,6 +663,7 @@ ci-function: | $(BUILD)/.exists
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/function -j $(THREADS)
 	$(MAKE) --no-print-directory walker-bounds
 	$(MAKE) --no-print-directory lane-steps
+	$(MAKE) --no-print-directory lane-reads
 
 ci-layout: place sources-check lanes-check equivalence early
 
