@@ -427,7 +427,8 @@ $(HANDOFF_SESSION): flow/handoff_session.tcl $(VIEWS_WORK)/views.md5
 	@mv $@.new $@
 
 .PHONY: handoff handoff-check
-handoff: $(VIEWS_ABSTRACT) $(VIEWS_UPF) $(VIEWS_LIB) $(TIMING_SUMMARY) $(HANDOFF_SESSION) $(HANDOFF_IR_MAPS)
+handoff: $(VIEWS_ABSTRACT) $(VIEWS_UPF) $(VIEWS_LIB) $(TIMING_SUMMARY) $(HANDOFF_SESSION) $(HANDOFF_IR_MAPS) \
+    handoff-top
 	@$(PYTHON) scripts/manifest.py --folder $(VIEWS_DIR) --top $(TOP) --modes $(VIEW_MODES) \
 	    --corners $(VIEW_CORNERS) --out $(HANDOFF_MANIFEST)
 	@$(MAKE) --no-print-directory handoff-check
@@ -458,9 +459,115 @@ handoff-check:
 	rm -rf $$copy; mv $(HANDOFF_CHECK).new $(HANDOFF_CHECK); cat $(HANDOFF_CHECK); \
 	[ $$status -eq 0 ] && echo "handoff-check: PASS" || echo "handoff-check: FAIL, see $(HANDOFF_CHECK)"; exit $$status
 
+# Test top: one copy of the block between registers of the top, timed in
+# every mode at both corners with the Liberty model and flat, and the
+# abstract placed twice side by side. The work stays in TOP_TEST_DIR; the
+# summaries join the hand-off under top/.
+TOP_TEST = $(TOP)_top
+TOP_INSTANCE = u_$(TOP)
+TOP_TEST_DIR = $(BUILD)/handoff_top
+TOP_RESULTS = $(VIEWS_DIR)/top
+TOP_MODES = $(VIEW_MODES)
+TOP_CORNERS = $(VIEW_CORNERS)
+TOP_RUNS = $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(mode)_$(corner)))
+TOP_NETLIST = $(TOP_TEST_DIR)/$(TOP_TEST).v
+TOP_PORTS = $(TOP_TEST_DIR)/ports.txt
+TOP_SUMMARY = $(TOP_RESULTS)/summary.txt
+TOP_ABSTRACT_REPORT = $(TOP_RESULTS)/abstract.txt
+TOP_SCRIPTS = tests/top/sdc_lines.py tests/top/make_top.py tests/top/top_sdc.py
+top_cell_libs = $(if $(filter FF,$(1)),$(TIMING_FAST_LIBS),$(TIMING_SLOW_LIBS)) $(MACRO_LIBS)
+
+.PHONY: handoff-top handoff-top-probes
+handoff-top: $(TOP_SUMMARY) $(TOP_ABSTRACT_REPORT)
+
+# One mode and corner: the top's two SDCs from the hand-off SDC, the flat run,
+# which also measures the clock arrivals, then the model run
+define top_run
+$(TOP_TEST_DIR)/%_$(1)_$(2).sdc: $(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).sdc $(TOP_PORTS) $(TOP_SCRIPTS)
+	@$(PYTHON) tests/top/top_sdc.py --sdc $$< --ports $(TOP_PORTS) --method $$* \
+	    --instance $(TOP_INSTANCE) --out $$@
+
+$(TOP_TEST_DIR)/flat_$(1)_$(2).paths: $(TOP_TEST_DIR)/flat_$(1)_$(2).sdc $(TOP_NETLIST) \
+    $(VIEWS_DIR)/$(TOP)_logic.v $(VIEWS_DIR)/$(TOP)_$(2).spef tests/top/top_timing.tcl
+	@echo "test top, flat, $(1) at $(2)"
+	@TOP_METHOD=flat TOP_MODE=$(1) TOP_CORNER=$(2) TOP_OUT=$(TOP_TEST_DIR) TOP_DESIGN=$(TOP_TEST) \
+	    TOP_INSTANCE=$(TOP_INSTANCE) TOP_LIBS="$(call top_cell_libs,$(2))" TOP_NETLIST=$(TOP_NETLIST) \
+	    TOP_BLOCK_NETLIST=$(VIEWS_DIR)/$(TOP)_logic.v TOP_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
+	    TOP_SDC=$$< TOP_BLOCK_SDC=$(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).sdc TOP_PORTS=$(TOP_PORTS) \
+	    $$(call pnr,$(TOP_TEST_DIR)/flat_$(1)_$(2).log,tests/top/top_timing.tcl) \
+	    || { rm -f $$@; tail -20 $(TOP_TEST_DIR)/flat_$(1)_$(2).log; exit 1; }
+
+$(TOP_TEST_DIR)/model_$(1)_$(2).paths: $(TOP_TEST_DIR)/model_$(1)_$(2).sdc $(TOP_NETLIST) \
+    $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib $(TOP_TEST_DIR)/flat_$(1)_$(2).paths tests/top/top_timing.tcl
+	@echo "test top, model, $(1) at $(2)"
+	@TOP_METHOD=model TOP_MODE=$(1) TOP_CORNER=$(2) TOP_OUT=$(TOP_TEST_DIR) TOP_DESIGN=$(TOP_TEST) \
+	    TOP_INSTANCE=$(TOP_INSTANCE) TOP_LIBS="$(call top_cell_libs,$(2))" TOP_NETLIST=$(TOP_NETLIST) \
+	    TOP_MODEL_LIB=$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib TOP_SDC=$$< TOP_PORTS=$(TOP_PORTS) \
+	    TOP_BLOCK_SDC=$(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).sdc \
+	    $$(call pnr,$(TOP_TEST_DIR)/model_$(1)_$(2).log,tests/top/top_timing.tcl) \
+	    || { rm -f $$@; tail -20 $(TOP_TEST_DIR)/model_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call top_run,$(mode),$(corner)))))
+
+# Every mode must put each port on the same clock, since one netlist serves all
+$(TOP_NETLIST) $(TOP_PORTS) &: $(VIEWS_SDC) $(VIEWS_DIR)/$(TOP)_logic.v $(TOP_SCRIPTS)
+	@mkdir -p $(TOP_TEST_DIR)
+	@$(PYTHON) tests/top/make_top.py --netlist $(VIEWS_DIR)/$(TOP)_logic.v --block $(TOP) \
+	    --top $(TOP_TEST) --instance $(TOP_INSTANCE) --sdc $(VIEWS_SDC) \
+	    --verilog $(TOP_NETLIST) --ports $(TOP_PORTS)
+
+$(TOP_SUMMARY): $(foreach run,$(TOP_RUNS),$(TOP_TEST_DIR)/model_$(run).paths) tests/top/compare.py
+	@mkdir -p $(TOP_RESULTS)
+	@$(PYTHON) tests/top/compare.py --dir $(TOP_TEST_DIR) --modes $(TOP_MODES) --corners $(TOP_CORNERS) \
+	    --out $@
+	@cat $@
+
+# Abstract: two copies side by side at the pitch of the integration notes,
+# in a top with the platform's rows and tracks
+TOP_PAIR_PITCH = 300
+TOP_BUMP_PITCH = 50
+TOP_KEEPOUT = 25
+TOP_SITE = asap7sc7p5t
+TOP_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+abstract_check = env ABSTRACT_LEF=$(1) ABSTRACT_PITCH=$(2) ABSTRACT_REPORT=$(3) ABSTRACT_BLOCK=$(TOP) $(4) \
+    ABSTRACT_KEEPOUT=$(TOP_KEEPOUT) ABSTRACT_BUMP_PITCH=$(TOP_BUMP_PITCH) ABSTRACT_SITE=$(TOP_SITE) \
+    ABSTRACT_TRACKS=$(TOP_TRACKS) $(call pnr,$(basename $(3)).log,tests/top/abstract_check.tcl)
+
+$(TOP_ABSTRACT_REPORT): $(VIEWS_ABSTRACT) tests/top/abstract_check.tcl
+	@mkdir -p $(TOP_TEST_DIR) $(dir $@)
+	@rm -f $@
+	@$(call abstract_check,$<,$(TOP_PAIR_PITCH),$(TOP_TEST_DIR)/abstract.txt); status=$$?; \
+	    test -s $(TOP_TEST_DIR)/abstract.txt || { tail -20 $(TOP_TEST_DIR)/abstract.log; exit 1; }; \
+	    cat $(TOP_TEST_DIR)/abstract.txt; \
+	    [ $$status -eq 0 ] || { echo "handoff-top: the abstract fails in the top"; exit 1; }
+	@cp $(TOP_TEST_DIR)/abstract.txt $@
+
+# Each abstract check must fail on an input made bad for it: copies that
+# overlap, a second copy half an M5 track off, a pitch off the manufacturing
+# grid, a die too narrow, and an obstruction on M3 inside the keep-out
+TOP_PROBE_DIR = $(TOP_TEST_DIR)/probes
+handoff-top-probes: $(VIEWS_ABSTRACT) tests/top/abstract_check.tcl
+	@mkdir -p $(TOP_PROBE_DIR)
+	@sed '/^  OBS$$/a\    LAYER M3 ;\n     RECT  230 160 231 161 ;' $< > $(TOP_PROBE_DIR)/keepout_obs.lef
+	@grep -q 'RECT  230 160 231 161' $(TOP_PROBE_DIR)/keepout_obs.lef
+	@status=0; \
+	for probe in "overlap 200 no overlap" "half_track 300.024 signal pins on tracks" \
+	    "off_grid 300.0005 manufacturing grid" "narrow_die 300 inside the die" \
+	    "keepout_obs 300 keep-out free below M8"; do \
+	    set -- $$probe; name=$$1; pitch=$$2; shift 2; check="$$*"; \
+	    lef=$<; [ $$name = keepout_obs ] && lef=$(TOP_PROBE_DIR)/keepout_obs.lef; \
+	    die=; [ $$name = narrow_die ] && die=ABSTRACT_DIE_WIDTH=500; \
+	    $(call abstract_check,$$lef,$$pitch,$(TOP_PROBE_DIR)/$$name.txt,$$die); \
+	    if grep -q "^FAIL $$check " $(TOP_PROBE_DIR)/$$name.txt; then \
+	        echo "probe $$name: FAIL $$check, as it must"; \
+	    else \
+	        echo "probe $$name: the check '$$check' did not fail"; status=1; \
+	    fi; \
+	done; exit $$status
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
-	    $(BUILD)/liberty $(BUILD)/upf $(BUILD)/gds $(BUILD)/handoff $(BUILD)/handoff_ir* $(BUILD)/handoff_work \
+	    $(BUILD)/liberty $(BUILD)/upf $(BUILD)/gds $(BUILD)/handoff $(BUILD)/handoff_ir* $(BUILD)/handoff_work $(BUILD)/handoff_top \
 	    $(BUILD)/lanes $(BUILD)/.exists
 
 # ----------------------------------------------------------------------------

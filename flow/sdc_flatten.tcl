@@ -19,9 +19,13 @@ namespace eval ::sdc_flatten {
     variable collections {all_inputs all_outputs all_clocks all_registers}
 }
 
-# A query prints as itself, in brackets, with its patterns as one braced list
+# A query prints as itself, in brackets, with its patterns in braces
 proc ::sdc_flatten::query {name args} {
-    return "\[[join [concat $name [lmap word $args { list $word }]]]\]"
+    set words [list $name]
+    foreach word $args {
+        if {[string match -* $word]} { lappend words $word } else { lappend words "{[join $word]}" }
+    }
+    return "\[[join $words]\]"
 }
 
 proc ::sdc_flatten::word {word} {

@@ -43,6 +43,11 @@ def entries(top, modes, corners):
     rows.append(("ir/summary.txt", "worst drop of each net against the 3% limit", "TT, func"))
     rows.append(("timing/session.tcl", "timing of one mode at one corner from this folder and the kit alone "
                  "(KIT, MODE, CORNER and SCRATCH set; OpenSTA commands)", "all"))
+    rows.append(("top/summary.txt", "test top with one copy between registers of the top: worst port slack of "
+                 "the Liberty model against flat timing, their largest difference, the reset pins' latest "
+                 "arrival and the block-internal slack read flat (not sign-off)", "all"))
+    rows.append(("top/abstract.txt", "two copies of the abstract side by side in a test top: die, overlap, "
+                 "grid, keep-out free below M8 and signal pins on their tracks", "all"))
     rows.append(("timing/summary.txt", "setup and hold of every mode and corner: worst slack, TNS, "
                  "failing endpoints (not sign-off)", "all"))
     for mode in modes:
