@@ -426,8 +426,11 @@ $(HANDOFF_SESSION): flow/handoff_session.tcl $(VIEWS_WORK)/views.md5
 	    echo; cat flow/handoff_session.tcl; } > $@.new
 	@mv $@.new $@
 
-.PHONY: handoff handoff-check
-handoff: $(VIEWS_ABSTRACT) $(VIEWS_UPF) $(VIEWS_LIB) $(TIMING_SUMMARY) $(HANDOFF_SESSION) $(HANDOFF_IR_MAPS) \
+.PHONY: handoff handoff-build handoff-check
+handoff: prerequisites-handoff
+	@$(MAKE) --no-print-directory handoff-build
+
+handoff-build: $(VIEWS_ABSTRACT) $(VIEWS_UPF) $(VIEWS_LIB) $(TIMING_SUMMARY) $(HANDOFF_SESSION) $(HANDOFF_IR_MAPS) \
     handoff-top
 	@$(PYTHON) scripts/manifest.py --folder $(VIEWS_DIR) --top $(TOP) --modes $(VIEW_MODES) \
 	    --corners $(VIEW_CORNERS) --out $(HANDOFF_MANIFEST)
@@ -737,6 +740,24 @@ sources-update: $(FLOOR_DB)
 	    tail -n +2 $(FLOOR_DIR)/power_sources.toml; } > $(SOURCES)
 
 # ----------------------------------------------------------------------------
+# Prerequisites of make signoff and make handoff, checked before the first
+# stage: tools, Python modules, the kit and the sign-off command's SDC helper
+SIGNOFF_HELPER = /opt/signoff/sdc.tcl
+PREREQ_COMMANDS_signoff = gatesyn laypnr openroad poppy signoff
+PREREQ_COMMANDS_handoff = gatesyn laypnr openroad signoff
+PREREQ_KIT = $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS) \
+    $(LAYOUT_TECH) $(PLATFORM_DIR)/rcx_patterns.rules $(TOP_TRACKS)
+PREREQ_KIT_signoff = $(PREREQ_KIT) $(CELL_MODELS)
+PREREQ_KIT_handoff = $(PREREQ_KIT)
+
+.PHONY: prerequisites-signoff prerequisites-handoff
+prerequisites-signoff prerequisites-handoff: prerequisites-%:
+	@$(PYTHON) scripts/prerequisites.py --target $* --commands $(PREREQ_COMMANDS_$*) \
+	    --python-modules $(shell sed 's/[<>=~!].*//' requirements.txt) --klayout-python $(STREAM_PYTHON) \
+	    --kit-files $(PREREQ_KIT_$*) --kit-hint "the ASAP7 platform of OpenROAD-flow-scripts under FLOW_HOME ($(FLOW_HOME))" \
+	    --signoff-files $(SIGNOFF_HELPER)
+
+# ----------------------------------------------------------------------------
 # Whole sign-off: the layout to GDS and views, the sign-off command on every
 # check with its figures recorded in runs/signoff.csv, then the project's own
 # scripts. Every step runs, and the target fails if any of them failed. The
@@ -744,10 +765,14 @@ sources-update: $(FLOOR_DB)
 # since the clock tree and routing stages keep the chain order.
 
 .PHONY: signoff
-signoff: gds views
+.PHONY: signoff-run
+signoff: prerequisites-signoff
+	@$(MAKE) --no-print-directory signoff-run
+
+signoff-run: gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
-	for check in scan-sim reset-sim ir-maps targets; do \
+	for check in scan-sim reset-sim ir-maps targets lane-reads; do \
 	    $(MAKE) --no-print-directory $$check FINAL_NETLIST=$(ROUTE_DIR)/$(TOP)_routed.v || status=1; \
 	done; exit $$status
 

@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+"""Checks what a make target needs before its first stage, and says how to get what is missing."""
+
+import argparse
+import importlib.util
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+COMMANDS = {
+    "gatesyn": "the synthesis tool (tools/README.rst gives its version); put it on PATH",
+    "laypnr": "the place-and-route tool (tools/README.rst gives its version); put it on PATH",
+    "poppy": "the simulator (tools/README.rst gives its version); put it on PATH",
+    "eqcheck": "the equivalence checker (tools/README.rst gives its version); put it on PATH",
+    "openroad": "OpenROAD, which draws the layout pictures; put openroad on PATH",
+    "signoff": "the sign-off command; put it on PATH",
+    "tclsh": "Tcl 8.6 (apt-get install tcl)",
+}
+
+
+def missing_commands(names):
+    return [f"command {name}: {COMMANDS.get(name, 'put it on PATH')}"
+            for name in names if shutil.which(name) is None]
+
+
+def missing_modules(names):
+    return [f"Python module {name} for {sys.executable}: {sys.executable} -m pip install -r requirements.txt"
+            for name in names if importlib.util.find_spec(name) is None]
+
+
+def missing_klayout(python):
+    if shutil.which(python) is None and not Path(python).is_file():
+        return [f"Python {python} for the GDS merge: set PYTHON_EXE to a Python that has the klayout module"]
+    result = subprocess.run([python, "-c", "import klayout.db"], capture_output=True, text=True)
+    if result.returncode:
+        return [f"Python module klayout for {python} (GDS merge): {python} -m pip install klayout, "
+                "or set PYTHON_EXE to a Python that has it"]
+    return []
+
+
+def missing_files(paths, hint):
+    return [f"file {path}: {hint}" for path in paths if not Path(path).is_file()]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--target", required=True)
+    parser.add_argument("--commands", nargs="*", default=[])
+    parser.add_argument("--python-modules", nargs="*", default=[])
+    parser.add_argument("--klayout-python")
+    parser.add_argument("--kit-files", nargs="*", default=[])
+    parser.add_argument("--kit-hint", default="the ASAP7 platform of OpenROAD-flow-scripts")
+    parser.add_argument("--signoff-files", nargs="*", default=[])
+    args = parser.parse_args()
+
+    missing = missing_commands(args.commands) + missing_modules(args.python_modules)
+    if args.klayout_python:
+        missing += missing_klayout(args.klayout_python)
+    missing += missing_files(args.kit_files, args.kit_hint)
+    missing += missing_files(args.signoff_files, "installed with the sign-off command")
+
+    checked = (len(args.commands) + len(args.python_modules) + bool(args.klayout_python)
+               + len(args.kit_files) + len(args.signoff_files))
+    for line in missing:
+        print(f"{args.target}: missing {line}")
+    if missing:
+        print(f"{args.target}: {len(missing)} of {checked} prerequisites missing; nothing was built")
+        return 1
+    print(f"{args.target}: {checked} prerequisites found")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
