@@ -192,9 +192,15 @@ bumps in five columns (x = 25, 75, 125, 175 and 225 um).
 VDD thus has 10 bumps and VSS 5. The next row (VSS at y = 175 um) would
 reach past the north edge, so the analysis leaves it out. For each copy to
 see VDD in its first row, copies side by side must stand a multiple of 50 um
-apart (250 um at least), and copies above one another a multiple of 100 um
-apart (200 um at least). These pitches follow from the bump grid and the
-outline.
+apart, and copies above one another a multiple of 100 um apart. The signal
+pins sit on the 0.048 um tracks of M4 (west and east edges) and M5 (north
+and south edges), so a copy must also move by a whole number of tracks. The
+pitches that meet both are multiples of 150 um side by side and of 300 um
+one above the other, and the outline makes 300 um the least in either
+direction. The test top of release 1.1 placed two copies 300 um apart and
+found every signal pin on its track. At 250 um, the pitch these notes gave
+before, the second copy's 47 M5 pins lay 0.016 um off their tracks. The
+vertical pitch rests on the same arithmetic and was not placed in a top.
 
 Straps
 ------
@@ -431,13 +437,39 @@ period of the pin's clock, and the release of ``rst_n`` and
 two at any phase. ``ring_id`` is tied at the chip and must not change while
 ``ring_rst_n`` is high.
 
-The chip's constraints for each copy must match those in ``sdc/``.
-``pfv_func.sdc``, ``pfv_shift.sdc`` and ``pfv_mbist.sdc`` each set the periods
-and the case analysis of one mode and then read ``pfv_common.sdc``, which
-holds the clocks, the environment, the test ports, the reset bounds and the
-crossings. ``pfv_common.sdc`` sources ``/opt/signoff/sdc.tcl`` from the
-sign-off installation for ``at_mean_arrival``, which refers each budget to the
-mean register arrival. A chip flow without that file must replace it.
+The chip's constraints for each copy must match those in ``sdc/``, which
+holds one self-contained file for each mode and corner
+(``pfv_func_SS.sdc`` and so on). Each file sets the periods, the case
+analysis, the clocks, the environment, the port budgets, the reset bounds and
+the crossings with every value as a number, and sources nothing. The port
+delays count from the clock edge with the mean register arrival of that
+corner folded in: added to each input delay and taken from each output
+delay. The figures folded in are the router's, measured on the hand-off
+SPEF.
+
+.. list-table:: Mean register arrival folded into the hand-off SDC (ps)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - corner
+     - ``clk``
+     - ``ring_clk``
+     - ``tck``
+   * - SS
+     - 258.0
+     - 192.5
+     - 94.1
+   * - FF
+     - 162.4
+     - 121.2
+     - 61.7
+
+The project's own constraints, which the sign-off reads, instead refer each
+budget to the register nearest the mean (``at_mean_arrival``), whose late
+arrival carries the 5% OCV. On this layout that reads up to 12.8 ps less
+slack on a port path than the hand-off SDC (``func`` at FF, setup into
+``scan_in[6]``); the hand-off SDC gives the budget exactly as the
+specification states it.
 
 .. list-table:: Worst slack in the release run (5% OCV, extracted parasitics)
    :header-rows: 1
@@ -683,17 +715,17 @@ database of the release.
      - routed netlist with every cell, and without the taps, fill and decaps
    * - ``pfv.lef``
      - abstract, open below M8 over the keep-out
-   * - ``pfv_SS.lib``, ``pfv_FF.lib``
-     - timing models of ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - ``pfv_<mode>_<corner>.lib``
+     - timing models of ``func``, ``shift`` and ``mbist`` at SS (0.63 V,
+       100 C) and FF (0.77 V, 0 C), each written in a session of its own
    * - ``pfv_SS.spef``, ``pfv_FF.spef``
      - parasitics. The kit has one set of extraction rules, so both hold the
        same values to rounding.
-   * - ``sdc/``
-     - ``pfv_common.sdc``, ``pfv_func.sdc``, ``pfv_shift.sdc``,
-       ``pfv_mbist.sdc``
-   * - ``model_sdc/``
-     - the ``func`` constraints without the driving cell, from which the
-       Liberty models were written
+   * - ``sdc/pfv_<mode>_<corner>.sdc``
+     - self-contained constraints of each mode at each corner
+   * - ``model_sdc/pfv_<mode>_<corner>.sdc``
+     - the same without the driving cell, from which each Liberty model was
+       written
    * - ``pfv.upf``, ``pfv_srams.upf``
      - power intent and the SRAM supply connections. ``pfv.upf`` loads
        the SRAM list from its own folder.
@@ -707,6 +739,146 @@ database of the release.
    * - ``timing/``
      - setup and hold of each mode at SS and FF with 5% OCV, on the hand-off
        SPEF, as a summary and the five worst paths of each kind. These are
-       the hand-off's own reports, not the sign-off's.
+       the hand-off's own reports, not the sign-off's. ``session.tcl`` times
+       one mode at one corner from the folder and the kit alone.
+   * - ``top/``
+     - the test top's reports: the Liberty models against flat timing, and
+       the abstract placed twice (see below)
    * - ``MANIFEST.txt``
      - every file of the set, with its size, content and corner or mode
+
+The set stands on its own. ``make handoff`` copies it to another folder,
+fails if any file names an absolute path or a path into the build folder,
+and runs ``timing/session.tcl`` there in every mode and corner, which must
+read the same worst slack as ``timing/summary.txt``. The session takes the
+kit's folder, the mode, the corner and a scratch folder from the
+environment::
+
+    KIT=$FLOW_HOME/platforms/asap7 MODE=func CORNER=SS SCRATCH=/tmp/pfv \
+        sta -exit timing/session.tcl
+
+It reads the kit's sequential views from run-time copies in which an ASAP7
+clock gate held open by case analysis still passes its rising edge. The
+kit's condition on that arc disables the gate in the timer, which would leave
+every register behind it untimed in ``shift``. OpenSTA's own ``sta`` reads
+the same files 7.2 ps more optimistically than the router's timer that wrote
+the summary (``func`` at SS, setup +75.6 against +68.4 ps), because their
+delay calculators differ on the worst path's cells.
+
+Reading the views in a top
+==========================
+
+``make handoff`` also builds a test top that holds one copy of ``pfv`` with
+a register of the top on each of its 416 signal ports, on the clock and edge
+that the port's budget counts from. The clock pins are driven straight from
+the top's ports through ``BUFx2_ASAP7_75t_R``, and the top's registers are
+clocked at the block's mean arrival, as the chip's tree must be. Each mode is
+timed at SS and FF twice: with the copy's Liberty model, and flat with its
+routed netlist and SPEF and its own constraints under the instance.
+``top/summary.txt`` gives every figure. The top has no wires of its own, and
+its registers' clock has no OCV.
+
+.. list-table:: Model against flat timing in the test top (ps, from ``make handoff`` of release 1.1)
+   :header-rows: 1
+   :widths: 14 10 14 14 14 14 20
+
+   * - mode
+     - corner
+     - port setup, model / flat
+     - port hold, model / flat
+     - largest difference
+     - model optimism
+     - internal setup / hold, flat
+   * - ``func``
+     - SS
+     - 578.4 / 577.6
+     - 73.8 / 72.9
+     - -2.8
+     - 1.7
+     - 68.4 / 26.8
+   * - ``func``
+     - FF
+     - 802.0 / 801.0
+     - 29.2 / 28.1
+     - -2.7
+     - 1.9
+     - 429.9 / 8.3
+   * - ``shift``
+     - SS
+     - 9256.8 / 9259.6
+     - 73.8 / 72.9
+     - -3.7
+     - 2.5
+     - 603.1 / 26.8
+   * - ``shift``
+     - FF
+     - 9621.4 / 9623.9
+     - 29.2 / 28.1
+     - -4.1
+     - 2.6
+     - 845.4 / 8.3
+   * - ``mbist``
+     - SS
+     - 578.4 / 577.6
+     - 73.8 / 72.9
+     - -2.8
+     - 1.7
+     - 68.4 / 26.8
+   * - ``mbist``
+     - FF
+     - 802.0 / 801.0
+     - 29.2 / 28.1
+     - -2.7
+     - 1.9
+     - 516.6 / 8.3
+
+The largest difference on one port path is 4.1 ps, on ``scan_out[0]`` in
+``shift`` at FF, where the model is the more pessimistic. The model never
+read more than 2.6 ps more slack than flat timing, so the chip should hold
+3 ps of margin against the model on every path through a port of the block.
+The Liberty models hold no OCV of their own, so the chip applies its 5%
+derates to their arcs once.
+
+Flat timing in the top read the block's internal hold at FF as +8.3 ps in
+every mode, the same as the block's own hand-off timing on the hand-off
+SPEF. Sign-off, with its own extraction, reads +6.9 ps on its worst hold
+path, into the address of lane 0's DFA SRAM, which the hand-off SPEF reads
+as +9.3 ps. A chip that times the copies flat with the hand-off SPEF should
+therefore allow for internal hold paths that read up to 2.4 ps better than
+sign-off's.
+
+The model cannot carry the reset pins' bound. A Liberty arc counts from the
+clock, while the bound leaves clock latency out, so the model reads the
+bound up to 222.8 ps more optimistically than flat timing. The chip must
+instead time each reset pin against the latest arrival at the pin that the
+flat run found, counted from the clock at the chip's launching register
+without its latency.
+
+.. list-table:: Latest arrival of a reset at the block's pin (ps, ``func`` and ``mbist``)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - pin
+     - bound
+     - SS
+     - FF
+   * - ``rst_n``
+     - 1,066.7
+     - 924.7
+     - 999.8
+   * - ``ring_rst_n``
+     - 5,000
+     - 4,984.1
+     - 4,993.0
+   * - ``trst_n``
+     - 20,000
+     - 19,703.3
+     - 19,851.9
+
+The test top also reads the abstract into a floorplan with two copies side
+by side at 300 um. Both lie inside the die without overlap and on the
+manufacturing grid, each keep-out is free of obstructions and pins below M8,
+and all 838 signal pin shapes of the two copies lie on their tracks. The
+block's abstract has no site, and the top's rows are cut around it, so its
+origin need not lie on the 0.054 um site grid (at 300 um it does not).
+
