@@ -310,7 +310,7 @@ $(VIEWS_UPF): $(UPF_SRAMS) | $(BUILD)/.exists
 # Abstract, netlists and GDS
 $(VIEWS_ABSTRACT): $(VIEWS_WORK)/views.md5 $(GDS)
 	@echo "hand-off abstract and netlists"
-	@mkdir -p $(VIEWS_LOG_DIR)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOG_DIR)
 	@cp $(GDS) $(VIEWS_DIR)/$(TOP).gds
 	@VIEW_STEP=abstract $(call pnr,$(VIEWS_LOG_DIR)/abstract.log,flow/views.tcl) \
 	    || { tail -20 $(VIEWS_LOG_DIR)/abstract.log; exit 1; }
@@ -320,7 +320,7 @@ $(VIEWS_ABSTRACT): $(VIEWS_WORK)/views.md5 $(GDS)
 # Parasitics of each corner
 $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_WORK)/views.md5
 	@echo "hand-off SPEF at $*"
-	@mkdir -p $(VIEWS_LOG_DIR)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOG_DIR)
 	@VIEW_STEP=spef VIEW_CORNER=$* $(call pnr,$(VIEWS_LOG_DIR)/spef_$*.log,flow/views.tcl) \
 	    || { tail -20 $(VIEWS_LOG_DIR)/spef_$*.log; exit 1; }
 	@test -s $@
@@ -356,7 +356,7 @@ $(VIEWS_WORK)/timing.md5: force $(VIEWS_SDC) $(VIEWS_SPEF)
 
 $(TIMING_SUMMARY): $(VIEWS_WORK)/timing.md5
 	@echo "hand-off timing"
-	@mkdir -p $(VIEWS_LOG_DIR)
+	@mkdir -p $(VIEWS_LOG_DIR) $(TIMING_DIR)
 	@rm -f $(TIMING_DIR)/*.row
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	    REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SDC=$(VIEWS_DIR)/sdc/$(TOP)_$${mode}_$$corner.sdc \
