@@ -139,3 +139,13 @@ not measure it.
      - 0 router, 0 deck
      - 61,461 synthesized, 13,575
      - release-1.0.rst
+   * - release 1.1, ``make signoff``, ``--release`` and ``make handoff`` at 523de0f
+     - 855450e
+     - routed GDS (DEF as 1.0), whole sign-off, SIGNOFF PASS; hand-off set read back
+     - +86.6
+     - 0
+     - +6.9
+     - 0
+     - 0 router, 0 deck
+     - 61,461 synthesized, 13,575
+     - release-1.1.rst
