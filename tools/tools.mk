@@ -28,3 +28,8 @@ SIM_INCDIR = +incdir+
 
 # Equivalence (eqcheck) of a netlist with the RTL: $(EQUIV) NETLIST STAGES
 EQUIV = tools/eqcheck.sh
+
+# Commands of the tools, for the prerequisite check
+SYNTH_COMMAND = gatesyn
+PNR_COMMAND = laypnr
+SIM_COMMAND = poppy
