@@ -743,8 +743,9 @@ sources-update: $(FLOOR_DB)
 # Prerequisites of make signoff and make handoff, checked before the first
 # stage: tools, Python modules, the kit and the sign-off command's SDC helper
 SIGNOFF_HELPER = /opt/signoff/sdc.tcl
-PREREQ_COMMANDS_signoff = gatesyn laypnr openroad poppy signoff
-PREREQ_COMMANDS_handoff = gatesyn laypnr openroad signoff
+PREREQ_COMMANDS_signoff = synthesis:$(SYNTH_COMMAND) layout:$(PNR_COMMAND) pictures:openroad \
+    simulation:$(SIM_COMMAND) sign-off:signoff
+PREREQ_COMMANDS_handoff = synthesis:$(SYNTH_COMMAND) layout:$(PNR_COMMAND) pictures:openroad sign-off:signoff
 PREREQ_KIT = $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS) \
     $(LAYOUT_TECH) $(PLATFORM_DIR)/rcx_patterns.rules $(TOP_TRACKS)
 PREREQ_KIT_signoff = $(PREREQ_KIT) $(CELL_MODELS)

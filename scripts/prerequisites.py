@@ -8,20 +8,21 @@ import subprocess
 import sys
 from pathlib import Path
 
-COMMANDS = {
-    "gatesyn": "the synthesis tool (tools/README.rst gives its version); put it on PATH",
-    "laypnr": "the place-and-route tool (tools/README.rst gives its version); put it on PATH",
-    "poppy": "the simulator (tools/README.rst gives its version); put it on PATH",
-    "eqcheck": "the equivalence checker (tools/README.rst gives its version); put it on PATH",
-    "openroad": "OpenROAD, which draws the layout pictures; put openroad on PATH",
-    "signoff": "the sign-off command; put it on PATH",
-    "tclsh": "Tcl 8.6 (apt-get install tcl)",
+HINTS = {
+    "pictures": "OpenROAD, which draws the layout pictures; put openroad on PATH",
+    "sign-off": "the sign-off command; put it on PATH",
 }
 
 
-def missing_commands(names):
-    return [f"command {name}: {COMMANDS.get(name, 'put it on PATH')}"
-            for name in names if shutil.which(name) is None]
+def missing_commands(entries):
+    """Each entry is ROLE:COMMAND."""
+    missing = []
+    for entry in entries:
+        role, _, name = entry.rpartition(":")
+        if shutil.which(name) is None:
+            hint = HINTS.get(role, f"the {role} tool, whose version tools/README.rst gives; put it on PATH")
+            missing.append(f"command {name}: {hint}")
+    return missing
 
 
 def missing_modules(names):
@@ -46,7 +47,7 @@ def missing_files(paths, hint):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--target", required=True)
-    parser.add_argument("--commands", nargs="*", default=[])
+    parser.add_argument("--commands", nargs="*", default=[], help="ROLE:COMMAND for each command")
     parser.add_argument("--python-modules", nargs="*", default=[])
     parser.add_argument("--klayout-python")
     parser.add_argument("--kit-files", nargs="*", default=[])
