@@ -10,7 +10,9 @@ copied the GDS into ``build/handoff`` before any rule had made that folder
 (``cp: cannot create regular file 'build/handoff/pfv.gds'``). Runs with
 ``make -j`` had hidden it, since the UPF rule made the folder first. Commit
 523de0f makes the folders in the rules that write into them, and the
-release runs above are its.
+release runs above are its. After the release, faf4930 took the tools'
+command names of the prerequisite check from ``tools/tools.mk`` instead of
+the Makefile; it changes no build result, and CI passed on it.
 
 What changed since 1.0
 ----------------------
