@@ -274,6 +274,116 @@ $(GDS): $(GDS_DIR)/inputs.md5
 	@mv $@.new $@
 	@tail -1 $(GDS_DIR)/stream.log
 
+# ECO 1 on the routed 1.1 database. The frozen RTL and scripts above still
+# build 1.1; the patch in eco/ goes into a copy of the RTL, testbench and
+# models, the copy is synthesized, the difference between its netlist and
+# the routed one becomes edits, and the ECO stage makes the new database.
+ECO = $(TOP)_eco1
+ECO_PREFIX = eco1
+ECO_BUILD = $(BUILD)/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCH = eco/$(ECO).patch
+ECO_COPIED := $(RTL) tb/pfv_tb.sv $(foreach m,$(MACROS),sim/macros/$(m).sv) $(wildcard sim/cells/*.sv)
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_SYNTH_DIR = $(ECO_BUILD)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_PATCH_DIR = $(ECO_BUILD)/patch
+ECO_EDITS = $(ECO_PATCH_DIR)/edits.tcl
+ECO_ROUTE_DIR = $(ECO_BUILD)/route
+ECO_DB = $(ECO_ROUTE_DIR)/$(TOP)_routed.odb
+ECO_DEF = $(ECO_ROUTE_DIR)/$(TOP)_routed.def
+ECO_GDS_DIR = $(ECO_BUILD)/gds
+ECO_GDS = $(ECO_GDS_DIR)/$(TOP).gds
+
+# Spare cells: groups on a grid of columns and rows over the core
+ECO_SPARE_COLUMNS = 5
+ECO_SPARE_ROWS = 4
+ECO_SPARE_MASTERS = INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+    NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R \
+    BUFx4_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+
+.PHONY: eco-src eco-synth eco-route eco-gds eco
+eco-src: $(ECO_SRC)/.patched
+eco-synth: $(ECO_NETLIST)
+eco-route: $(ECO_DB)
+eco-gds eco: $(ECO_GDS)
+
+$(ECO_SRC)/inputs.md5: force | $(BUILD)/.exists
+	$(call stamp,$(ECO_PATCH) $(ECO_COPIED),)
+
+$(ECO_SRC)/.patched: $(ECO_SRC)/inputs.md5
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/sim
+	@mkdir -p $(ECO_SRC)
+	@tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SRC)
+	@patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH) || { echo "$(ECO_PATCH) does not apply"; exit 1; }
+	@touch $@
+
+# Synthesis of the copy, as of the frozen RTL
+$(ECO_SYNTH_DIR)/inputs.md5: force $(ECO_SRC)/.patched
+	$(call stamp,$(ECO_SRC)/inputs.md5 $(SDC_SOURCES) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS))
+
+$(ECO_NETLIST): SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_NETLIST): RTL = $(ECO_RTL)
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.md5
+	@echo "synthesis of the ECO copy"
+	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_HIERARCHY=flat $(SYNTH_ENV) $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# Edits: what differs between the routed 1.1 netlist and the copy's
+$(ECO_PATCH_DIR)/inputs.md5: force $(ECO_NETLIST) $(ROUTE_DB)
+	$(call stamp,$(ECO_NETLIST) $(ROUTE_DIR)/inputs.md5 flow/eco_patch.py,$(SLOW_LIBS) $(MACRO_LIBS) $(ECO_PREFIX))
+
+$(ECO_EDITS): $(ECO_PATCH_DIR)/inputs.md5
+	@echo "ECO edits"
+	@$(PYTHON) flow/eco_patch.py --old $(ROUTE_DIR)/$(TOP)_routed.v --new $(ECO_NETLIST) \
+	    --liberty $(SLOW_LIBS) $(MACRO_LIBS) --prefix $(ECO_PREFIX) \
+	    --tcl $@.new --summary $(ECO_PATCH_DIR)/summary.json > $(ECO_PATCH_DIR)/patch.log 2>&1; \
+	    status=$$?; cat $(ECO_PATCH_DIR)/patch.log; [ $$status -eq 0 ] || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# ECO stage on the routed database
+$(ECO_ROUTE_DIR)/inputs.md5: force $(ECO_EDITS)
+	$(call stamp,$(ECO_PATCH_DIR)/inputs.md5 $(ECO_EDITS) $(MODE_SDCS) tools/tools.mk \
+	    flow/eco.tcl flow/timing.tcl flow/supply.tcl flow/clock_report.tcl,$(ECO_SPARE_COLUMNS) $(ECO_SPARE_ROWS) $(ECO_SPARE_MASTERS))
+
+$(ECO_DB): $(ECO_ROUTE_DIR)/inputs.md5 $(MENDED_LIBS)
+	@echo "ECO stage on $(ROUTE_DB)"
+	@ECO_DIR=$(ECO_ROUTE_DIR) ECO_START_DB=$(ROUTE_DB) ECO_PATCH=$(ECO_EDITS) ECO_PREFIX=$(ECO_PREFIX) \
+	    ECO_SPARE_COLUMNS=$(ECO_SPARE_COLUMNS) ECO_SPARE_ROWS=$(ECO_SPARE_ROWS) ECO_SPARE_MASTERS="$(ECO_SPARE_MASTERS)" \
+	    $(call pnr,$(ECO_ROUTE_DIR)/eco.log,flow/eco.tcl) || { tail -20 $(ECO_ROUTE_DIR)/eco.log; exit 1; }
+	@PICTURE_DEF=$(ECO_DEF) PICTURE_PNG=$(ECO_ROUTE_DIR)/$(TOP)_routed.png \
+	    $(call picture,$(ECO_ROUTE_DIR)/picture.log,flow/picture.tcl)
+	@cat $(ECO_ROUTE_DIR)/reports/summary.txt
+
+$(ECO_GDS_DIR)/inputs.md5: force $(ECO_DB)
+	$(call stamp,$(ECO_ROUTE_DIR)/inputs.md5 flow/stream.py,$(CELL_GDS) $(LAYOUT_TECH))
+
+$(ECO_GDS): $(ECO_GDS_DIR)/inputs.md5
+	@echo "GDS of the ECO"
+	@$(STREAM_PYTHON) flow/stream.py --def $(ECO_DEF) --top $(TOP) --tech $(LAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	    --black-box $(MACROS) --out $@.new > $(ECO_GDS_DIR)/stream.log 2>&1 \
+	    || { tail -20 $(ECO_GDS_DIR)/stream.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(ECO_GDS_DIR)/stream.log
+
+# The ECO configuration's [frozen] table names the cells that the patch
+# removes and the registers it adds. signoff/pfv_eco1.frozen.toml is that
+# list, committed; a changed patch must be copied into it.
+ECO_FROZEN = signoff/$(ECO).frozen.toml
+eco_frozen = $(PYTHON) scripts/eco_frozen.py --summary $(ECO_PATCH_DIR)/summary.json \
+    --start $(ROUTE_DEF) --name $(ECO) --spares "$(ECO_PREFIX)_spare_*" --out $(1)
+
+.PHONY: eco-frozen-check eco-frozen-update
+eco-frozen-check: $(ECO_EDITS)
+	@$(call eco_frozen,$(ECO_PATCH_DIR)/frozen.compare)
+	@cmp -s $(ECO_FROZEN) $(ECO_PATCH_DIR)/frozen.compare \
+	    || { echo "$(ECO_FROZEN) differs from the ECO's patch; run make eco-frozen-update"; exit 1; }
+	@echo "$(ECO_FROZEN) matches the ECO's patch"
+
+eco-frozen-update: $(ECO_EDITS)
+	@$(call eco_frozen,$(ECO_FROZEN))
+
 # Hand-off views: abstract, netlists, SPEF at each corner, and each mode's
 # self-contained SDC and Liberty model at each corner, the power intent and
 # the GDS. The abstract leaves the keep-out open below M8, where the chip

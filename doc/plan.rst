@@ -504,7 +504,8 @@ about 2,568 cycles (DFA), 648 (field buffer) and 1,288 (table), about 4,500
 cycles or 4.8 us for all three (estimate, without the drain). March C- leaves
 the memories cleared, so the stream stays stopped until the ring has reloaded
 the tables and set ``CONTROL.enable`` again. The backgrounds are solid words,
-so coupling between bits of one word is not covered.
+so coupling between bits of one word is not covered. The first ECO adds a
+checkerboard pass (`ECO 1: checkerboard background`_).
 
 TAP
 ---
@@ -1252,6 +1253,150 @@ The power intent has one domain. It connects the VDD and VSS pins of every
 SRAM by instance name, 2 x (``LANES`` + 4) = 20 connections, and the grid
 script does the same, with no pattern that could match them implicitly
 (*Hard Macro and Top-Level Port Supply Intent in UPF 2.1*, sections 2.3 and 3.4).
+
+ECO 1: checkerboard background
+==============================
+
+Release 1.1 marches solid backgrounds only, so every bit of a word is
+written equal. A short between two adjacent bits of one word (both read as
+their AND, or both as their OR) then passes every run in every group. The
+first ECO adds a checkerboard pass to the memory test. The layout of 1.1 is
+signed off, so the change is made on its routed database and not by a new
+place and route.
+
+Function
+--------
+
+Every run marches March C- over each selected group twice, first with the
+solid background and then with the checkerboard. Under the checkerboard bit
+*i* of the word at address *a* holds the data bit of the March operation
+inverted when *i* and *a* differ in their lowest bit, so adjacent bits of a
+word and the same bit of adjacent rows hold opposite values. The group order
+is unchanged, and both passes of a group run before the next group starts.
+
+The engine gets one register, ``checker_q``. At the end of a group's drain it
+either sets ``checker_q`` and starts March C- again on the same group, or
+clears it and selects the next group. The background therefore changes only
+while no command is in flight, eight cycles after the last compare of the
+pass before. The engine's ``test_bit`` is the value of the even bits,
+inverted on odd rows under the checkerboard, and ``expect`` follows it as
+before. ``checker_q`` goes to every wrapper as ``test_checker``.
+
+Each SRAM wrapper registers ``test_checker`` beside the other test-port
+inputs (``test_checker_q``). The even bits of the test word take
+``test_bit_q``, the odd bits its inverse under the checkerboard, and the read
+comparator checks the word against the same pattern. MBIST_CTRL,
+MBIST_STATUS and every port keep their layout. A core reset clears
+``checker_q`` with the rest of the engine, and the TAP sees the same done and
+fail bits as before, only later.
+
+A group now takes twice its 1.1 length: 5,136 cycles (DFA), 1,296 (field
+buffer) and 2,576 (table), about 9,000 cycles or 9.6 us for all three
+(estimate, without the drain of the stream).
+
+ECO stage
+---------
+
+The frozen RTL and scripts stay as they are, so ``make`` still rebuilds the
+1.1 database. The RTL and testbench changes are the patch
+``eco/pfv_eco1.patch``, which ``make`` applies to a copy under the build
+folder. The copy is synthesized like the frozen RTL, and that netlist is the
+ECO configuration's synthesized netlist. The ECO stage then works on the
+routed 1.1 database in two scripts:
+
+#. ``flow/eco_patch.py`` simulates the routed 1.1 netlist and the new one
+   from the same random values on registers, macro outputs and inputs (8,192
+   patterns, with biased groups so that wide AND and OR trees toggle). Every
+   register input, macro input and output port whose function differs, or
+   whose logic reads a new register, is rebuilt from the new netlist. A net
+   of the routed netlist with the same function is reused, and where the
+   routed driver is the same cell and drives nothing else, only its inputs
+   are rewired. Logic that then drives nothing is removed. Before it writes
+   the edits, the script simulates the patched netlist against the new one at
+   every endpoint. The patch names its cells ``eco1_cell_*`` and its nets
+   ``eco1_net_*``.
+#. ``flow/eco.tcl`` applies the edits, places each new cell at the mean of
+   its neighbours, clears fill around it and legalizes it with every start
+   cell locked, and clocks each new register from the leaf net of the
+   nearest register of the same clock. It places the spare cells, repairs
+   slew, capacitance, setup and hold on the new logic alone (start cells and
+   untouched nets are held), destroys the wires of every net whose pins
+   changed, routes them again incrementally, fills the gaps and writes the
+   database, DEF and netlist. The merged GDS and the hand-off views follow
+   as for 1.1.
+
+The equivalence check proves the final netlist against the resynthesized
+copy, and the RTL check against the patched RTL.
+
+What the layout keeps
+---------------------
+
+The ports, pin shapes and their order, the outline, the placement of every
+start cell and the clock tree are kept and checked against the 1.1 database.
+The macros, the grid and the scan chains do not move. The clock tree gains
+11 sinks, the new registers, which hang on existing leaf nets. Cells removed
+by the patch and fill that gives way to new cells are listed as exceptions.
+
+The 11 new registers stay off the scan chains. Stitching them would change
+the length of the chains and every pattern of the tester, and the 1.1
+patterns stay valid as they are. Their stuck-at faults are not covered by
+scan. ``checker_q`` and the wrappers' ``test_checker_q`` are exercised by every
+MBIST run, whose fail bits would show a background that does not change.
+
+Spare cells
+-----------
+
+A later functional fix must be possible in metal only, so the ECO stage
+places groups of spare cells over the core while the base layers are open.
+A typical fix in the walker, a lane, the merge or the MBIST engine gates a
+next-state term, adds a select or an enable, compares or counts a bit, or
+adds a pipeline or state flop. Each group therefore holds two ``INVx2``, two
+``NAND2x1``, two ``NOR2x1``, an ``AO22x1`` (a 2:1 mux with one inverter), an
+``OAI22x1``, an ``XOR2x2``, a ``BUFx4`` and a ``DFFHQNx1``, with every input
+on the group's own ``TIELOx1`` and every output open. The groups lie on a
+grid of 5 columns and 4 rows over the core (about 49 by 44 um), so no cell is
+more than about 47 um (Manhattan) from a group, which costs a fix roughly 30
+ps of wire at SS. The group that would fall in the north-east keep-out is left
+out, which leaves 19 groups and 228 cells. Legalization moves each cell to
+the nearest free site outside the macro halos. Spare cells are marked
+dont-touch, and the integration notes list their names and places.
+
+ECO targets
+-----------
+
+The ECO's own targets are bounds on the frozen figures that the sign-off
+command reports against the 1.1 database. They come from the patch that
+``flow/eco_patch.py`` computed on the 1.1 netlist (1,801 cells added, 11 of
+them registers, and 888 removed) before the first layout of the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - figure
+     - bound
+     - derivation
+   * - ``cells_added``
+     - at most 2,600
+     - 1,801 patch cells, 228 spare cells and 19 ties, and up to about 550
+       buffers from repair of the new nets: the odd-bit nets fan out to 704
+       macro pins, and the new registers need hold buffers
+   * - ``cells_removed``
+     - at most 900
+     - the 888 gates that the patch leaves without a load
+   * - ``cells_moved``
+     - 0
+     - every start cell is locked while the new cells are legalized
+   * - ``nets_rerouted``
+     - at most 5,000
+     - 3,323 nets whose pins the patch changes, about 400 from repair, and
+       room for neighbours that the detailed router rips up
+
+Timing after the ECO is held to the same targets as 1.1, in every mode at
+SS and FF, with ``mbist`` at 937.5 MHz. The new paths are those of the
+test word: ``checker_q`` to each wrapper's ``test_checker_q`` crosses the
+block as ``test_bit`` does, and ``test_checker_q`` reaches the odd bits of the
+macro's write data through one XOR and its buffer tree.
 
 Verification
 ============
