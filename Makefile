@@ -398,13 +398,19 @@ VIEWS_UPF = $(VIEWS_DIR)/$(notdir $(UPF))
 VIEWS_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEWS_SDC = $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/sdc/$(TOP)_$(set).sdc)
 VIEWS_LIB = $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/$(TOP)_$(set).lib)
+# The hand-off comes from the ECO's database
+HANDOFF_ROUTE_DIR = $(ECO_ROUTE_DIR)
+HANDOFF_DB = $(ECO_DB)
+HANDOFF_GDS = $(ECO_GDS)
+HANDOFF_CONFIG = signoff/$(ECO).toml
+HANDOFF_SOURCE = ECO 1 ($(ECO)) on the routed database of release 1.1
 VIEWS = $(VIEWS_ABSTRACT) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_logic.v $(VIEWS_DIR)/$(TOP).gds \
     $(VIEWS_UPF) $(VIEWS_DIR)/$(notdir $(UPF_SRAMS)) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIB)
 
 views: $(VIEWS_ABSTRACT) $(VIEWS_UPF) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIB)
 
-$(VIEWS_WORK)/views.md5: force $(ROUTE_DB)
-	$(call stamp,$(ROUTE_DIR)/inputs.md5 $(MODE_SDCS) flow/views.tcl flow/sdc_flatten.tcl flow/lef_keepout.py,$(VIEW_SETS))
+$(VIEWS_WORK)/views.md5: force $(HANDOFF_DB)
+	$(call stamp,$(HANDOFF_ROUTE_DIR)/inputs.md5 $(MODE_SDCS) flow/views.tcl flow/sdc_flatten.tcl flow/lef_keepout.py,$(VIEW_SETS))
 
 # The hand-off power intent loads its SRAM list from its own folder, whatever
 # the folder that a tool runs in, so neither file may hold a path into the
@@ -418,11 +424,11 @@ $(VIEWS_UPF): $(UPF_SRAMS) | $(BUILD)/.exists
 	@mv $@.new $@
 
 # Abstract, netlists and GDS
-$(VIEWS_ABSTRACT): $(VIEWS_WORK)/views.md5 $(GDS)
+$(VIEWS_ABSTRACT): $(VIEWS_WORK)/views.md5 $(HANDOFF_GDS)
 	@echo "hand-off abstract and netlists"
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOG_DIR)
-	@cp $(GDS) $(VIEWS_DIR)/$(TOP).gds
-	@VIEW_STEP=abstract $(call pnr,$(VIEWS_LOG_DIR)/abstract.log,flow/views.tcl) \
+	@cp $(HANDOFF_GDS) $(VIEWS_DIR)/$(TOP).gds
+	@ROUTE_DIR=$(HANDOFF_ROUTE_DIR) VIEW_STEP=abstract $(call pnr,$(VIEWS_LOG_DIR)/abstract.log,flow/views.tcl) \
 	    || { tail -20 $(VIEWS_LOG_DIR)/abstract.log; exit 1; }
 	@$(PYTHON) flow/lef_keepout.py --lef $(VIEWS_DIR)/$(TOP).lef --plan $(FLOOR_DIR)/plan.json \
 	    --out $(VIEWS_DIR)/$(TOP).lef.open && mv $(VIEWS_DIR)/$(TOP).lef.open $(VIEWS_DIR)/$(TOP).lef
@@ -431,7 +437,7 @@ $(VIEWS_ABSTRACT): $(VIEWS_WORK)/views.md5 $(GDS)
 $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_WORK)/views.md5
 	@echo "hand-off SPEF at $*"
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOG_DIR)
-	@VIEW_STEP=spef VIEW_CORNER=$* $(call pnr,$(VIEWS_LOG_DIR)/spef_$*.log,flow/views.tcl) \
+	@ROUTE_DIR=$(HANDOFF_ROUTE_DIR) VIEW_STEP=spef VIEW_CORNER=$* $(call pnr,$(VIEWS_LOG_DIR)/spef_$*.log,flow/views.tcl) \
 	    || { tail -20 $(VIEWS_LOG_DIR)/spef_$*.log; exit 1; }
 	@test -s $@
 
@@ -442,14 +448,14 @@ define view_rules
 $(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).sdc: $(VIEWS_DIR)/$(TOP)_$(2).spef $(SDC_$(shell echo $(1) | tr a-z A-Z))
 	@echo "hand-off SDC of $(1) at $(2)"
 	@mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/model_sdc
-	@VIEW_STEP=sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(SDC_$(shell echo $(1) | tr a-z A-Z)) \
+	@ROUTE_DIR=$(HANDOFF_ROUTE_DIR) VIEW_STEP=sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(SDC_$(shell echo $(1) | tr a-z A-Z)) \
 	    $$(call pnr,$(VIEWS_LOG_DIR)/sdc_$(1)_$(2).log,flow/views.tcl) \
 	    || { tail -20 $(VIEWS_LOG_DIR)/sdc_$(1)_$(2).log; exit 1; }
 	@test -s $(VIEWS_DIR)/model_sdc/$(TOP)_$(1)_$(2).sdc && test -s $$@
 
 $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).sdc
 	@echo "hand-off Liberty model of $(1) at $(2)"
-	@VIEW_STEP=model VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	@ROUTE_DIR=$(HANDOFF_ROUTE_DIR) VIEW_STEP=model VIEW_MODE=$(1) VIEW_CORNER=$(2) \
 	    $$(call pnr,$(VIEWS_LOG_DIR)/model_$(1)_$(2).log,flow/views.tcl) \
 	    || { tail -20 $(VIEWS_LOG_DIR)/model_$(1)_$(2).log; exit 1; }
 	@test -s $$@
@@ -469,7 +475,7 @@ $(TIMING_SUMMARY): $(VIEWS_WORK)/timing.md5
 	@mkdir -p $(VIEWS_LOG_DIR) $(TIMING_DIR)
 	@rm -f $(TIMING_DIR)/*.row
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	    REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SDC=$(VIEWS_DIR)/sdc/$(TOP)_$${mode}_$$corner.sdc \
+	    ROUTE_DIR=$(HANDOFF_ROUTE_DIR) REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SDC=$(VIEWS_DIR)/sdc/$(TOP)_$${mode}_$$corner.sdc \
 	    REPORT_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef REPORT_FILE=$(TIMING_DIR)/$${mode}_$$corner.rpt \
 	        $(call pnr,$(VIEWS_LOG_DIR)/timing_$${mode}_$$corner.log,flow/handoff_timing.tcl) \
 	        || { tail -20 $(VIEWS_LOG_DIR)/timing_$${mode}_$$corner.log; exit 1; }; \
@@ -486,23 +492,25 @@ $(TIMING_SUMMARY): $(VIEWS_WORK)/timing.md5
 	@cat $@
 
 # IR maps for the hand-off. The voltage files are those of the sign-off run
-# in IR_DIR when that run judged the files as they are now; otherwise the
+# in HANDOFF_SIGNOFF_IR when that run judged the files as they are now; otherwise the
 # sign-off command runs its power and drop checks alone, in HANDOFF_IR_DIR.
 HANDOFF_IR_DIR = $(BUILD)/handoff_ir
+HANDOFF_SIGNOFF_IR ?= $(BUILD)/signoff/$(ECO)/ir
 HANDOFF_IR_SOURCE = $(HANDOFF_IR_DIR).source
-HANDOFF_IR_INPUTS = $(ROUTE_DIR)/inputs.md5 $(MODE_SDCS) $(SIGNOFF_CONFIG) $(wildcard signoff/$(TOP).*.toml) \
+HANDOFF_IR_INPUTS = $(HANDOFF_ROUTE_DIR)/inputs.md5 $(MODE_SDCS) $(HANDOFF_CONFIG) $(wildcard signoff/$(TOP).*.toml) \
+    $(wildcard signoff/$(ECO).*.toml) $(ECO_SRC)/inputs.md5 eco/design.json \
     $(wildcard signoff/pending) design.json tb/pfv_tb.sv $(MACRO_MODELS) $(sort $(wildcard tests/cases/*))
 HANDOFF_IR_MAPS = $(VIEWS_DIR)/ir/summary.txt
 
-$(HANDOFF_IR_DIR).md5: force $(ROUTE_DB)
-	$(call stamp,$(HANDOFF_IR_INPUTS),$(IR_DIR))
+$(HANDOFF_IR_DIR).md5: force $(HANDOFF_DB)
+	$(call stamp,$(HANDOFF_IR_INPUTS),$(HANDOFF_SIGNOFF_IR))
 
 $(HANDOFF_IR_SOURCE): $(HANDOFF_IR_DIR).md5
-	@if $(PYTHON) scripts/ir_maps.py --current $(IR_DIR); then \
-	    echo $(IR_DIR) > $@; \
+	@if $(PYTHON) scripts/ir_maps.py --current $(HANDOFF_SIGNOFF_IR); then \
+	    echo $(HANDOFF_SIGNOFF_IR) > $@; \
 	else \
-	    echo "signoff run --only power,ir on the routed layout, in $(HANDOFF_IR_DIR)"; \
-	    signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(HANDOFF_IR_DIR) -j $(THREADS) \
+	    echo "signoff run --only power,ir on the ECO's routed layout, in $(HANDOFF_IR_DIR)"; \
+	    signoff run $(HANDOFF_CONFIG) --only power,ir --out $(HANDOFF_IR_DIR) -j $(THREADS) \
 	        > $(HANDOFF_IR_DIR).log 2>&1 || { tail -20 $(HANDOFF_IR_DIR).log; exit 1; }; \
 	    grep -E '^(PASS|FAIL|OPEN) +(power|ir) ' $(HANDOFF_IR_DIR).log; \
 	    $(PYTHON) scripts/ir_maps.py --current $(HANDOFF_IR_DIR)/ir && echo $(HANDOFF_IR_DIR)/ir > $@; \
@@ -520,6 +528,13 @@ $(HANDOFF_IR_MAPS): $(VIEWS_WORK)/ir.md5
 	    --plan $(FLOOR_DIR)/plan.json \
 	    --sources $(FLOOR_DIR)/power_sources.toml --worst 20 --out $(VIEWS_DIR)/ir; \
 	    status=$$?; [ $$status -le 1 ] && test -s $@ && test -s $(VIEWS_DIR)/ir/worst.txt
+
+# Spare cells of the ECO, by group, with their reach
+$(VIEWS_DIR)/spares.txt: $(ECO_DB) scripts/spare_report.py
+	@mkdir -p $(VIEWS_DIR)
+	@$(PYTHON) scripts/spare_report.py --cells $(ECO_ROUTE_DIR)/eco_cells.txt --def $(ECO_DEF) \
+	    --lef $(MACRO_LEFS) --plan $(FLOOR_DIR)/plan.json --out $@.new
+	@mv $@.new $@
 
 # The whole hand-off set, with its manifest
 HANDOFF_MANIFEST = $(VIEWS_DIR)/MANIFEST.txt
@@ -541,9 +556,9 @@ handoff: prerequisites-handoff
 	@$(MAKE) --no-print-directory handoff-build
 
 handoff-build: $(VIEWS_ABSTRACT) $(VIEWS_UPF) $(VIEWS_LIB) $(TIMING_SUMMARY) $(HANDOFF_SESSION) $(HANDOFF_IR_MAPS) \
-    handoff-top
+    $(VIEWS_DIR)/spares.txt handoff-top
 	@$(PYTHON) scripts/manifest.py --folder $(VIEWS_DIR) --top $(TOP) --modes $(VIEW_MODES) \
-	    --corners $(VIEW_CORNERS) --out $(HANDOFF_MANIFEST)
+	    --corners $(VIEW_CORNERS) --source "$(HANDOFF_SOURCE)" --out $(HANDOFF_MANIFEST)
 	@$(MAKE) --no-print-directory handoff-check
 
 # The hand-off must stand on its own. A copy of the folder in another place
@@ -696,8 +711,14 @@ FINAL_NETLIST ?= $(PLACE_DIR)/$(TOP)_placed.v
 FINAL_STAGE ?= $(PLACE_DB)
 FINAL_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
 
-SIM_DIR = $(BUILD)/sim
-MACRO_MODELS = $(foreach m,$(MACROS),sim/macros/$(m).sv)
+SIM_DIR ?= $(BUILD)/sim
+MACRO_MODELS ?= $(foreach m,$(MACROS),sim/macros/$(m).sv)
+
+# RTL, testbench and runs of the scripts' simulations; the ECO's checks
+# point them at its copy
+BENCH_RTL ?= $(RTL)
+BENCH_TB ?= tb/pfv_tb.sv
+BENCH_DESIGN ?= design.json
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS_RVT = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v))
 CELL_MODELS = $(CELL_MODELS_RVT) $(CELL_MODEL_DIR)/empty.v
@@ -735,7 +756,7 @@ scan-sim: $(FINAL_STAGE) $(SIM_DIR)/cells.f
 
 # Reset from an unknown start, on the RTL and on the synthesized netlist
 RESET_DIR = $(SIM_DIR)/reset
-RESET_RTL ?= $(RTL)
+RESET_RTL ?= $(BENCH_RTL)
 RESET_NETLIST ?= $(SYNTH_NETLIST)
 
 reset-sim: $(RESET_NETLIST) $(SIM_DIR)/cells.f
@@ -755,15 +776,15 @@ reset-sim: $(RESET_NETLIST) $(SIM_DIR)/cells.f
 
 # Every testbench run on the RTL with the walker's queue depths checked at
 # each cycle, since only the holds at W3 keep them in bounds
-BOUNDS_DIR = $(BUILD)/sim/walker_bounds
+BOUNDS_DIR = $(SIM_DIR)/walker_bounds
 
 walker-bounds: | $(BUILD)/.exists
 	@mkdir -p $(BOUNDS_DIR)
-	@printf '%s\n' $(RTL) $(wildcard sim/cells/*.sv) $(MACRO_MODELS) tb/pfv_tb.sv \
+	@printf '%s\n' $(BENCH_RTL) $(wildcard sim/cells/*.sv) $(MACRO_MODELS) $(BENCH_TB) \
 	    tests/harness/pfv_walker_bounds.sv > $(BOUNDS_DIR)/files.f
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
-	    > $(BOUNDS_DIR)/runs.txt || { echo "walker-bounds: cannot read the runs from design.json"; exit 1; }
-	@test -s $(BOUNDS_DIR)/runs.txt || { echo "walker-bounds: no runs in design.json"; exit 1; }
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' \
+	    > $(BOUNDS_DIR)/runs.txt || { echo "walker-bounds: cannot read the runs from $(BENCH_DESIGN)"; exit 1; }
+	@test -s $(BOUNDS_DIR)/runs.txt || { echo "walker-bounds: no runs in $(BENCH_DESIGN)"; exit 1; }
 	@status=0; while read -r run; do \
 	    name=$$(echo "$$run" | sed 's/^+test=\([a-z0-9_]*\).*/\1/'); \
 	    $(call sim,$(BOUNDS_DIR)/$$name.log,$(BOUNDS_DIR)/files.f,pfv_tb,$$run); result=$$?; \
@@ -778,12 +799,12 @@ walker-bounds: | $(BUILD)/.exists
 # The workload run on the RTL with a step counter bound into every lane. The
 # testbench sees the ports alone, so by itself it counts only the lane bytes in
 # the beats it offers.
-LANE_STEPS_DIR = $(BUILD)/sim/lane_steps
+LANE_STEPS_DIR = $(SIM_DIR)/lane_steps
 LANE_STEPS_LOG = $(LANE_STEPS_DIR)/workload.log
 
 lane-steps: | $(BUILD)/.exists
 	@mkdir -p $(LANE_STEPS_DIR)
-	@printf '%s\n' $(RTL) $(wildcard sim/cells/*.sv) $(MACRO_MODELS) tb/pfv_tb.sv \
+	@printf '%s\n' $(BENCH_RTL) $(wildcard sim/cells/*.sv) $(MACRO_MODELS) $(BENCH_TB) \
 	    tests/harness/pfv_lane_steps.sv > $(LANE_STEPS_DIR)/files.f
 	@$(call sim,$(LANE_STEPS_LOG),$(LANE_STEPS_DIR)/files.f,pfv_tb,+test=workload); result=$$?; \
 	grep -h '^FIGURE lane_' $(LANE_STEPS_LOG); \
@@ -798,15 +819,15 @@ lane-steps: | $(BUILD)/.exists
 # need. A lost shared read changes no port, so only this check sees it. Each
 # lane must print its summary line, which a checker that was not bound never
 # does.
-LANE_READS_DIR ?= $(BUILD)/sim/lane_reads
+LANE_READS_DIR ?= $(SIM_DIR)/lane_reads
 
 lane-reads: | $(BUILD)/.exists
 	@mkdir -p $(LANE_READS_DIR)
-	@printf '%s\n' $(RTL) $(wildcard sim/cells/*.sv) $(MACRO_MODELS) tb/pfv_tb.sv \
+	@printf '%s\n' $(BENCH_RTL) $(wildcard sim/cells/*.sv) $(MACRO_MODELS) $(BENCH_TB) \
 	    tests/harness/pfv_lane_reads.sv > $(LANE_READS_DIR)/files.f
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
-	    > $(LANE_READS_DIR)/runs.txt || { echo "lane-reads: cannot read the runs from design.json"; exit 1; }
-	@test -s $(LANE_READS_DIR)/runs.txt || { echo "lane-reads: no runs in design.json"; exit 1; }
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' \
+	    > $(LANE_READS_DIR)/runs.txt || { echo "lane-reads: cannot read the runs from $(BENCH_DESIGN)"; exit 1; }
+	@test -s $(LANE_READS_DIR)/runs.txt || { echo "lane-reads: no runs in $(BENCH_DESIGN)"; exit 1; }
 	@test -n "$(LANES)" || { echo "lane-reads: no lane count in rtl/pfv.sv"; exit 1; }
 	@status=0; while read -r run; do \
 	    name=$$(echo "$$run" | sed 's/^+test=\([a-z0-9_]*\).*/\1/'); \
@@ -823,7 +844,7 @@ lane-reads: | $(BUILD)/.exists
 # Static IR-drop maps at 1.25 times the peak workload's power, from the
 # sign-off run's voltage files or those in IR_DIR
 IR_DIR ?= $(BUILD)/signoff/$(TOP)/ir
-IR_MAPS_DIR = $(BUILD)/ir_maps
+IR_MAPS_DIR ?= $(BUILD)/ir_maps
 
 ir-maps:
 	@$(PYTHON) scripts/ir_maps.py --ir $(IR_DIR) --plan $(FLOOR_DIR)/plan.json \
@@ -849,6 +870,51 @@ sources-update: $(FLOOR_DB)
 	@{ echo "# Generated by flow/floorplan.py through make sources-update: feed points along its own net's M9 straps under each pad"; \
 	    tail -n +2 $(FLOOR_DIR)/power_sources.toml; } > $(SOURCES)
 
+# The ECO's testbench against RTL that it must reject: the frozen RTL, whose
+# solid backgrounds miss the planted bridges, and the ECO's RTL with each of
+# eco/probes/*.patch, which break one wrapper's checkerboard or make lane 0's
+# fault flag lane 3. A probe passes when at least one run fails. plants.py
+# holds the runs' planted faults to their rules.
+ECO_PROBE_DIR = $(ECO_BUILD)/probes
+ECO_PROBES = $(basename $(notdir $(wildcard eco/probes/*.patch)))
+ECO_MODELS = $(foreach m,$(MACROS),$(ECO_SRC)/sim/macros/$(m).sv)
+
+# $(call eco_probe_runs,NAME,RTL FILES): every run of the ECO's testbench
+define eco_probe_runs
+	@printf '%s\n' $(2) $(wildcard sim/cells/*.sv) $(ECO_MODELS) $(ECO_SRC)/tb/pfv_tb.sv > $(ECO_PROBE_DIR)/$(1)/files.f
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("eco/design.json"))["bench"]["plusargs"]))' \
+	    > $(ECO_PROBE_DIR)/$(1)/runs.txt
+	@failed=0; while read -r run; do \
+	    name=$$(echo "$$run" | sed 's/^+test=\([a-z0-9_]*\).*/\1/'); \
+	    log=$(ECO_PROBE_DIR)/$(1)/$$name.log; \
+	    $(call sim,$$log,$(ECO_PROBE_DIR)/$(1)/files.f,pfv_tb,$$run +period_ns=1.0667); \
+	    if grep -qx 'BENCH PASS' $$log && ! grep -q 'ERROR' $$log; then \
+	        echo "$(1) $$name: BENCH PASS"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "$(1) $$name: BENCH FAIL: $$(grep -m1 'ERROR' $$log)"; \
+	    fi; \
+	done < $(ECO_PROBE_DIR)/$(1)/runs.txt; \
+	if [ $$failed -eq 0 ]; then echo "eco probe $(1): no run failed, so the testbench misses this bug"; exit 1; fi; \
+	echo "eco probe $(1): $$failed runs failed, as they must"
+endef
+
+.PHONY: eco-bridges-frozen eco-probes eco-plants $(addprefix eco-probe-,$(ECO_PROBES))
+eco-probes: eco-plants eco-bridges-frozen $(addprefix eco-probe-,$(ECO_PROBES))
+
+eco-plants:
+	@$(PYTHON) eco/probes/plants.py eco/design.json
+
+eco-bridges-frozen: $(ECO_SRC)/.patched
+	@rm -rf $(ECO_PROBE_DIR)/frozen && mkdir -p $(ECO_PROBE_DIR)/frozen
+	$(call eco_probe_runs,frozen,$(RTL))
+
+$(addprefix eco-probe-,$(ECO_PROBES)): eco-probe-%: eco/probes/%.patch $(ECO_SRC)/.patched
+	@rm -rf $(ECO_PROBE_DIR)/$* && mkdir -p $(ECO_PROBE_DIR)/$*
+	@cp -r $(ECO_SRC)/rtl $(ECO_PROBE_DIR)/$*/rtl
+	@patch -s -d $(ECO_PROBE_DIR)/$* -p1 < $<
+	$(call eco_probe_runs,$*,$(addprefix $(ECO_PROBE_DIR)/$*/,$(RTL)))
+
 # ----------------------------------------------------------------------------
 # Prerequisites of make signoff and make handoff, checked before the first
 # stage: tools, Python modules, the kit and the sign-off command's SDC helper
@@ -869,23 +935,39 @@ prerequisites-signoff prerequisites-handoff: prerequisites-%:
 	    --signoff-files $(SIGNOFF_HELPER)
 
 # ----------------------------------------------------------------------------
-# Whole sign-off: the layout to GDS and views, the sign-off command on every
-# check with its figures recorded in runs/signoff.csv, then the project's own
-# scripts. Every step runs, and the target fails if any of them failed. The
-# scan shift runs on the routed netlist with the chain record of placement,
-# since the clock tree and routing stages keep the chain order.
+# Whole sign-off: the layout to GDS, the ECO and the hand-off views, the
+# sign-off command on every check of both configurations with their figures
+# recorded in runs/signoff.csv, then the project's own scripts on each. Every
+# step runs, and the target fails if any of them failed. The scan shift runs
+# on the routed netlists with the chain record of placement, since the clock
+# tree, routing and the ECO keep the chain order.
+
+# The scripts on the ECO: its copy of the RTL, testbench and models, its
+# netlists and its sign-off run
+ECO_CHECK_VARS = SIM_DIR=$(ECO_BUILD)/sim BENCH_RTL="$(ECO_RTL)" BENCH_TB=$(ECO_SRC)/tb/pfv_tb.sv \
+    BENCH_DESIGN=eco/design.json MACRO_MODELS="$(foreach m,$(MACROS),$(ECO_SRC)/sim/macros/$(m).sv)" \
+    RESET_NETLIST=$(ECO_NETLIST) FINAL_NETLIST=$(ECO_ROUTE_DIR)/$(TOP)_routed.v FINAL_STAGE=$(ECO_DB) \
+    IR_DIR=$(BUILD)/signoff/$(ECO)/ir IR_MAPS_DIR=$(ECO_BUILD)/ir_maps
+SIGNOFF_SCRIPTS = scan-sim reset-sim ir-maps targets lane-reads
 
 .PHONY: signoff
 .PHONY: signoff-run
 signoff: prerequisites-signoff
 	@$(MAKE) --no-print-directory signoff-run
 
-signoff-run: gds views
+signoff-run: gds eco-gds views eco-frozen-check
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
-	for check in scan-sim reset-sim ir-maps targets lane-reads; do \
+	for check in $(SIGNOFF_SCRIPTS); do \
 	    $(MAKE) --no-print-directory $$check FINAL_NETLIST=$(ROUTE_DIR)/$(TOP)_routed.v || status=1; \
-	done; exit $$status
+	done; \
+	signoff run signoff/$(ECO).toml -j $(THREADS) --record || status=1; \
+	for check in $(SIGNOFF_SCRIPTS); do \
+	    echo "$$check on the ECO"; \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-probes || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration: the function checks, the walker's queue bounds and
@@ -897,6 +979,7 @@ signoff-run: gds views
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_DIR = $(BUILD)/ci
 CI_CHECKS = lock,design,bench,coverage,mutants
+CI_ECO_CHECKS = lock,design,bench
 
 .PHONY: ci ci-function ci-layout equivalence early
 
@@ -904,6 +987,8 @@ ci: ci-function ci-layout
 
 ci-function: | $(BUILD)/.exists
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/function -j $(THREADS)
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/$(ECO).toml --only $(CI_ECO_CHECKS) --out $(CI_DIR)/eco -j $(THREADS)
 	$(MAKE) --no-print-directory walker-bounds
 	$(MAKE) --no-print-directory lane-steps
 	$(MAKE) --no-print-directory lane-reads

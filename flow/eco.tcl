@@ -49,18 +49,28 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Patch
+# Patch. Names from the netlists keep their brackets escaped in the
+# database, as the start cells' names are, or the DEF reads them as buses.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+proc find_inst {name} {
+    set inst [$::block findInst [db_name $name]]
+    if {$inst eq "NULL"} { set inst [$::block findInst $name] }
+    return $inst
+}
 proc eco_net {name} {
     if {[odb::dbNet_create $::block $name] eq "NULL"} { error "net $name exists" }
 }
 proc eco_cell {name master} {
     set m [$::db findMaster $master]
     if {$m eq "NULL"} { error "no master $master" }
+    set name [db_name $name]
     if {[odb::dbInst_create $::block $m $name] eq "NULL"} { error "instance $name exists" }
     lappend ::new_cells $name
 }
 proc eco_iterm {inst pin} {
-    set i [$::block findInst $inst]
+    set i [find_inst $inst]
     if {$i eq "NULL"} { error "no instance $inst" }
     set iterm [$i findITerm $pin]
     if {$iterm eq "NULL"} { error "no pin $pin on $inst" }
@@ -74,10 +84,10 @@ proc eco_connect {inst pin net} {
     $iterm connect $n
 }
 proc eco_clock {inst pin source} {
-    lappend ::new_clocks [list $inst $pin $source]
+    lappend ::new_clocks [list [db_name $inst] $pin $source]
 }
 proc eco_remove {inst} {
-    set i [$::block findInst $inst]
+    set i [find_inst $inst]
     if {$i eq "NULL"} { error "no instance $inst" }
     lappend ::removed_cells $inst
     odb::dbInst_destroy $i

@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+"""Spare cells of an ECO by group, with their places and reach, from the ECO stage's cell record."""
+
+import argparse
+import json
+import re
+from collections import defaultdict
+
+
+def macro_boxes(def_path, lef_paths):
+    """Outline of every macro in the DEF, in um."""
+    sizes = {}
+    for path in lef_paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    text = open(def_path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    boxes = []
+    for match in re.finditer(r"-\s+\S+\s+(\S+)\s+.*?(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text):
+        master = match.group(1)
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        if match.group(4) in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = int(match.group(2)) / units, int(match.group(3)) / units
+        boxes.append((x, y, x + width, y + height))
+    if not boxes:
+        raise SystemExit("spare_report: no macro of the LEFs in " + def_path)
+    return boxes, units
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--cells", required=True, help="eco_cells.txt of the ECO stage")
+    parser.add_argument("--def", dest="def_path", required=True, help="the ECO's routed DEF")
+    parser.add_argument("--lef", nargs="+", required=True, help="the macros' LEFs")
+    parser.add_argument("--plan", required=True, help="plan.json of the floorplan")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    macros, units = macro_boxes(arguments.def_path, arguments.lef)
+    groups = defaultdict(list)
+    with open(arguments.cells) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0] == "spare":
+                if len(fields) != 5:
+                    raise SystemExit("spare_report: cannot read the line: " + line.strip())
+                name, x, y, master = fields[1], int(fields[2]) / units, int(fields[3]) / units, fields[4]
+                groups[name.rsplit("_", 1)[0]].append((name, x, y, master))
+    if not groups:
+        raise SystemExit("spare_report: no spare cell in " + arguments.cells)
+    with open(arguments.plan) as handle:
+        plan = json.load(handle)
+    keepout = plan["keepout"]
+
+    # Reach: the farthest point of the core, off the macros and the
+    # keep-out, from the nearest cell of each kind, by Manhattan distance
+    kinds = sorted(set(master for cells in groups.values() for _, _, _, master in cells))
+    points = []
+    step = 2.0
+    y = step / 2
+    while y < plan["height_um"]:
+        x = step / 2
+        while x < plan["width_um"]:
+            inside = any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in macros)
+            inside = inside or (keepout[0] <= x <= keepout[2] and keepout[1] <= y <= keepout[3])
+            if not inside:
+                points.append((x, y))
+            x += step
+        y += step
+    reach = {}
+    for kind in kinds:
+        places = [(x, y) for cells in groups.values() for _, x, y, master in cells if master == kind]
+        reach[kind] = max((min(abs(x - px) + abs(y - py) for px, py in places), (x, y)) for x, y in points)
+
+    lines = ["Spare cells, from %s. Places are lower-left corners in um." % arguments.cells, ""]
+    lines.append("%-18s %8s %8s  %s" % ("group", "x", "y", "cells (index:master)"))
+    for group in sorted(groups, key=lambda g: [int(n) for n in g.split("_")[-2:]]):
+        cells = groups[group]
+        lines.append("%-18s %8.2f %8.2f  %s" % (group, min(c[1] for c in cells), min(c[2] for c in cells),
+                                              " ".join("%s:%s" % (c[0].rsplit("_", 1)[1], c[3].split("_")[0]) for c in cells)))
+    lines.append("")
+    lines.append("Farthest point of the core, off the macros and the keep-out, from the nearest spare of each kind:")
+    for kind in kinds:
+        distance, point = reach[kind]
+        lines.append("  %-22s %6.1f um at (%.0f, %.0f)" % (kind, distance, point[0], point[1]))
+    lines.append("")
+    lines.append("groups %d, cells %d" % (len(groups), sum(len(c) for c in groups.values())))
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
