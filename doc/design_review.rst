@@ -8,7 +8,9 @@ worked concrete cases through it and reported the faults they could show
 (R1 to R13). A second review then worked six further cases through the fixed
 plan (S1 to S6). The walker's later throughput change, which replaced the
 wait at each record start by reservation and release queues, was reviewed
-the same way from the plan alone (W1 to W5). Every row below was fixed in the
+the same way from the plan alone (W1 to W5), and so was ECO 1, the
+checkerboard background of the memory test, from the specification and its
+ECO section alone (E1 to E13). Every row below was fixed in the
 specification or answered with a reason. Run names are the testbench runs listed in the specification
 (*Sailfish-PFV specification*, Verification).
 
@@ -284,6 +286,110 @@ specification or answered with a reason. Run names are the testbench runs listed
      - Bounds on all three are checked at every cycle of every bench run on
        the RTL.
      - ``make walker-bounds`` (in CI)
+   * - E1
+     - The first ECO section ran the checkerboard pass last. Its final
+       read-0 element leaves every table word at 0xAAAA... or 0x5555... and
+       every DFA row alike, while the interface says that a run clears them.
+       A ring master that rewrites only the entries it uses then keeps
+       records of unused types with lane and root bits set.
+     - serious (function)
+     - The checkerboard pass now runs first and the solid pass second, so a
+       run ends with a solid read-0 and cleared memories, at the same length.
+     - ``mbist`` and every bridge run, on RTL and netlists, with the tables
+       reloaded after each run; the specification's ECO section
+   * - E2
+     - The ECO section said that the 1.1 scan patterns stay valid. The chains
+       keep their length, but scanned flops that read the new logic
+       (``test_bit_q``, the engine state, the fail flags) capture other values
+       once ``checker_q`` is set, so 1.1 patterns can fail a good die.
+     - serious (test)
+     - The claim is withdrawn. The patterns must be generated again from the
+       ECO's netlist, with the 11 new registers as uncontrolled cells. The
+       project has no pattern generator, so this stays open in the README.
+     - none; listed as open
+   * - E3
+     - Every planted fault was a stuck cell, which the solid pass finds, so
+       a checkerboard that inverts nothing passed every run.
+     - serious (verification)
+     - The SRAM models take planted bridges between two adjacent bits of a
+       row, read as their AND or their OR, and the bench expects exactly the
+       planted lanes and banks to fail. The same runs on the frozen RTL report
+       nothing.
+     - the bridge runs of the ECO's testbench; ``make eco-bridges-frozen``
+   * - E4
+     - The ECO stage clocked a new register from the nearest register of the
+       same clock. A lane register behind a clock gate that is off during
+       the test would leave that wrapper's ``test_checker_q`` at 0, and its
+       lane would test stripes and pass.
+     - serious (ambiguity)
+     - ``flow/eco.tcl`` takes the nearest register whose clock comes from the
+       same source as in the new netlist (the ``clk`` port for all 11), and
+       stops if there is none.
+     - the bridge runs on the final netlist (``gatesim``), with a bridge in
+       every wrapper over the runs
+   * - E5
+     - The ECO section said that MBIST would show a stuck new register.
+       A wrapper's ``test_checker_q`` stuck at either value gives stripes on
+       the write and the compare side alike and passes.
+     - minor (test escape)
+     - The text now lists which stuck faults of the 11 registers MBIST shows
+       (only ``checker_q`` stuck at 1, as a run that never ends).
+     - none; listed as open
+   * - E6
+     - Whether fail flags clear at each group start or only at the run
+       start, and whether done waits for the last pass, was not stated.
+     - minor (ambiguity)
+     - The specification states that the flags clear only at the start of a
+       run and collect both passes, and that done follows the last group's
+       solid pass.
+     - ``mbist``, whose planted cells are found by both passes
+   * - E7
+     - The interface still gave solid backgrounds and about 4,500 cycles.
+     - minor (documentation)
+     - The interface gives both passes, their order, the pattern and the
+       lengths of each group.
+     - the interface specification, Memory BIST
+   * - E8
+     - After a core reset, done stays 1 on the ``tck`` side for up to two
+       ``tck`` edges while the fail bits have already cleared, so a capture
+       in that window reads a pass. This is the 1.1 behaviour.
+     - minor (crossing)
+     - No change in the ECO. A core reset during a test is outside the
+       tester's procedure, and the next run clears done and the fail bits.
+     - none; listed as open
+   * - E9
+     - A start during a run leaves no trace, and the longer run widens the
+       window in which a procedure timed for 1.1 restarts into a running
+       test.
+     - minor (procedure)
+     - The interface says that a start counts only after done has been read
+       as 1, and that the status does not show which groups ran.
+     - the interface specification, Memory BIST
+   * - E10
+     - "Adjacent" is logical. With a column mux the physical neighbours of
+       a cell lie in other words, which the SRAM models do not show.
+     - minor (coverage claim)
+     - The specification calls the pattern a logical background.
+     - none possible with these models
+   * - E11
+     - The ``cells_added`` derivation counted the 19 ties twice.
+     - minor (targets)
+     - Corrected to 1,801 patch cells, 209 spares, 19 ties and up to about
+       550 repair buffers.
+     - the ECO sign-off's ``cells_added`` figure
+   * - E12
+     - The spare reach of about 47 um was wrong near the north-east corner,
+       and six grid points fell on macros, which would scatter their groups.
+     - minor (flow)
+     - A grid point on a macro moves to the nearest point outside it before
+       legalization, and the integration notes give the farthest distance
+       from the legalized places.
+     - the integration notes' list of spare cells
+   * - E13
+     - Nothing said how the equivalence check pairs the new registers.
+     - minor (flow)
+     - The patch keeps the copy's register names for the 11 new registers.
+     - the ECO sign-off's ``equiv`` check
 
 The review of the walker change also asked nine questions where the plan's
 text could be built more than one way. All were answered from the RTL, with

@@ -763,16 +763,25 @@ A run is started and read through the TAP.
    verdict has been taken and no ring request is being performed.
 4. ``CONTROL.enable`` is cleared and ``STATE`` shows MBIST active.
 5. March C- runs on the selected groups in the order DFA SRAMs (all lanes
-   together), field-buffer banks, table banks, with solid backgrounds. It
-   takes about 4,500 ``clk`` cycles for all three groups (estimate).
+   together), field-buffer banks, table banks. Each group is marched twice,
+   first with a checkerboard and then with solid words. Under the
+   checkerboard bit *i* of the word at address *a* holds the March data bit
+   inverted when *i* and *a* differ in their lowest bit, so adjacent bits of
+   a word and the same bit of adjacent addresses hold opposite values. The
+   solid pass leaves the memories cleared. A group takes 5,136 ``clk``
+   cycles (DFA), 1,296 (field buffer) or 2,576 (table), about 9,000 cycles or
+   9.6 us for all three. Release 1.1 marches the solid words only, in half
+   these times.
 6. Done is set and MBIST active clears. Poll MBIST_STATUS until done reads 1.
 7. The ring master rewrites the DFA rows and the table and sets
    ``CONTROL.enable``. Only then does ``fs_ready`` rise for the waiting beat.
 
 A run with no group selected still stops the stream, clears
 ``CONTROL.enable`` and reports done at once. A rising edge of start during a
-run is ignored. A start bit that is still 1 when a core reset ends starts no
-run, so the TAP writes 0 and then 1. Step 3 waits on the stream and on
+run is ignored and leaves no trace in MBIST_STATUS, which does not show the
+groups that ran, so the TAP writes a new start only after it has read done
+as 1. A start bit that is still 1 when a core reset ends starts no run, so
+the TAP writes 0 and then 1. Step 3 waits on the stream and on
 ``vd_ready``, so the run does not begin while a packet stays open.
 
 Where requests meet

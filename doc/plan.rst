@@ -1268,17 +1268,23 @@ Function
 --------
 
 Every run marches March C- over each selected group twice, first with the
-solid background and then with the checkerboard. Under the checkerboard bit
-*i* of the word at address *a* holds the data bit of the March operation
-inverted when *i* and *a* differ in their lowest bit, so adjacent bits of a
-word and the same bit of adjacent rows hold opposite values. The group order
-is unchanged, and both passes of a group run before the next group starts.
+checkerboard and then with the solid background, so that a run still leaves
+the memories cleared. Under the checkerboard bit *i* of the word at address
+*a* holds the data bit of the March operation inverted when *i* and *a*
+differ in their lowest bit, so adjacent bits of a word and the same bit of
+adjacent rows hold opposite values. This is a logical background: the
+physical neighbours of a cell depend on the macro's column mux and address
+scramble, which the SRAM models do not give. The group order is unchanged,
+and both passes of a group run before the next group starts.
 
-The engine gets one register, ``checker_q``. At the end of a group's drain it
-either sets ``checker_q`` and starts March C- again on the same group, or
-clears it and selects the next group. The background therefore changes only
-while no command is in flight, eight cycles after the last compare of the
-pass before. The engine's ``test_bit`` is the value of the even bits,
+The engine gets one register, ``checker_q``, which is set when a group is
+selected. At the end of the group's first drain the engine clears it and
+starts March C- again on the same group, and at the end of the second it
+selects the next group. The background therefore changes only while no
+command is in flight, eight cycles after the last compare of the pass
+before. The fail flags clear only at the start of a run and collect the
+fails of both passes, and done rises after the solid pass of the last
+group. The engine's ``test_bit`` is the value of the even bits,
 inverted on odd rows under the checkerboard, and ``expect`` follows it as
 before. ``checker_q`` goes to every wrapper as ``test_checker``.
 
@@ -1316,9 +1322,11 @@ routed 1.1 database in two scripts:
    every endpoint. The patch names its cells ``eco1_cell_*`` and its nets
    ``eco1_net_*``.
 #. ``flow/eco.tcl`` applies the edits, places each new cell at the mean of
-   its neighbours, clears fill around it and legalizes it with every start
-   cell locked, and clocks each new register from the leaf net of the
-   nearest register of the same clock. It places the spare cells, repairs
+   its neighbours and legalizes it with every start cell locked, the fill
+   having been removed, and clocks each new register from the leaf net of
+   the nearest register with the same clock source (the port, or the same
+   clock gate's output, as the new netlist gives it). The new registers keep
+   the names of the copy's netlist, so the equivalence check pairs them. It places the spare cells, repairs
    slew, capacitance, setup and hold on the new logic alone (start cells and
    untouched nets are held), destroys the wires of every net whose pins
    changed, routes them again incrementally, fills the gaps and writes the
@@ -1337,11 +1345,16 @@ The macros, the grid and the scan chains do not move. The clock tree gains
 11 sinks, the new registers, which hang on existing leaf nets. Cells removed
 by the patch and fill that gives way to new cells are listed as exceptions.
 
-The 11 new registers stay off the scan chains. Stitching them would change
-the length of the chains and every pattern of the tester, and the 1.1
-patterns stay valid as they are. Their stuck-at faults are not covered by
-scan. ``checker_q`` and the wrappers' ``test_checker_q`` are exercised by every
-MBIST run, whose fail bits would show a background that does not change.
+The 11 new registers stay off the scan chains, which keep their 1.1 order
+and length. The captured values of scanned flops that read the new logic
+change, so the tester's patterns must be generated again from the ECO's
+netlist, with the 11 registers as uncontrolled cells. The project has no
+pattern generator, and this stays open. Their stuck-at faults are covered
+neither by scan nor, for the most part, by MBIST: a wrapper's
+``test_checker_q`` stuck at either value gives stripes on both the write and
+the compare side and passes, and ``checker_q`` stuck at 0 drops the
+checkerboard pass without a fail bit. Only ``checker_q`` stuck at 1 shows,
+as a run that never ends.
 
 Spare cells
 -----------
@@ -1353,13 +1366,15 @@ next-state term, adds a select or an enable, compares or counts a bit, or
 adds a pipeline or state flop. Each group therefore holds two ``INVx2``, two
 ``NAND2x1``, two ``NOR2x1``, an ``AO22x1`` (a 2:1 mux with one inverter), an
 ``OAI22x1``, an ``XOR2x2``, a ``BUFx4`` and a ``DFFHQNx1``, with every input
-on the group's own ``TIELOx1`` and every output open. The groups lie on a
-grid of 5 columns and 4 rows over the core (about 49 by 44 um), so no cell is
-more than about 47 um (Manhattan) from a group, which costs a fix roughly 30
-ps of wire at SS. The group that would fall in the north-east keep-out is left
-out, which leaves 19 groups and 228 cells. Legalization moves each cell to
-the nearest free site outside the macro halos. Spare cells are marked
-dont-touch, and the integration notes list their names and places.
+on the group's own ``TIELOx1`` and every output open, the flop's clock
+included. The groups lie on a grid of 5 columns and 4 rows over the core
+(about 49 by 44 um). The group that would fall in the north-east keep-out is
+left out, which leaves 19 groups of 11 cells and a tie, 228 cells in all. A
+grid point that falls on a macro moves to the nearest point 3 um outside it,
+so that the group stays together, and legalization puts each cell on the
+nearest free site. The farthest a cell of the core lies from a group, by
+the legalized places, is given in the integration notes with the names and
+places. Spare cells are marked dont-touch.
 
 ECO targets
 -----------
@@ -1367,7 +1382,8 @@ ECO targets
 The ECO's own targets are bounds on the frozen figures that the sign-off
 command reports against the 1.1 database. They come from the patch that
 ``flow/eco_patch.py`` computed on the 1.1 netlist (1,801 cells added, 11 of
-them registers, and 888 removed) before the first layout of the ECO.
+them registers, and 888 removed) before the first layout of the ECO. Running
+the checkerboard pass first left 1,801 cells added and 883 removed.
 
 .. list-table::
    :header-rows: 1
@@ -1378,9 +1394,9 @@ them registers, and 888 removed) before the first layout of the ECO.
      - derivation
    * - ``cells_added``
      - at most 2,600
-     - 1,801 patch cells, 228 spare cells and 19 ties, and up to about 550
-       buffers from repair of the new nets: the odd-bit nets fan out to 704
-       macro pins, and the new registers need hold buffers
+     - 1,801 patch cells, 209 spare cells and their 19 ties, and up to about
+       550 buffers from repair of the new nets: the odd-bit nets fan out to
+       704 macro pins, and the new registers need hold buffers
    * - ``cells_removed``
      - at most 900
      - the 888 gates that the patch leaves without a load
