@@ -536,6 +536,17 @@ $(VIEWS_DIR)/spares.txt: $(ECO_DB) scripts/spare_report.py
 	    --lef $(MACRO_LEFS) --plan $(FLOOR_DIR)/plan.json --out $@.new
 	@mv $@.new $@
 
+# The ECO keeps the pins: the hand-off abstract's pins must equal those of an
+# abstract written from the routed 1.1 database
+BASE_ABSTRACT_DIR = $(VIEWS_WORK)/base
+$(VIEWS_WORK)/pins.txt: $(VIEWS_ABSTRACT) $(ROUTE_DB) scripts/lef_pins.py
+	@mkdir -p $(BASE_ABSTRACT_DIR) $(VIEWS_LOG_DIR)
+	@VIEWS_DIR=$(BASE_ABSTRACT_DIR) VIEW_STEP=abstract $(call pnr,$(VIEWS_LOG_DIR)/base_abstract.log,flow/views.tcl) \
+	    || { tail -20 $(VIEWS_LOG_DIR)/base_abstract.log; exit 1; }
+	@$(PYTHON) scripts/lef_pins.py $(BASE_ABSTRACT_DIR)/$(TOP).lef $(VIEWS_ABSTRACT) > $@.new; \
+	    status=$$?; cat $@.new; [ $$status -eq 0 ] || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
 # The whole hand-off set, with its manifest
 HANDOFF_MANIFEST = $(VIEWS_DIR)/MANIFEST.txt
 
@@ -556,7 +567,7 @@ handoff: prerequisites-handoff
 	@$(MAKE) --no-print-directory handoff-build
 
 handoff-build: $(VIEWS_ABSTRACT) $(VIEWS_UPF) $(VIEWS_LIB) $(TIMING_SUMMARY) $(HANDOFF_SESSION) $(HANDOFF_IR_MAPS) \
-    $(VIEWS_DIR)/spares.txt handoff-top
+    $(VIEWS_DIR)/spares.txt $(VIEWS_WORK)/pins.txt handoff-top
 	@$(PYTHON) scripts/manifest.py --folder $(VIEWS_DIR) --top $(TOP) --modes $(VIEW_MODES) \
 	    --corners $(VIEW_CORNERS) --source "$(HANDOFF_SOURCE)" --out $(HANDOFF_MANIFEST)
 	@$(MAKE) --no-print-directory handoff-check

@@ -12,8 +12,13 @@ interface*, and the design in *Sailfish-PFV specification*.
 
 Unless a table names another source, the figures below come from the whole
 sign-off run of release 1.0, commit 9e898b3 (``make signoff`` on a clean
-clone, run record *Release 1.0*). It gave SIGNOFF PASS. Its routed layout is
-the one that the hand-off views are written from.
+clone, run record *Release 1.0*). It gave SIGNOFF PASS. Release 1.2 is ECO 1
+on the routed database of release 1.1, whose layout equals 1.0's. The ECO
+adds a checkerboard background to the memory test and groups of spare cells,
+and leaves the outline, pins, grid, macros, clock tree and every other cell
+in place. The hand-off views are written from the ECO's routed layout, and
+the figures that the ECO changes are given under `Memory BIST`_, `Spare
+cells`_ and in the run record *Release 1.2*.
 
 Outline and pins
 ================
@@ -626,14 +631,20 @@ chain takes 3,129 shift cycles, 31.3 us at 100 MHz. Each ``scan_out`` is
 gated with ``scan_en``, so it reads 0 while ``scan_en`` is 0. The routed
 layout keeps the chain order of placement, and the scan shift simulation of
 the release run passed all eight chains on the routed netlist. Only shift is
-a timed test mode, and the project generates no scan patterns.
+a timed test mode, and the project generates no scan patterns. The 11
+registers that ECO 1 adds (``u_mbist.checker_q`` and each SRAM wrapper's
+``test_checker_q``) are not on the chains. Scanned flops that read them
+capture other values than in 1.1, so patterns must be generated from the
+1.2 netlist, with those 11 registers as uncontrolled cells.
 
 Memory BIST
 -----------
 
-MBIST runs March C- at ``clk`` through the SRAM wrappers' test ports, with
-solid backgrounds only, so coupling between bits of one word is not covered.
-It is started and read through the TAP.
+MBIST runs March C- at ``clk`` through the SRAM wrappers' test ports. From
+release 1.2 on, each group is marched twice, first with a logical
+checkerboard (adjacent bits of a word and the same bit of adjacent addresses
+opposite) and then with solid words, so a short between adjacent bits of a
+word is found. It is started and read through the TAP.
 
 1. Write MBIST_CTRL with start = 0, then with start = 1 and the groups to
    test.
@@ -641,10 +652,11 @@ It is started and read through the TAP.
    verdict has been taken and no ring request is in progress, and clears
    ``CONTROL.enable``. Ring writes wait and ring reads are still answered.
 3. The groups are tested in turn: the DFA SRAMs of all lanes together, the
-   field-buffer banks, then the table banks.
+   field-buffer banks, then the table banks, each with both backgrounds.
 4. Poll MBIST_STATUS until done reads 1, and read the fail bits.
-5. Reload the DFA rows and the table over the ring, since March C- leaves
-   them cleared, and set ``CONTROL.enable``.
+5. Reload the DFA rows and the table over the ring, since the solid pass
+   leaves them cleared, and set ``CONTROL.enable``. A start written before
+   done reads 1 is ignored.
 
 .. list-table:: MBIST run time, derived from the sequencer of ``pfv_mbist``
    :header-rows: 1
@@ -655,23 +667,24 @@ It is started and read through the TAP.
      - ``clk`` cycles
    * - DFA SRAMs, all lanes together
      - 256
-     - 2,569
+     - 5,137
    * - field-buffer banks
      - 64
-     - 649
+     - 1,297
    * - table banks
      - 128
-     - 1,289
+     - 2,577
    * - fixed steps of a run
      -
      - 12
    * - all three groups
      - 448
-     - 4,519 (4.82 us)
+     - 9,023 (9.62 us)
 
 March C- takes 10 operations a word, and the engine issues one a cycle. Each
-group adds one cycle to select it and eight to drain the last compare into
-its fail flag, so a group of N words takes 10N + 9 cycles. The fixed steps
+group adds one cycle to select it and, after each of its two passes, eight
+to drain the last compare into its fail flag, so a group of N words takes
+20N + 17 cycles (10N + 9 in release 1.1). The fixed steps
 are eight cycles for the units to settle after the hold, one to find the
 block quiet, one to clear ``CONTROL.enable``, one final select and one to set
 done. The count runs from the cycle in which the engine sees the
@@ -679,6 +692,56 @@ synchronized start to the cycle that sets done, with the stream already
 quiet. The start crosses a two-flop synchronizer first, and done reaches the
 TAP through another on ``tck`` (two to three cycles each). How long the
 block takes to become quiet depends on the open packet and on ``vd_ready``.
+
+Spare cells
+-----------
+
+ECO 1 placed 19 groups of spare cells over the core for a later metal-only
+fix. Each group holds two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, an
+``AO22x1``, an ``OAI22x1``, an ``XOR2x2``, a ``BUFx4`` and a ``DFFHQNx1``,
+named ``eco1_spare_<row>_<column>_<index>`` with indices 1 to 11 in that
+order. Every input, the flop's clock included, is on the group's net
+``eco1_spare_<row>_<column>_low`` from its own ``TIELOx1``
+(``eco1_spare_<row>_<column>_tie``), and every output is open. The cells are
+marked dont-touch. A fix disconnects the inputs it needs from the tie net,
+and the spare flop's clock must be joined to a leaf net of the clock tree.
+
+The groups stand on a grid of 5 columns and 4 rows, about 49 x 44 um. The
+north-east group is left out for the keep-out, and a grid point on a macro
+was moved just outside it. ``spares.txt`` in the hand-off set lists every
+cell with its place. The farthest point of the core, off the macros and the
+keep-out, lies about 68 um (Manhattan) from the nearest spare of each kind,
+at the west edge of the keep-out (run record *Release 1.2*).
+
+.. list-table:: Spare groups, lower-left corner of each group in um
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - row
+     - column 0
+     - column 1
+     - column 2
+     - column 3, 4
+   * - 0
+     - 24.57, 21.87
+     - 73.87, 21.33
+     - 123.12, 21.33
+     - 172.58, 21.87; 221.62, 21.60
+   * - 1
+     - 24.89, 65.34
+     - 60.43, 79.11
+     - 114.64, 63.99
+     - 172.48, 66.15; 221.62, 65.07
+   * - 2
+     - 13.61, 110.16
+     - 73.87, 110.70
+     - 112.54, 109.89
+     - 172.37, 110.43; 221.62, 110.16
+   * - 3
+     - 13.72, 154.44
+     - 73.87, 154.44
+     - 112.54, 153.63
+     - 172.37, 154.44 (column 4 left out)
 
 Estimates
 =========
@@ -701,7 +764,8 @@ Hand-off set
 ============
 
 ``make handoff`` builds the set into ``build/handoff`` from the routed
-database of the release.
+database of the release, which from release 1.2 on is the ECO's. The pins of
+the abstract are those of 1.1, since the ECO keeps the pin shapes.
 
 .. list-table::
    :header-rows: 1
@@ -744,8 +808,12 @@ database of the release.
    * - ``top/``
      - the test top's reports: the Liberty models against flat timing, and
        the abstract placed twice (see below)
+   * - ``spares.txt``
+     - the spare cells by group, with their places and the farthest
+       distance from a spare of each kind
    * - ``MANIFEST.txt``
-     - every file of the set, with its size, content and corner or mode
+     - every file of the set, with its size, content and corner or mode, and
+       the database that the views come from
 
 The set stands on its own. ``make handoff`` copies it to another folder,
 fails if any file names an absolute path or a path into the build folder,

@@ -1502,6 +1502,103 @@ stream, and checks every verdict against the model. Its runs are listed below.
      - Short records that share a row with a row already held by a lane,
        and banks refilled while a lane holds an old row.
 
+The runs above are those of release 1.1. ECO 1 changes the planted faults and
+adds bridges, in its own testbench (the patch in ``eco/``). The SRAM models
+also take ``+ram_bridge_and`` and ``+ram_bridge_or`` (row, bit and instance),
+which make bits *i* and *i* + 1 of one row read as the AND or the OR of the
+two stored bits. ``framing``, ``reset_ring`` and ``stale`` end with a memory
+test of all groups, so that six runs plant faults. The faults by run:
+
+.. list-table:: Planted faults of the ECO testbench (row:bit, "-" for none)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - place
+     - ``reset_core``
+     - ``reset_tap``
+     - ``mbist``
+     - ``reset_ring``
+     - ``stale``
+     - ``framing``
+   * - lane 0
+     - \-
+     - \-
+     - 1 at 129:64
+     - 0 at 181:3
+     - AND 190:40
+     - OR 129:92
+   * - lane 1
+     - OR 210:126
+     - \-
+     - \-
+     - 1 at 99:100
+     - 0 at 77:17
+     - AND 66:31
+   * - lane 2
+     - AND 37:6
+     - OR 170:77
+     - \-
+     - \-
+     - 1 at 150:90
+     - 0 at 250:120
+   * - lane 3
+     - 0 at 63:8
+     - AND 0:0
+     - OR 255:0
+     - \-
+     - \-
+     - 1 at 160:55
+   * - lane 4
+     - 1 at 128:31
+     - 0 at 85:50
+     - AND 211:13
+     - OR 233:7
+     - \-
+     - \-
+   * - lane 5
+     - \-
+     - 1 at 255:127
+     - 0 at 42:99
+     - AND 12:63
+     - OR 1:111
+     - \-
+   * - field buffer 0
+     - \-
+     - \-
+     - 1 at 37:207
+     - \-
+     - AND 60:200
+     - OR 57:31
+   * - field buffer 1
+     - \-
+     - 0 at 37:207
+     - \-
+     - \-
+     - OR 20:13
+     - AND 5:254
+   * - table 0
+     - \-
+     - 1 at 100:41
+     - \-
+     - OR 77:33
+     - OR 90:40
+     - AND 12:62
+   * - table 1
+     - \-
+     - \-
+     - 0 at 100:41
+     - AND 20:44
+     - AND 33:57
+     - OR 101:25
+
+Each lane holds each of the four kinds alone once and no fault in two runs,
+and no lane's set of faulty runs lies within another's, so a fault that also
+flags another lane fails a run. Every run must report exactly its planted
+lanes and banks. ``eco/probes/plants.py`` checks these rules (``make
+eco-plants``), and ``make eco-probes`` runs the ECO testbench against the
+frozen RTL and against four broken copies of the ECO RTL, each of which must
+fail a run.
+
 The testbench sees the ports alone, so in the sign-off's runs, on the RTL and
 on netlists alike, the workload run reports its lane steps as not counted.
 ``make lane-steps`` runs it on the RTL with a counter bound into every lane,
