@@ -374,6 +374,14 @@ ECO_FROZEN = signoff/$(ECO).frozen.toml
 eco_frozen = $(PYTHON) scripts/eco_frozen.py --summary $(ECO_PATCH_DIR)/summary.json \
     --start $(ROUTE_DEF) --name $(ECO) --spares "$(ECO_PREFIX)_spare_*" --out $(1)
 
+# Scan capture after the ECO: with test_mode = 1 every register, macro input
+# and output of the routed 1.1 netlist must take the same value in the ECO's,
+# so the scan patterns of release 1.1 still hold
+.PHONY: eco-capture
+eco-capture: $(ECO_DB)
+	@$(PYTHON) scripts/eco_capture.py --old $(ROUTE_DIR)/$(TOP)_routed.v --new $(ECO_ROUTE_DIR)/$(TOP)_routed.v \
+	    --liberty $(SLOW_LIBS) $(MACRO_LIBS) --hold scan_en=0 test_mode=1
+
 .PHONY: eco-frozen-check eco-frozen-update
 eco-frozen-check: $(ECO_EDITS)
 	@$(call eco_frozen,$(ECO_PATCH_DIR)/frozen.compare)
@@ -978,6 +986,7 @@ signoff-run: gds eco-gds views eco-frozen-check
 	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-probes || status=1; \
+	$(MAKE) --no-print-directory eco-capture || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -303,10 +303,11 @@ specification or answered with a reason. Run names are the testbench runs listed
        (``test_bit_q``, the engine state, the fail flags) capture other values
        once ``checker_q`` is set, so 1.1 patterns can fail a good die.
      - serious (test)
-     - The claim is withdrawn. The patterns must be generated again from the
-       ECO's netlist, with the 11 new registers as uncontrolled cells. The
-       project has no pattern generator, so this stays open in the README.
-     - none; listed as open
+     - The engine uses ``checker_q`` only while ``test_mode`` is 0, so in test
+       mode every scanned flop captures its 1.1 function and the wrappers'
+       ``test_checker_q`` load 0 on each shift clock.
+     - ``make eco-capture``: the routed 1.1 and ECO netlists, ``test_mode`` = 1,
+       every 1.1 endpoint equal by simulation (fails with ``test_mode`` = 0)
    * - E3
      - Every planted fault was a stuck cell, which the solid pass finds, so
        a checkerboard that inverts nothing passed every run.

@@ -633,9 +633,11 @@ layout keeps the chain order of placement, and the scan shift simulation of
 the release run passed all eight chains on the routed netlist. Only shift is
 a timed test mode, and the project generates no scan patterns. The 11
 registers that ECO 1 adds (``u_mbist.checker_q`` and each SRAM wrapper's
-``test_checker_q``) are not on the chains. Scanned flops that read them
-capture other values than in 1.1, so patterns must be generated from the
-1.2 netlist, with those 11 registers as uncontrolled cells.
+``test_checker_q``) are not on the chains. The ECO's logic acts only while
+``test_mode`` is 0, so with ``test_mode`` = 1 every scanned flop captures as
+in release 1.1 and patterns made for 1.1 still hold (``make eco-capture``,
+by simulation). The stuck-at faults of the 11 registers are not covered by
+scan.
 
 Memory BIST
 -----------

@@ -1278,7 +1278,7 @@ scramble, which the SRAM models do not give. The group order is unchanged,
 and both passes of a group run before the next group starts.
 
 The engine gets one register, ``checker_q``, which is set when a group is
-selected. At the end of the group's first drain the engine clears it and
+selected and acts only while ``test_mode`` is 0. At the end of the group's first drain the engine clears it and
 starts March C- again on the same group, and at the end of the second it
 selects the next group. The background therefore changes only while no
 command is in flight, eight cycles after the last compare of the pass
@@ -1346,15 +1346,19 @@ The macros, the grid and the scan chains do not move. The clock tree gains
 by the patch and fill that gives way to new cells are listed as exceptions.
 
 The 11 new registers stay off the scan chains, which keep their 1.1 order
-and length. The captured values of scanned flops that read the new logic
-change, so the tester's patterns must be generated again from the ECO's
-netlist, with the 11 registers as uncontrolled cells. The project has no
-pattern generator, and this stays open. Their stuck-at faults are covered
-neither by scan nor, for the most part, by MBIST: a wrapper's
-``test_checker_q`` stuck at either value gives stripes on both the write and
-the compare side and passes, and ``checker_q`` stuck at 0 drops the
-checkerboard pass without a fail bit. Only ``checker_q`` stuck at 1 shows,
-as a run that never ends.
+and length. So that the tester's 1.1 patterns hold, the engine uses
+``checker_q`` only while ``test_mode`` is 0: in test mode the background is
+off, the engine takes the 1.1 branch at the end of the drain, and the
+wrappers' ``test_checker_q`` load 0 on every shift clock. ``make
+eco-capture`` simulates the routed 1.1 and ECO netlists with ``scan_en`` = 0
+and ``test_mode`` = 1, the new registers loaded from their own inputs, and
+every register, macro input and output of 1.1 must take the same value (8,192
+patterns, not a proof). With ``test_mode`` = 0 it fails, as it must. The
+stuck-at faults of the 11 registers are covered neither by scan nor, for the
+most part, by MBIST: a wrapper's ``test_checker_q`` stuck at either value
+gives stripes on both the write and the compare side and passes, and
+``checker_q`` stuck at 0 drops the checkerboard pass without a fail bit.
+Only ``checker_q`` stuck at 1 shows, as a run that never ends.
 
 Spare cells
 -----------

@@ -36,7 +36,15 @@ diff -ruN a/rtl/pfv.sv b/rtl/pfv.sv
        .test_fail     (test_fail_dfa[i])
      );
    end
-@@ -496,6 +500,7 @@
+@@ -477,6 +481,7 @@
+   ) u_mbist (
+     .clk                (clk),
+     .rst_core_n         (rst_core_n),
++    .test_mode          (test_mode),
+     .mbist_start        (mbist_start),
+     .mbist_groups       (mbist_groups),
+     .mbist_done         (mbist_done),
+@@ -496,6 +501,7 @@
      .test_check         (test_check),
      .test_expect        (test_expect),
      .test_clear         (test_clear),
@@ -85,21 +93,26 @@ diff -ruN a/rtl/pfv_lane.sv b/rtl/pfv_lane.sv
 diff -ruN a/rtl/pfv_mbist.sv b/rtl/pfv_mbist.sv
 --- a/rtl/pfv_mbist.sv
 +++ b/rtl/pfv_mbist.sv
-@@ -2,8 +2,11 @@
+@@ -2,6 +2,10 @@
  // A rising edge of the synchronized start bit from the TAP samples the group
  // select, stops the walker and the ring at a quiet point, clears the stream
  // enable and then tests the selected groups in turn, all DFA lanes together.
--// Commands leave through one register stage here and one in each SRAM
--// wrapper, and the wrappers' sticky fail flags are collected into the status.
 +// Each group is marched twice: with the checkerboard, in which adjacent bits
 +// of a word and the same bit of adjacent rows hold opposite values, then
-+// with the solid background, which leaves the memories cleared. Commands leave through one register stage here
-+// and one in each SRAM wrapper, and the wrappers' sticky fail flags are
-+// collected into the status.
++// with the solid background, which leaves the memories cleared. In test mode
++// the checkerboard is off, so scan capture sees the engine of release 1.1.
+ // Commands leave through one register stage here and one in each SRAM
+ // wrapper, and the wrappers' sticky fail flags are collected into the status.
  module pfv_mbist #(
-   parameter int LANES = 8
+@@ -9,6 +13,7 @@
  ) (
-@@ -31,6 +34,7 @@
+   input  logic             clk,
+   input  logic             rst_core_n,
++  input  logic             test_mode,
+ 
+   input  logic             mbist_start,
+   input  logic [2:0]       mbist_groups,
+@@ -31,6 +36,7 @@
    output logic             test_check,
    output logic             test_expect,
    output logic             test_clear,
@@ -107,15 +120,27 @@ diff -ruN a/rtl/pfv_mbist.sv b/rtl/pfv_mbist.sv
    input  logic [LANES-1:0] test_fail_dfa,
    input  logic [1:0]       test_fail_fbuf,
    input  logic [1:0]       test_fail_rgt
-@@ -70,6 +74,7 @@
+@@ -70,6 +76,8 @@
    logic [7:0]  address_q;
    logic [2:0]  count_q;
    logic        idle_q;
 +  logic        checker_q;
++  logic        checker_on;
  
    logic        two_ops;
    logic        descending;
-@@ -169,6 +174,7 @@
+@@ -120,6 +128,10 @@
+ 
+   assign start_rise = start_sync && !start_prev_q;
+ 
++  // The new register is off the scan chains, so test mode keeps it out of
++  // every scanned flop's capture and the patterns of release 1.1 hold
++  assign checker_on = checker_q && !test_mode;
++
+   always_ff @(posedge clk) begin
+     if (!rst_core_n) begin
+       idle_q <= 1'b0;
+@@ -169,6 +181,7 @@
        active_q       <= 1'b0;
        done_q         <= 1'b0;
        test_en_q      <= 3'd0;
@@ -123,7 +148,7 @@ diff -ruN a/rtl/pfv_mbist.sv b/rtl/pfv_mbist.sv
      end else begin
        clear_enable_q <= 1'b0;
  
-@@ -207,6 +213,7 @@
+@@ -207,6 +220,7 @@
            element_q   <= 3'd0;
            second_op_q <= 1'b0;
            address_q   <= 8'd0;
@@ -131,7 +156,7 @@ diff -ruN a/rtl/pfv_mbist.sv b/rtl/pfv_mbist.sv
            if (pending_q[GROUP_DFA]) begin
              group_q                <= 2'(GROUP_DFA);
              pending_q[GROUP_DFA]   <= 1'b0;
-@@ -243,11 +250,23 @@
+@@ -243,11 +257,23 @@
            end
          end
  
@@ -145,7 +170,7 @@ diff -ruN a/rtl/pfv_mbist.sv b/rtl/pfv_mbist.sv
 -            test_en_q <= 3'd0;
 -            state_q   <= SELECT;
 +            checker_q <= 1'b0;
-+            if (checker_q) begin
++            if (checker_on) begin
 +              element_q   <= 3'd0;
 +              second_op_q <= 1'b0;
 +              address_q   <= 8'd0;
@@ -157,7 +182,7 @@ diff -ruN a/rtl/pfv_mbist.sv b/rtl/pfv_mbist.sv
            end
          end
  
-@@ -280,9 +299,12 @@
+@@ -280,9 +306,12 @@
      end
    end
  
@@ -167,17 +192,17 @@ diff -ruN a/rtl/pfv_mbist.sv b/rtl/pfv_mbist.sv
    always_ff @(posedge clk) begin
      test_addr_q <= address_q;
 -    test_bit_q  <= op_bit;
-+    test_bit_q  <= op_bit ^ (checker_q & address_q[0]);
++    test_bit_q  <= op_bit ^ (checker_on & address_q[0]);
      expect_q    <= test_bit_q;
    end
  
-@@ -334,5 +356,8 @@
+@@ -334,5 +363,8 @@
    assign test_check   = check_q;
    assign test_expect  = expect_q;
    assign test_clear   = clear_q;
 +  // Changes only in SELECT and DRAIN, so it is steady over every command of
 +  // a pass
-+  assign test_checker = checker_q;
++  assign test_checker = checker_on;
  
  endmodule
 diff -ruN a/rtl/pfv_rgt.sv b/rtl/pfv_rgt.sv

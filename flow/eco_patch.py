@@ -30,9 +30,11 @@ PATTERNS = 8192
 BIASES = [0.5, 0.5, 0.5, 0.5] + [0.9, 0.97, 0.99, 0.995, 0.998, 0.999] * 10
 MASK = (1 << PATTERNS) - 1
 
-# Pins that carry clocks, and inputs held by case analysis in functional mode
+# Pins that carry clocks, and the input that only the inserted scan logic
+# reads, held at its functional value. test_mode stays a free input, since the
+# RTL reads it and a net that depends on it must keep that dependence.
 CLOCK_PINS = {"CLK", "clk"}
-HELD_PORTS = {"scan_en": 0, "test_mode": 0}
+HELD_PORTS = {"scan_en": 0}
 
 REGISTER_SUFFIX = re.compile(r"\$_[A-Za-z0-9_]+_$")
 
