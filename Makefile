@@ -939,7 +939,7 @@ $(addprefix eco-probe-,$(ECO_PROBES)): eco-probe-%: eco/probes/%.patch $(ECO_SRC
 # stage: tools, Python modules, the kit and the sign-off command's SDC helper
 SIGNOFF_HELPER = /opt/signoff/sdc.tcl
 PREREQ_COMMANDS_signoff = synthesis:$(SYNTH_COMMAND) layout:$(PNR_COMMAND) pictures:openroad \
-    simulation:$(SIM_COMMAND) sign-off:signoff
+    simulation:$(SIM_COMMAND) sign-off:signoff patching:patch
 PREREQ_COMMANDS_handoff = synthesis:$(SYNTH_COMMAND) layout:$(PNR_COMMAND) pictures:openroad sign-off:signoff
 PREREQ_KIT = $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS) \
     $(LAYOUT_TECH) $(PLATFORM_DIR)/rcx_patterns.rules $(TOP_TRACKS)
