@@ -382,6 +382,22 @@ eco-capture: $(ECO_DB)
 	@$(PYTHON) scripts/eco_capture.py --old $(ROUTE_DIR)/$(TOP)_routed.v --new $(ECO_ROUTE_DIR)/$(TOP)_routed.v \
 	    --liberty $(SLOW_LIBS) $(MACRO_LIBS) --hold scan_en=0 test_mode=1
 
+# Worst paths through the ECO's logic in each mode at SS and FF, on the
+# parasitics of the ECO's sign-off run (a report, not a check)
+ECO_PATHS_DIR = $(ECO_BUILD)/paths
+ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/$(ECO)
+.PHONY: eco-paths
+eco-paths: $(ECO_DB)
+	@mkdir -p $(ECO_PATHS_DIR)
+	@for mode in $(VIEW_MODES); do for corner in SS FF; do \
+	    test -s $(ECO_SIGNOFF_DIR)/parasitics/$$corner.spef || { echo "eco-paths: no $(ECO_SIGNOFF_DIR)/parasitics/$$corner.spef"; exit 1; }; \
+	    ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SDC=constraints/pfv_$$mode.sdc \
+	    PATHS_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$$corner.spef PATHS_REPORT=$(ECO_PATHS_DIR)/$${mode}_$$corner.rpt \
+	        $(call pnr,$(ECO_PATHS_DIR)/$${mode}_$$corner.log,flow/eco_paths.tcl) \
+	        || { tail -5 $(ECO_PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    echo "$$mode $$corner: $$(grep -m1 -B0 'slack' $(ECO_PATHS_DIR)/$${mode}_$$corner.rpt | awk '{print $$1}') ps setup through the patch"; \
+	done; done
+
 .PHONY: eco-frozen-check eco-frozen-update
 eco-frozen-check: $(ECO_EDITS)
 	@$(call eco_frozen,$(ECO_PATCH_DIR)/frozen.compare)
@@ -987,6 +1003,7 @@ signoff-run: gds eco-gds views eco-frozen-check
 	done; \
 	$(MAKE) --no-print-directory eco-probes || status=1; \
 	$(MAKE) --no-print-directory eco-capture || status=1; \
+	$(MAKE) --no-print-directory eco-paths || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
