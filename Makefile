@@ -353,6 +353,8 @@ $(ECO_DB): $(ECO_ROUTE_DIR)/inputs.md5 $(MENDED_LIBS)
 	    $(call pnr,$(ECO_ROUTE_DIR)/eco.log,flow/eco.tcl) || { tail -20 $(ECO_ROUTE_DIR)/eco.log; exit 1; }
 	@PICTURE_DEF=$(ECO_DEF) PICTURE_PNG=$(ECO_ROUTE_DIR)/$(TOP)_routed.png \
 	    $(call picture,$(ECO_ROUTE_DIR)/picture.log,flow/picture.tcl)
+	@$(PYTHON) scripts/eco_picture.py --def $(ECO_DEF) --lef $(MACRO_LEFS) --cells $(ECO_ROUTE_DIR)/eco_cells.txt \
+	    --title "$(ECO): cells of the ECO on the routed 1.1 layout" --out $(ECO_ROUTE_DIR)/$(TOP)_eco.png
 	@cat $(ECO_ROUTE_DIR)/reports/summary.txt
 
 $(ECO_GDS_DIR)/inputs.md5: force $(ECO_DB)
