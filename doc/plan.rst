@@ -1315,7 +1315,14 @@ routed 1.1 database in two scripts:
    patterns, with biased groups so that wide AND and OR trees toggle). Every
    register input, macro input and output port whose function differs, or
    whose logic reads a new register, is rebuilt from the new netlist. A net
-   of the routed netlist with the same function is reused, and where the
+   of the routed netlist with the same value on every pattern is reused if it
+   reads every leaf that the new net reads, so that a rare function (such as
+   a condition on the drain state and ``test_mode``) is never taken for a
+   constant. Where both read 24 leaves or fewer, they are also compared over
+   every value of them, since synthesis may treat a register's unused states
+   (a March element past the last) differently in the two netlists, and the
+   sign-off's equivalence check compares those states too. The same exact
+   comparison decides whether such an endpoint changed at all. Where the
    routed driver is the same cell and drives nothing else, only its inputs
    are rewired. Logic that then drives nothing is removed. Before it writes
    the edits, the script simulates the patched netlist against the new one at
@@ -1386,8 +1393,8 @@ ECO targets
 The ECO's own targets are bounds on the frozen figures that the sign-off
 command reports against the 1.1 database. They come from the patch that
 ``flow/eco_patch.py`` computed on the 1.1 netlist (1,801 cells added, 11 of
-them registers, and 888 removed) before the first layout of the ECO. Running
-the checkerboard pass first left 1,801 cells added and 883 removed.
+them registers, and 888 removed) before the first layout of the ECO. The
+final patch adds 1,801 cells and removes 883.
 
 .. list-table::
    :header-rows: 1

@@ -13,6 +13,7 @@ simulated again against the new one before either is written.
 """
 
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import json
@@ -29,6 +30,9 @@ PATTERNS = 8192
 # clear or an enable would mask the rest.
 BIASES = [0.5, 0.5, 0.5, 0.5] + [0.9, 0.97, 0.99, 0.995, 0.998, 0.999] * 10
 MASK = (1 << PATTERNS) - 1
+# Nets that read this many leaves or fewer are compared over every value of
+# them before one stands in for another
+EXHAUSTIVE_LEAVES = 24
 
 # Pins that carry clocks, and the input that only the inserted scan logic
 # reads, held at its functional value. test_mode stays a free input, since the
@@ -99,11 +103,11 @@ def compile_function(expression, inputs):
     text = re.sub(r"\b([A-Za-z_][A-Za-z0-9_]*)\b", lambda match: "v[%r]" % match.group(1), text)
     text = text.replace("v['0']", "0").replace("v['1']", "-1")
     if text.strip() == "0":
-        return lambda v: 0
+        return lambda v, mask=MASK: 0
     if text.strip() == "1":
-        return lambda v: MASK
-    code = compile("(%s) & %d" % (text, MASK), "<function>", "eval")
-    return lambda v: eval(code, {}, {"v": v})
+        return lambda v, mask=MASK: mask
+    code = compile("(%s) & mask" % text, "<function>", "eval")
+    return lambda v, mask=MASK: eval(code, {}, {"v": v, "mask": mask})
 
 
 # ----------------------------------------------------------------------------
@@ -255,16 +259,21 @@ def leaves(netlist):
     return result
 
 
-def simulate(netlist, values, functions):
-    """Values of every net, with leaves from values."""
+def simulate(netlist, values, functions, index=None):
+    """Values of every net, with leaves from values, and with an index of the
+    leaves, each net's structural support as a bit set of them."""
     net_value = {}
+    support = {}
     for net, (key, inverted) in leaves(netlist).items():
         port = key[5:] if key.startswith("port:") else None
         if port in HELD_PORTS:
             net_value[net] = MASK if HELD_PORTS[port] else 0
+            support[net] = 0
             continue
         value = values[key]
         net_value[net] = (~value & MASK) if inverted else value
+        if index is not None:
+            support[net] = 1 << index[key]
     pending = {}
     ready = []
     waiting = defaultdict(list)
@@ -289,9 +298,16 @@ def simulate(netlist, values, functions):
         for pin in cell["inputs"]:
             if pin not in inputs:
                 raise SystemExit("eco_patch: input %s of %s is open" % (pin, name))
+        if index is not None:
+            reach = 0
+            for pin, net in pins.items():
+                if pin in cell["inputs"]:
+                    reach |= support[net]
         for pin, net in pins.items():
             if pin in cell["outputs"]:
                 net_value[net] = functions[(master, pin)](inputs)
+                if index is not None:
+                    support[net] = reach
                 for waiter in waiting.pop(net, []):
                     pending[waiter] -= 1
                     if pending[waiter] == 0:
@@ -299,7 +315,44 @@ def simulate(netlist, values, functions):
     stuck = [name for name, count in pending.items() if count > 0]
     if stuck:
         raise SystemExit("eco_patch: %d gates never evaluated (a loop or an undriven net), e.g. %s" % (len(stuck), stuck[:3]))
+    if index is not None:
+        return net_value, support
     return net_value
+
+
+def cone_value(netlist, net, columns, index, functions, mask, memo):
+    """Value of a net over the given leaf columns (by leaf index), from its cone alone."""
+    if net in memo:
+        return memo[net]
+    stack = [net]
+    lookup = netlist.leaf_lookup
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        if current in lookup:
+            key, inverted = lookup[current]
+            port = key[5:] if key.startswith("port:") else None
+            if port in HELD_PORTS:
+                value = mask if HELD_PORTS[port] else 0
+            else:
+                value = columns[index[key]]
+                if inverted:
+                    value = ~value & mask
+            memo[current] = value
+            stack.pop()
+            continue
+        name, pin = netlist.driver[current]
+        master, pins = netlist.instances[name]
+        cell = netlist.library[master]
+        pending = [pins[p] for p in cell["inputs"] if pins[p] not in memo]
+        if pending:
+            stack.extend(pending)
+            continue
+        memo[current] = functions[(master, pin)]({p: memo[pins[p]] for p in cell["inputs"]}, mask)
+        stack.pop()
+    return memo[net]
 
 
 def endpoints(netlist):
@@ -346,9 +399,10 @@ def fanout_cone(netlist, sources):
 # Patch
 
 class Patch:
-    def __init__(self, old, new, old_values, new_values, prefix):
+    def __init__(self, old, new, old_values, new_values, old_support, new_support, prefix):
         self.old, self.new = old, new
         self.old_values, self.new_values = old_values, new_values
+        self.old_support, self.new_support = old_support, new_support
         self.prefix = prefix
         self.created = {}          # instance -> (master, {pin: net})
         self.new_nets = []
@@ -357,15 +411,17 @@ class Patch:
         self.counter = 0
         self.touched = set()
         self.in_place = []
+        self.modified = set()
+        self.tainted = set()
+        self.exact_memo = {}
         held = scan_dependent(old)
         self.by_value = {}
         for net, value in old_values.items():
             if net in held or self.is_clock(old, net):
                 continue
-            depth = self.depth(net)
-            best = self.by_value.get(value)
-            if best is None or depth < best[0]:
-                self.by_value[value] = (depth, net)
+            self.by_value.setdefault(value, []).append((self.depth(net), net))
+        for candidates in self.by_value.values():
+            candidates.sort()
 
     def depth(self, net):
         """Buffers between a net and its logic source, so that the source is preferred."""
@@ -393,9 +449,8 @@ class Patch:
         """An existing or created net with the function of this new net."""
         if net in self.memo:
             return self.memo[net]
-        value = self.new_values[net]
-        if value in self.by_value and net not in self.tainted:
-            found = self.by_value[value][1]
+        found = self.match(net)
+        if found is not None:
             self.memo[net] = found
             return found
         name, pin = self.new.driver[net]
@@ -449,18 +504,68 @@ class Patch:
                 or len(self.old.library[old_master]["outputs"]) != 1:
             return False
         for in_pin in self.old.library[old_master]["inputs"]:
-            wanted = self.new_values[new_pins[in_pin]]
-            if self.old_values.get(old_pins[in_pin]) == wanted and new_pins[in_pin] not in self.tainted:
+            if self.same(old_pins[in_pin], new_pins[in_pin]):
                 continue
             source = self.resolve(new_pins[in_pin])
             self.connect.append((old_name, in_pin, source))
             self.touched.update([old_pins[in_pin], source])
         self.in_place.append(old_name)
         for changed in chain:
-            value = self.old_values.get(changed)
-            if value in self.by_value and self.by_value[value][1] == changed:
-                del self.by_value[value]
+            self.modified.add(changed)
         return True
+
+    def same(self, old_net, new_net):
+        """True where a routed net already has the function of a net of the new
+        netlist: equal on every pattern, and reading no leaf that the routed
+        net does not read. A function that depends on a new leaf in patterns
+        too rare to be drawn is thus never taken for an old one."""
+        return (old_net not in self.modified
+                and self.old_values.get(old_net) == self.new_values[new_net]
+                and self.new_support[new_net] & ~self.old_support.get(old_net, 0) == 0
+                and new_net not in self.tainted
+                and self.exact(old_net, new_net))
+
+    def exact(self, old_net, new_net):
+        """Both nets over every value of their leaves, where they read few
+        enough: a register's unused states, such as a March element past the
+        last, are rare in any draw, and synthesis may treat them otherwise."""
+        pair = (old_net, new_net)
+        if pair in self.exact_memo:
+            return self.exact_memo[pair]
+        bits = self.old_support.get(old_net, 0) | self.new_support[new_net]
+        positions = [position for position in range(bits.bit_length()) if bits >> position & 1]
+        if len(positions) > EXHAUSTIVE_LEAVES:
+            self.exact_memo[pair] = True
+            return True
+        size = 1 << len(positions)
+        mask = (1 << size) - 1
+        columns = {}
+        for column, position in enumerate(positions):
+            half = 1 << column
+            pattern = ((1 << half) - 1) << half
+            width = 2 * half
+            while width < size:
+                pattern |= pattern << width
+                width *= 2
+            columns[position] = pattern & mask
+        equal = (cone_value(self.old, old_net, columns, self.index, self.functions, mask, {})
+                 == cone_value(self.new, new_net, columns, self.index, self.functions, mask, {}))
+        self.exact_memo[pair] = equal
+        return equal
+
+    def match(self, new_net):
+        """The routed net nearest its source that has the function of a new net, or None."""
+        if new_net in self.tainted:
+            return None
+        best = None
+        for _, old_net in self.by_value.get(self.new_values[new_net], []):
+            if not self.same(old_net, new_net):
+                continue
+            if self.old_support[old_net] == self.new_support[new_net]:
+                return old_net
+            if best is None:
+                best = old_net
+        return best
 
 
 def is_buffer(master):
@@ -481,7 +586,8 @@ def main():
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
-    parser.add_argument("--patched", help="the patched netlist's edits as a readable list")
+    parser.add_argument("--inserted", nargs="*", default=["scan_out*"],
+                        help="output ports that layout inserted, which the new netlist ties off")
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.liberty)
@@ -498,8 +604,9 @@ def main():
     new_leaves = leaves(new)
     keys = set(key for key, _ in old_leaves.values()) | set(key for key, _ in new_leaves.values())
     values = leaf_values(keys)
-    old_values = simulate(old, values, functions)
-    new_values = simulate(new, values, functions)
+    index = {key: position for position, key in enumerate(sorted(keys))}
+    old_values, old_support = simulate(old, values, functions, index)
+    new_values, new_support = simulate(new, values, functions, index)
 
     old_registers = {register_key(name): name for name in old.instances if old.kind(name) == "sequential"}
     new_registers = {register_key(name): name for name in new.instances if new.kind(name) == "sequential"}
@@ -508,13 +615,18 @@ def main():
     if removed_registers:
         raise SystemExit("eco_patch: registers removed by the change are not handled: %s" % removed_registers[:5])
 
-    old_points = {key: (name, pin, net) for key, name, pin, net in endpoints(old)}
-    new_points = {key: (name, pin, net) for key, name, pin, net in endpoints(new)}
+    def inserted(key):
+        return key.startswith("port:") and any(fnmatch.fnmatch(key[5:], pattern) for pattern in arguments.inserted)
+
+    old_points = {key: (name, pin, net) for key, name, pin, net in endpoints(old) if not inserted(key)}
+    new_points = {key: (name, pin, net) for key, name, pin, net in endpoints(new) if not inserted(key)}
     missing = sorted(key for key in old_points if key not in new_points)
     if missing:
         raise SystemExit("eco_patch: endpoints of the routed netlist missing from the new one: %s" % missing[:5])
 
-    patch = Patch(old, new, old_values, new_values, arguments.prefix)
+    patch = Patch(old, new, old_values, new_values, old_support, new_support, arguments.prefix)
+    patch.index, patch.functions = index, functions
+    old.leaf_lookup, new.leaf_lookup = old_leaves, new_leaves
     patch.removed_loads = set()
     # A net that reads a new register can equal no routed net, whatever the
     # patterns show, so its logic is always rebuilt
@@ -542,7 +654,12 @@ def main():
     for key in sorted(old_points):
         name, pin, net = old_points[key]
         new_name, new_pin, new_net = new_points[key]
-        if old_values[net] == new_values[new_net] and new_net not in patch.tainted:
+        # An endpoint counts as changed by its value, over every value of its
+        # leaves where they are few. Synthesis of the copy may read a
+        # redundant leaf that the routed logic does not, and that alone must
+        # not pull unchanged logic into the patch.
+        if old_values[net] == new_values[new_net] and new_net not in patch.tainted \
+                and patch.exact(net, new_net):
             continue
         changed.append(key)
         if not name:
@@ -626,18 +743,23 @@ def main():
             pins[pin] = net
         patched.instances[name] = (master, pins)
     patched.index()
-    patched_values = simulate(patched, values, functions)
+    patched_values, patched_support = simulate(patched, values, functions, index)
     mismatches = []
-    patched_points = {key: net for key, name, pin, net in endpoints(patched)}
+    rebuilt = set(changed)
+    new_register_keys = tuple("reg:%s/" % key[4:] for key in added_registers)
+    patched_points = {key: net for key, name, pin, net in endpoints(patched) if not inserted(key)}
     for key, (name, pin, net) in new_points.items():
         if key not in patched_points:
             mismatches.append(key + " (missing)")
         elif patched_values[patched_points[key]] != new_values[net]:
             mismatches.append(key)
+        elif (key in rebuilt or key.startswith(new_register_keys)) \
+                and new_support[net] & ~patched_support[patched_points[key]]:
+            mismatches.append(key + " (reads a leaf that the patch lost)")
     print("endpoints: %d in the routed netlist, %d changed; %d registers added" % (len(old_points), len(changed), len(added)))
     print("patch: %d cells added (%d registers), %d cells removed, %d gates rewired in place, %d pins moved" %
           (len(patch.created), len(added), len(removed), len(patch.in_place), len(edits)))
-    print("check: %d of %d endpoints of the new netlist differ in the patched one (%d patterns)" %
+    print("check: %d of %d endpoints of the new netlist differ in the patched one (%d patterns, and the leaves of rebuilt logic)" %
           (len(mismatches), len(new_points), PATTERNS))
     if mismatches:
         print("eco_patch: the patched netlist differs at %s" % mismatches[:10])
