@@ -78,7 +78,8 @@ def main():
         places = [(x, y) for cells in groups.values() for _, x, y, master in cells if master == kind]
         reach[kind] = max((min(abs(x - px) + abs(y - py) for px, py in places), (x, y)) for x, y in points)
 
-    lines = ["Spare cells, from %s. Places are lower-left corners in um." % arguments.cells, ""]
+    lines = ["Spare cells of the ECO, from the ECO stage's record of the cells it placed. Places are",
+             "lower-left corners in um.", ""]
     lines.append("%-18s %8s %8s  %s" % ("group", "x", "y", "cells (index:master)"))
     for group in sorted(groups, key=lambda g: [int(n) for n in g.split("_")[-2:]]):
         cells = groups[group]
