@@ -715,7 +715,7 @@ cell with its place. The farthest point of the core, off the macros and the
 keep-out, lies about 68 um (Manhattan) from the nearest spare of each kind,
 at the west edge of the keep-out (run record *Release 1.2*).
 
-.. list-table:: Spare groups, lower-left corner of each group in um
+.. list-table:: Spare groups, lower-left corner of each group in um (release 1.2 run)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -726,12 +726,12 @@ at the west edge of the keep-out (run record *Release 1.2*).
      - column 3, 4
    * - 0
      - 24.57, 21.87
-     - 73.87, 21.33
-     - 123.12, 21.33
+     - 73.87, 21.60
+     - 123.12, 21.60
      - 172.58, 21.87; 221.62, 21.60
    * - 1
      - 24.89, 65.34
-     - 60.43, 79.11
+     - 60.59, 79.11
      - 114.64, 63.99
      - 172.48, 66.15; 221.62, 65.07
    * - 2

@@ -149,3 +149,24 @@ not measure it.
      - 0 router, 0 deck
      - 61,461 synthesized, 13,575
      - release-1.1.rst
+   * - ECO 1, first layouts on the routed 1.1 database
+     - 855450e and ``eco/pfv_eco1.patch``
+     - ECO routed, partial sign-off: power and drop stopped on unescaped
+       names, then equivalence failed on ``u_mbist.address_q[6]``
+     - +63.5 (ECO stage)
+     - 0
+     - +8.4 (ECO stage)
+     - 0
+     - 0 router
+     - 1,801 cells added, 883 removed
+     - release-1.2.rst
+   * - release 1.2, ECO 1: ``make signoff`` (both configurations), ``--release`` and ``make handoff`` at be6851f
+     - 855450e and ``eco/pfv_eco1.patch``
+     - ECO routed GDS, whole sign-off of ``pfv`` and ``pfv_eco1``, SIGNOFF PASS; hand-off set from the ECO
+     - +71.8
+     - 0
+     - +7.0
+     - 0
+     - 0 router, 0 deck
+     - 62,097 synthesized, 13,714
+     - release-1.2.rst
