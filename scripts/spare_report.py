@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="the ECO's routed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="the macros' LEFs")
     parser.add_argument("--plan", required=True, help="plan.json of the floorplan")
+    parser.add_argument("--used", help="summary.json of a metal-only ECO that used some of the spares")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -57,6 +58,14 @@ def main():
     with open(arguments.plan) as handle:
         plan = json.load(handle)
     keepout = plan["keepout"]
+    used = {}
+    if arguments.used:
+        with open(arguments.used) as handle:
+            summary = json.load(handle)
+        used = {cell["instance"]: cell["output"] for cell in summary["cells"]}
+        known = {name for cells in groups.values() for name, _, _, _ in cells}
+        if not used or set(used) - known:
+            raise SystemExit("spare_report: the used spares %s are not in the record" % sorted(set(used) - known))
 
     # Reach: the farthest point of the core, off the macros and the
     # keep-out, from the nearest cell of each kind, by Manhattan distance
@@ -75,23 +84,31 @@ def main():
         y += step
     reach = {}
     for kind in kinds:
-        places = [(x, y) for cells in groups.values() for _, x, y, master in cells if master == kind]
+        places = [(x, y) for cells in groups.values() for name, x, y, master in cells
+                  if master == kind and name not in used]
         reach[kind] = max((min(abs(x - px) + abs(y - py) for px, py in places), (x, y)) for x, y in points)
 
     lines = ["Spare cells of the ECO, from the ECO stage's record of the cells it placed. Places are",
-             "lower-left corners in um.", ""]
-    lines.append("%-18s %8s %8s  %s" % ("group", "x", "y", "cells (index:master)"))
+             "lower-left corners in um."]
+    if used:
+        lines.append("Cells marked * are used by the metal-only ECO and drive its nets; free counts the others.")
+    lines.append("")
+    lines.append("%-18s %8s %8s %5s  %s" % ("group", "x", "y", "free", "cells (index:master)"))
     for group in sorted(groups, key=lambda g: [int(n) for n in g.split("_")[-2:]]):
         cells = groups[group]
-        lines.append("%-18s %8.2f %8.2f  %s" % (group, min(c[1] for c in cells), min(c[2] for c in cells),
-                                              " ".join("%s:%s" % (c[0].rsplit("_", 1)[1], c[3].split("_")[0]) for c in cells)))
+        free = len([c for c in cells if c[0] not in used and not c[0].endswith("_tie")])
+        lines.append("%-18s %8.2f %8.2f %5d  %s" % (group, min(c[1] for c in cells), min(c[2] for c in cells), free,
+                                                  " ".join("%s:%s%s" % (c[0].rsplit("_", 1)[1], c[3].split("_")[0],
+                                                                        "*" if c[0] in used else "")
+                                                           for c in cells)))
     lines.append("")
-    lines.append("Farthest point of the core, off the macros and the keep-out, from the nearest spare of each kind:")
+    lines.append("Farthest point of the core, off the macros and the keep-out, from the nearest %sspare of each kind:"
+                 % ("free " if used else ""))
     for kind in kinds:
         distance, point = reach[kind]
         lines.append("  %-22s %6.1f um at (%.0f, %.0f)" % (kind, distance, point[0], point[1]))
     lines.append("")
-    lines.append("groups %d, cells %d" % (len(groups), sum(len(c) for c in groups.values())))
+    lines.append("groups %d, cells %d, used %d" % (len(groups), sum(len(c) for c in groups.values()), len(used)))
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
