@@ -105,8 +105,8 @@ session. Against the last whole sign-off of the same layout:
 No endpoint fails in any mode, and TNS is 0. The hand-off figures equal the
 router's own at the end of routing (+68.4 ps and +8.3 ps), and the worst
 setup path is sign-off's (lane 2, ``class_byte_q[2]`` to ``run_class_q[1]``).
-The hand-off is 18.2 ps more pessimistic on that path. We timed it once more
-with sign-off's own SS parasitics in place of the hand-off SPEF, and setup
+The hand-off is 18.2 ps more pessimistic on that path. Timed once more
+with sign-off's own SS parasitics in place of the hand-off SPEF, setup
 came to +79.4 ps and hold at SS to +29.0 ps, sign-off's figure. So 11 ps come
 from the parasitics: sign-off sets the via resistances before it extracts,
 and the hand-off SPEF takes those of the database. The other 7 ps lie in one

@@ -1,9 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 9e898b3. We cloned it clean, ran ``make signoff`` on 8
-threads, then ``make handoff`` and ``signoff run signoff/pfv.toml --release``
-on the same build. The signoff command was version 1.6d.
+Release 1.0 is commit 9e898b3. ``make signoff`` ran on 8 threads in a clean
+clone of it, then ``make handoff`` and ``signoff run signoff/pfv.toml
+--release`` on the same build. The signoff command was version 1.6d.
 
 What changed since 031ccb7
 --------------------------

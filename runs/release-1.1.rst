@@ -1,8 +1,8 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 523de0f. We cloned it clean, ran ``make signoff`` on 8
-threads, then ``signoff run signoff/pfv.toml --release`` and ``make
+Release 1.1 is commit 523de0f. ``make signoff`` ran on 8 threads in a clean
+clone of it, then ``signoff run signoff/pfv.toml --release`` and ``make
 handoff`` on the same build. The signoff command was version 1.6d.
 
 A first clean clone, of 3bb4d6b, stopped after the GDS: the abstract's rule
@@ -353,7 +353,7 @@ What was not run
   1.0's SDC, the abstract probes, and the prerequisites without matplotlib.
 * The DFA breaks and the hand-applied mutant 104 ran in the simulator only,
   not in Verilator, and the hand mutant reads slot index 3 as empty, which
-  is our reading of the sign-off's out-of-range lookup.
+  is one reading of the sign-off's out-of-range lookup.
 * The lane-read checker's faults for a read before its record was queued,
   a read that no record needs and a record that never reached the fetch head
   were never seen to fire.

@@ -3,8 +3,8 @@ Release 1.2
 
 Release 1.2 is commit be6851f, ECO 1 on the routed database of release 1.1,
 with its hand-off set from 690300b.
-We cloned it clean and ran ``make signoff`` on 8 threads, which rebuilt the
-1.1 database from the frozen RTL and scripts, made the ECO and the hand-off
+``make signoff`` ran on 8 threads in a clean clone. It rebuilt the 1.1
+database from the frozen RTL and scripts, made the ECO and the hand-off
 views, and ran the sign-off command on both configurations and the project's
 scripts on each. Then ``signoff run signoff/pfv_eco1.toml --release`` and
 ``make handoff`` ran on the same build. The signoff command was version 1.6d.
