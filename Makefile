@@ -410,6 +410,143 @@ eco-frozen-check: $(ECO_EDITS)
 eco-frozen-update: $(ECO_EDITS)
 	@$(call eco_frozen,$(ECO_FROZEN))
 
+# ECO 2, metal-only, on the routed database of ECO 1. Its patch goes on top
+# of ECO 1's in a copy of its own, the copy is synthesized, and a script maps
+# the change onto the spare cells that ECO 1 placed.
+ECO2 = $(TOP)_eco2
+ECO2_BUILD = $(BUILD)/eco2
+ECO2_SRC = $(ECO2_BUILD)/src
+ECO2_PATCH = eco/$(ECO2).patch
+ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(RTL))
+ECO2_SYNTH_DIR = $(ECO2_BUILD)/synth
+ECO2_NETLIST = $(ECO2_SYNTH_DIR)/$(TOP).v
+
+.PHONY: eco2-src eco2-synth
+eco2-src: $(ECO2_SRC)/.patched
+eco2-synth: $(ECO2_NETLIST)
+
+$(ECO2_SRC)/inputs.md5: force | $(BUILD)/.exists
+	$(call stamp,$(ECO_PATCH) $(ECO2_PATCH) $(ECO_COPIED),)
+
+$(ECO2_SRC)/.patched: $(ECO2_SRC)/inputs.md5
+	@rm -rf $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/sim
+	@mkdir -p $(ECO2_SRC)
+	@tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO2_SRC)
+	@patch -p1 -s -d $(ECO2_SRC) --no-backup-if-mismatch < $(ECO_PATCH) || { echo "$(ECO_PATCH) does not apply"; exit 1; }
+	@patch -p1 -s -d $(ECO2_SRC) --no-backup-if-mismatch < $(ECO2_PATCH) || { echo "$(ECO2_PATCH) does not apply"; exit 1; }
+	@touch $@
+
+$(ECO2_SYNTH_DIR)/inputs.md5: force $(ECO2_SRC)/.patched
+	$(call stamp,$(ECO2_SRC)/inputs.md5 $(SDC_SOURCES) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS))
+
+$(ECO2_NETLIST): SYNTH_DIR = $(ECO2_SYNTH_DIR)
+$(ECO2_NETLIST): RTL = $(ECO2_RTL)
+$(ECO2_NETLIST): $(ECO2_SYNTH_DIR)/inputs.md5
+	@echo "synthesis of the ECO 2 copy"
+	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_HIERARCHY=flat $(SYNTH_ENV) $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# Mapping of the change onto the spare cells of ECO 1
+ECO2_PREFIX = eco2
+ECO2_MAP_DIR = $(ECO2_BUILD)/map
+ECO2_EDITS = $(ECO2_MAP_DIR)/edits.tcl
+ECO2_ROUTE_DIR = $(ECO2_BUILD)/route
+ECO2_DB = $(ECO2_ROUTE_DIR)/$(TOP)_routed.odb
+ECO2_DEF = $(ECO2_ROUTE_DIR)/$(TOP)_routed.def
+ECO2_GDS_DIR = $(ECO2_BUILD)/gds
+ECO2_GDS = $(ECO2_GDS_DIR)/$(TOP).gds
+ECO2_SDCS = $(foreach mode,func shift mbist,constraints/pfv_eco2_$(mode).sdc) constraints/pfv_eco2.sdc
+KEEPOUT = 221.240 152.120 246.240 177.120
+
+.PHONY: eco2-map eco2-route eco2-gds eco2 eco2-wires
+eco2-map: $(ECO2_EDITS)
+eco2-route: $(ECO2_DB)
+eco2-gds eco2: $(ECO2_GDS)
+
+$(ECO2_MAP_DIR)/inputs.md5: force $(ECO2_NETLIST) $(ECO_DB)
+	$(call stamp,$(ECO2_NETLIST) $(ECO_ROUTE_DIR)/inputs.md5 flow/eco_spares.py flow/eco_patch.py,$(SLOW_LIBS) $(MACRO_LIBS) $(ECO2_PREFIX))
+
+$(ECO2_EDITS): $(ECO2_MAP_DIR)/inputs.md5
+	@echo "ECO 2 mapping onto the spare cells"
+	@$(PYTHON) flow/eco_spares.py --old $(ECO_ROUTE_DIR)/$(TOP)_routed.v --new $(ECO2_NETLIST) --def $(ECO_DEF) \
+	    --liberty $(SLOW_LIBS) $(MACRO_LIBS) --spares $(ECO_PREFIX)_spare_ --prefix $(ECO2_PREFIX) \
+	    --tcl $@.new --summary $(ECO2_MAP_DIR)/summary.json > $(ECO2_MAP_DIR)/map.log 2>&1; \
+	    status=$$?; cat $(ECO2_MAP_DIR)/map.log; [ $$status -eq 0 ] || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# Metal-only stage on the routed ECO 1 database
+$(ECO2_ROUTE_DIR)/inputs.md5: force $(ECO2_EDITS)
+	$(call stamp,$(ECO2_MAP_DIR)/inputs.md5 $(ECO2_EDITS) $(MODE_SDCS) $(ECO2_SDCS) tools/tools.mk \
+	    flow/eco_metal.tcl flow/timing.tcl flow/clock_report.tcl,)
+
+$(ECO2_DB): $(ECO2_ROUTE_DIR)/inputs.md5 $(MENDED_LIBS)
+	@echo "ECO 2 stage on $(ECO_DB)"
+	@ECO_DIR=$(ECO2_ROUTE_DIR) ECO_START_DB=$(ECO_DB) ECO_EDITS=$(ECO2_EDITS) \
+	    SDC_FUNC=constraints/pfv_eco2_func.sdc SDC_SHIFT=constraints/pfv_eco2_shift.sdc SDC_MBIST=constraints/pfv_eco2_mbist.sdc \
+	    $(call pnr,$(ECO2_ROUTE_DIR)/eco.log,flow/eco_metal.tcl) || { tail -20 $(ECO2_ROUTE_DIR)/eco.log; exit 1; }
+	@PICTURE_DEF=$(ECO2_DEF) PICTURE_PNG=$(ECO2_ROUTE_DIR)/$(TOP)_routed.png \
+	    $(call picture,$(ECO2_ROUTE_DIR)/picture.log,flow/picture.tcl)
+	@$(PYTHON) scripts/eco_wires.py --start $(ECO_DEF) --def $(ECO2_DEF) --keepout $(KEEPOUT) \
+	    --out $(ECO2_ROUTE_DIR)/rerouted.txt
+	@cat $(ECO2_ROUTE_DIR)/reports/summary.txt
+
+# Nets rewired by ECO 2, with nothing else of the start changed
+eco2-wires: $(ECO2_DB)
+	@$(PYTHON) scripts/eco_wires.py --start $(ECO_DEF) --def $(ECO2_DEF) --keepout $(KEEPOUT) \
+	    --out $(ECO2_ROUTE_DIR)/rerouted.txt
+
+$(ECO2_GDS_DIR)/inputs.md5: force $(ECO2_DB)
+	$(call stamp,$(ECO2_ROUTE_DIR)/inputs.md5 flow/stream.py,$(CELL_GDS) $(LAYOUT_TECH))
+
+$(ECO2_GDS): $(ECO2_GDS_DIR)/inputs.md5
+	@echo "GDS of ECO 2"
+	@$(STREAM_PYTHON) flow/stream.py --def $(ECO2_DEF) --top $(TOP) --tech $(LAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	    --black-box $(MACROS) --out $@.new > $(ECO2_GDS_DIR)/stream.log 2>&1 \
+	    || { tail -20 $(ECO2_GDS_DIR)/stream.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(ECO2_GDS_DIR)/stream.log
+
+# The [frozen] table of ECO 2, generated from its spare mapping
+ECO2_FROZEN = signoff/$(ECO2).frozen.toml
+eco2_frozen = $(PYTHON) scripts/eco_frozen.py --metal --summary $(ECO2_MAP_DIR)/summary.json \
+    --start $(ECO_DEF) --name $(ECO2) --out $(1)
+
+.PHONY: eco2-frozen-check eco2-frozen-update
+eco2-frozen-check: $(ECO2_EDITS)
+	@$(call eco2_frozen,$(ECO2_MAP_DIR)/frozen.compare)
+	@cmp -s $(ECO2_FROZEN) $(ECO2_MAP_DIR)/frozen.compare \
+	    || { echo "$(ECO2_FROZEN) differs from the spare mapping; run make eco2-frozen-update"; exit 1; }
+	@echo "$(ECO2_FROZEN) matches the spare mapping"
+
+eco2-frozen-update: $(ECO2_EDITS)
+	@$(call eco2_frozen,$(ECO2_FROZEN))
+
+# Worst setup and hold slack through every rerouted net before (ECO 1) and
+# after (ECO 2), and the paths through the fix, in each mode at SS and FF on
+# the parasitics of each configuration's sign-off run (a report, not a check)
+ECO2_PATHS_DIR = $(ECO2_BUILD)/paths
+ECO2_SIGNOFF_DIR ?= $(BUILD)/signoff/$(ECO2)
+.PHONY: eco2-paths
+eco2-paths: $(ECO2_DB)
+	@mkdir -p $(ECO2_PATHS_DIR)
+	@fix="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO2_MAP_DIR)/summary.json"))["spares_used"]))')"; \
+	for mode in $(VIEW_MODES); do for corner in SS FF; do \
+	    for side in before after; do \
+	        if [ $$side = before ]; then db=$(ECO_DB); spef=$(ECO_SIGNOFF_DIR)/parasitics/$$corner.spef; sdc=constraints/pfv_$$mode.sdc; cells=; \
+	        else db=$(ECO2_DB); spef=$(ECO2_SIGNOFF_DIR)/parasitics/$$corner.spef; sdc=constraints/pfv_eco2_$$mode.sdc; cells="$$fix"; fi; \
+	        test -s $$spef || { echo "eco2-paths: no $$spef"; exit 1; }; \
+	        PATHS_DB=$$db PATHS_SPEF=$$spef PATHS_SDC=$$sdc PATHS_MODE=$$mode PATHS_CORNER=$$corner FIX_CELLS="$$cells" \
+	        PATHS_NETS=$(ECO2_ROUTE_DIR)/rerouted.txt PATHS_PORTS="fs_ready vd_valid" PATHS_REPORT=$(ECO2_PATHS_DIR)/$${side}_$${mode}_$$corner.txt \
+	        PATHS_FIX_REPORT=$(ECO2_PATHS_DIR)/fix_$${mode}_$$corner.rpt \
+	            $(call pnr,$(ECO2_PATHS_DIR)/$${side}_$${mode}_$$corner.log,flow/eco2_paths.tcl) \
+	            || { tail -5 $(ECO2_PATHS_DIR)/$${side}_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	    echo "$$mode $$corner: slack through each rerouted net, before and after (ps)"; \
+	    awk 'NR == FNR { after[FNR] = $$2 "  " $$3; next } FNR > 1 { printf "%s  %s\n", $$0, after[FNR] }' \
+	        $(ECO2_PATHS_DIR)/after_$${mode}_$$corner.txt $(ECO2_PATHS_DIR)/before_$${mode}_$$corner.txt; \
+	done; done
+
 # Hand-off views: abstract, netlists, SPEF at each corner, and each mode's
 # self-contained SDC and Liberty model at each corner, the power intent and
 # the GDS. The abstract leaves the keep-out open below M8, where the chip
@@ -424,19 +561,22 @@ VIEWS_UPF = $(VIEWS_DIR)/$(notdir $(UPF))
 VIEWS_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEWS_SDC = $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/sdc/$(TOP)_$(set).sdc)
 VIEWS_LIB = $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/$(TOP)_$(set).lib)
-# The hand-off comes from the ECO's database
-HANDOFF_ROUTE_DIR = $(ECO_ROUTE_DIR)
-HANDOFF_DB = $(ECO_DB)
-HANDOFF_GDS = $(ECO_GDS)
-HANDOFF_CONFIG = signoff/$(ECO).toml
-HANDOFF_SOURCE = ECO 1 ($(ECO)) on the routed database of release 1.1
+# The hand-off comes from the database of ECO 2, with its constraints
+HANDOFF_ROUTE_DIR = $(ECO2_ROUTE_DIR)
+HANDOFF_DB = $(ECO2_DB)
+HANDOFF_GDS = $(ECO2_GDS)
+HANDOFF_CONFIG = signoff/$(ECO2).toml
+HANDOFF_SOURCE = ECO 2 ($(ECO2)), metal-only, on the routed database of release 1.2
+HANDOFF_SDC_func = constraints/pfv_eco2_func.sdc
+HANDOFF_SDC_shift = constraints/pfv_eco2_shift.sdc
+HANDOFF_SDC_mbist = constraints/pfv_eco2_mbist.sdc
 VIEWS = $(VIEWS_ABSTRACT) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_logic.v $(VIEWS_DIR)/$(TOP).gds \
     $(VIEWS_UPF) $(VIEWS_DIR)/$(notdir $(UPF_SRAMS)) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIB)
 
 views: $(VIEWS_ABSTRACT) $(VIEWS_UPF) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIB)
 
 $(VIEWS_WORK)/views.md5: force $(HANDOFF_DB)
-	$(call stamp,$(HANDOFF_ROUTE_DIR)/inputs.md5 $(MODE_SDCS) flow/views.tcl flow/sdc_flatten.tcl flow/lef_keepout.py,$(VIEW_SETS))
+	$(call stamp,$(HANDOFF_ROUTE_DIR)/inputs.md5 $(MODE_SDCS) $(ECO2_SDCS) flow/views.tcl flow/sdc_flatten.tcl flow/lef_keepout.py,$(VIEW_SETS))
 
 # The hand-off power intent loads its SRAM list from its own folder, whatever
 # the folder that a tool runs in, so neither file may hold a path into the
@@ -471,10 +611,10 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_WORK)/views.md5
 # its copy without the driving cell; then the Liberty model from that copy.
 # Each corner's model comes from a session of its own.
 define view_rules
-$(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).sdc: $(VIEWS_DIR)/$(TOP)_$(2).spef $(SDC_$(shell echo $(1) | tr a-z A-Z))
+$(VIEWS_DIR)/sdc/$(TOP)_$(1)_$(2).sdc: $(VIEWS_DIR)/$(TOP)_$(2).spef $(HANDOFF_SDC_$(1))
 	@echo "hand-off SDC of $(1) at $(2)"
 	@mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/model_sdc
-	@ROUTE_DIR=$(HANDOFF_ROUTE_DIR) VIEW_STEP=sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(SDC_$(shell echo $(1) | tr a-z A-Z)) \
+	@ROUTE_DIR=$(HANDOFF_ROUTE_DIR) VIEW_STEP=sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(HANDOFF_SDC_$(1)) \
 	    $$(call pnr,$(VIEWS_LOG_DIR)/sdc_$(1)_$(2).log,flow/views.tcl) \
 	    || { tail -20 $(VIEWS_LOG_DIR)/sdc_$(1)_$(2).log; exit 1; }
 	@test -s $(VIEWS_DIR)/model_sdc/$(TOP)_$(1)_$(2).sdc && test -s $$@
@@ -521,10 +661,11 @@ $(TIMING_SUMMARY): $(VIEWS_WORK)/timing.md5
 # in HANDOFF_SIGNOFF_IR when that run judged the files as they are now; otherwise the
 # sign-off command runs its power and drop checks alone, in HANDOFF_IR_DIR.
 HANDOFF_IR_DIR = $(BUILD)/handoff_ir
-HANDOFF_SIGNOFF_IR ?= $(BUILD)/signoff/$(ECO)/ir
+HANDOFF_SIGNOFF_IR ?= $(BUILD)/signoff/$(ECO2)/ir
 HANDOFF_IR_SOURCE = $(HANDOFF_IR_DIR).source
 HANDOFF_IR_INPUTS = $(HANDOFF_ROUTE_DIR)/inputs.md5 $(MODE_SDCS) $(HANDOFF_CONFIG) $(wildcard signoff/$(TOP).*.toml) \
     $(wildcard signoff/$(ECO).*.toml) $(ECO_SRC)/inputs.md5 eco/design.json \
+    $(wildcard signoff/$(ECO2).*.toml) $(ECO2_SRC)/inputs.md5 eco/design_eco2.json $(ECO2_SDCS) \
     $(wildcard signoff/pending) design.json tb/pfv_tb.sv $(MACRO_MODELS) $(sort $(wildcard tests/cases/*))
 HANDOFF_IR_MAPS = $(VIEWS_DIR)/ir/summary.txt
 
@@ -556,10 +697,10 @@ $(HANDOFF_IR_MAPS): $(VIEWS_WORK)/ir.md5
 	    status=$$?; [ $$status -le 1 ] && test -s $@ && test -s $(VIEWS_DIR)/ir/worst.txt
 
 # Spare cells of the ECO, by group, with their reach
-$(VIEWS_DIR)/spares.txt: $(ECO_DB) scripts/spare_report.py
+$(VIEWS_DIR)/spares.txt: $(ECO2_DB) scripts/spare_report.py
 	@mkdir -p $(VIEWS_DIR)
-	@$(PYTHON) scripts/spare_report.py --cells $(ECO_ROUTE_DIR)/eco_cells.txt --def $(ECO_DEF) \
-	    --lef $(MACRO_LEFS) --plan $(FLOOR_DIR)/plan.json --out $@.new
+	@$(PYTHON) scripts/spare_report.py --cells $(ECO_ROUTE_DIR)/eco_cells.txt --def $(ECO2_DEF) \
+	    --lef $(MACRO_LEFS) --plan $(FLOOR_DIR)/plan.json --used $(ECO2_MAP_DIR)/summary.json --out $@.new
 	@mv $@.new $@
 
 # The ECO keeps the pins: the hand-off abstract's pins must equal those of an
@@ -952,6 +1093,41 @@ $(addprefix eco-probe-,$(ECO_PROBES)): eco-probe-%: eco/probes/%.patch $(ECO_SRC
 	@patch -s -d $(ECO_PROBE_DIR)/$* -p1 < $<
 	$(call eco_probe_runs,$*,$(addprefix $(ECO_PROBE_DIR)/$*/,$(RTL)))
 
+# The run of ECO 2 against the status after a core reset must fail on the
+# release 1.2 RTL and on each broken copy of the fix in eco/probes_eco2/, with
+# the ECO 2 testbench
+ECO2_PROBE_DIR = $(ECO2_BUILD)/probes
+ECO2_PROBES = $(basename $(notdir $(wildcard eco/probes_eco2/*.patch)))
+ECO2_PROBE_RUN = reset_core
+ECO2_MODELS = $(foreach m,$(MACROS),$(ECO2_SRC)/sim/macros/$(m).sv)
+
+# $(call eco2_probe_run,NAME,RTL FILES): the status run, which must fail
+define eco2_probe_run
+	@printf '%s\n' $(2) $(wildcard sim/cells/*.sv) $(ECO2_MODELS) $(ECO2_SRC)/tb/pfv_tb.sv > $(ECO2_PROBE_DIR)/$(1)/files.f
+	@run="$$($(PYTHON) -c 'import json; print("\n".join(r for r in json.load(open("eco/design_eco2.json"))["bench"]["plusargs"] if r.split()[0] == "+test=$(ECO2_PROBE_RUN)"))')"; \
+	test -n "$$run" || { echo "eco2 probe $(1): no run $(ECO2_PROBE_RUN) in eco/design_eco2.json"; exit 1; }; \
+	log=$(ECO2_PROBE_DIR)/$(1)/$(ECO2_PROBE_RUN).log; \
+	$(call sim,$$log,$(ECO2_PROBE_DIR)/$(1)/files.f,pfv_tb,$$run +period_ns=1.0667); \
+	if grep -qx 'BENCH PASS' $$log && ! grep -q 'ERROR' $$log; then \
+	    echo "eco2 probe $(1): $(ECO2_PROBE_RUN) passes, so the testbench misses this bug"; exit 1; \
+	fi; \
+	test -s $$log || { echo "eco2 probe $(1): no log"; exit 1; }; \
+	echo "eco2 probe $(1): $(ECO2_PROBE_RUN) fails, as it must: $$(grep -m1 'ERROR' $$log)"
+endef
+
+.PHONY: eco2-probes eco2-probe-release12 $(addprefix eco2-probe-,$(ECO2_PROBES))
+eco2-probes: eco2-probe-release12 $(addprefix eco2-probe-,$(ECO2_PROBES))
+
+eco2-probe-release12: $(ECO_SRC)/.patched $(ECO2_SRC)/.patched
+	@rm -rf $(ECO2_PROBE_DIR)/release12 && mkdir -p $(ECO2_PROBE_DIR)/release12
+	$(call eco2_probe_run,release12,$(ECO_RTL))
+
+$(addprefix eco2-probe-,$(ECO2_PROBES)): eco2-probe-%: eco/probes_eco2/%.patch $(ECO2_SRC)/.patched
+	@rm -rf $(ECO2_PROBE_DIR)/$* && mkdir -p $(ECO2_PROBE_DIR)/$*
+	@cp -r $(ECO2_SRC)/rtl $(ECO2_PROBE_DIR)/$*/rtl
+	@patch -s -d $(ECO2_PROBE_DIR)/$* -p1 < $<
+	$(call eco2_probe_run,$*,$(addprefix $(ECO2_PROBE_DIR)/$*/,$(RTL)))
+
 # ----------------------------------------------------------------------------
 # Prerequisites of make signoff and make handoff, checked before the first
 # stage: tools, Python modules, the kit and the sign-off command's SDC helper
@@ -985,20 +1161,37 @@ ECO_CHECK_VARS = SIM_DIR=$(ECO_BUILD)/sim BENCH_RTL="$(ECO_RTL)" BENCH_TB=$(ECO_
     BENCH_DESIGN=eco/design.json MACRO_MODELS="$(foreach m,$(MACROS),$(ECO_SRC)/sim/macros/$(m).sv)" \
     RESET_NETLIST=$(ECO_NETLIST) FINAL_NETLIST=$(ECO_ROUTE_DIR)/$(TOP)_routed.v FINAL_STAGE=$(ECO_DB) \
     IR_DIR=$(BUILD)/signoff/$(ECO)/ir IR_MAPS_DIR=$(ECO_BUILD)/ir_maps
+ECO2_CHECK_VARS = SIM_DIR=$(ECO2_BUILD)/sim BENCH_RTL="$(ECO2_RTL)" BENCH_TB=$(ECO2_SRC)/tb/pfv_tb.sv \
+    BENCH_DESIGN=eco/design_eco2.json MACRO_MODELS="$(foreach m,$(MACROS),$(ECO2_SRC)/sim/macros/$(m).sv)" \
+    RESET_NETLIST=$(ECO2_NETLIST) FINAL_NETLIST=$(ECO2_ROUTE_DIR)/$(TOP)_routed.v FINAL_STAGE=$(ECO2_DB) \
+    IR_DIR=$(BUILD)/signoff/$(ECO2)/ir IR_MAPS_DIR=$(ECO2_BUILD)/ir_maps
 SIGNOFF_SCRIPTS = scan-sim reset-sim ir-maps targets lane-reads
+
+# The three configurations are judged side by side, each on SIGNOFF_JOBS
+# threads, and the project's scripts follow one after another
+SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff
 .PHONY: signoff-run
 signoff: prerequisites-signoff
 	@$(MAKE) --no-print-directory signoff-run
 
-signoff-run: gds eco-gds views eco-frozen-check
+signoff-run: gds eco-gds eco2-gds views eco-frozen-check eco2-frozen-check
+	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
+	pids=; \
+	for config in $(SIGNOFF_CONFIG) signoff/$(ECO).toml signoff/$(ECO2).toml; do \
+	    signoff run $$config -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff/$$(basename $$config .toml).log 2>&1 & \
+	    pids="$$pids $$!"; \
+	    sleep 60; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIG) signoff/$(ECO).toml signoff/$(ECO2).toml; do \
+	    cat $(BUILD)/signoff/$$(basename $$config .toml).log; \
+	done; \
 	for check in $(SIGNOFF_SCRIPTS); do \
 	    $(MAKE) --no-print-directory $$check FINAL_NETLIST=$(ROUTE_DIR)/$(TOP)_routed.v || status=1; \
 	done; \
-	signoff run signoff/$(ECO).toml -j $(THREADS) --record || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do \
 	    echo "$$check on the ECO"; \
 	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; \
@@ -1006,6 +1199,13 @@ signoff-run: gds eco-gds views eco-frozen-check
 	$(MAKE) --no-print-directory eco-probes || status=1; \
 	$(MAKE) --no-print-directory eco-capture || status=1; \
 	$(MAKE) --no-print-directory eco-paths || status=1; \
+	for check in $(SIGNOFF_SCRIPTS); do \
+	    echo "$$check on ECO 2"; \
+	    $(MAKE) --no-print-directory $$check $(ECO2_CHECK_VARS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco2-probes || status=1; \
+	$(MAKE) --no-print-directory eco2-wires || status=1; \
+	$(MAKE) --no-print-directory eco2-paths || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -1028,6 +1228,8 @@ ci-function: | $(BUILD)/.exists
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/function -j $(THREADS)
 	$(MAKE) --no-print-directory eco-src
 	signoff run signoff/$(ECO).toml --only $(CI_ECO_CHECKS) --out $(CI_DIR)/eco -j $(THREADS)
+	$(MAKE) --no-print-directory eco2-src
+	signoff run signoff/$(ECO2).toml --only $(CI_ECO_CHECKS) --out $(CI_DIR)/eco2 -j $(THREADS)
 	$(MAKE) --no-print-directory walker-bounds
 	$(MAKE) --no-print-directory lane-steps
 	$(MAKE) --no-print-directory lane-reads

@@ -1,4 +1,5 @@
-# Worst setup and hold slack through each net that a metal-only ECO rerouted,
+# Worst setup and hold slack through each net that a metal-only ECO rerouted
+# and into the given output ports,
 # in one mode at one corner, on a routed database with the given parasitics,
 # and with FIX_CELLS set the full paths through the fix and from the core
 set top $::env(TOP)
@@ -32,6 +33,13 @@ foreach net $nets {
         continue
     }
     puts $out [format "%-28s %10s %10s" $net [worst max $net] [worst min $net]]
+}
+foreach port $::env(PATHS_PORTS) {
+    set setup [find_timing_paths -to [get_ports $port] -path_delay max -group_path_count 1]
+    set hold [find_timing_paths -to [get_ports $port] -path_delay min -group_path_count 1]
+    puts $out [format "%-28s %10s %10s" "port $port" \
+        [expr {[llength $setup] ? [format %.1f [get_property [lindex $setup 0] slack]] : "-"}] \
+        [expr {[llength $hold] ? [format %.1f [get_property [lindex $hold 0] slack]] : "-"}]]
 }
 close $out
 
