@@ -10,8 +10,10 @@ plan (S1 to S6). The walker's later throughput change, which replaced the
 wait at each record start by reservation and release queues, was reviewed
 the same way from the plan alone (W1 to W5), and so was ECO 1, the
 checkerboard background of the memory test, from the specification and its
-ECO section alone (E1 to E13). Every row below was fixed in the
-specification or answered with a reason. Run names are the testbench runs listed in the specification
+ECO section alone (E1 to E13). ECO 2, the metal-only fix of row E8, was
+reviewed from the requirements, the interface specification and its ECO
+section alone (F1 to F8). Every row below was fixed in the specification or
+answered with a reason. Run names are the testbench runs listed in the specification
 (*Sailfish-PFV specification*, Verification).
 
 .. list-table::
@@ -355,9 +357,11 @@ specification or answered with a reason. Run names are the testbench runs listed
        ``tck`` edges while the fail bits have already cleared, so a capture
        in that window reads a pass. This is the 1.1 behaviour.
      - minor (crossing)
-     - No change in the ECO. A core reset during a test is outside the
-       tester's procedure, and the next run clears done and the fail bits.
-     - none; listed as open
+     - ECO 2 shows done only while the engine's done and both stages of the
+       core reset are also set, so done reads 0 from the assertion of
+       ``rst_n`` (and from a start) until a new run ends.
+     - ``status_reset``, which fails on the 1.2 RTL and on broken copies of
+       the fix; the specification's ECO 2 section
    * - E9
      - A start during a run leaves no trace, and the longer run widens the
        window in which a procedure timed for 1.1 restarts into a running
@@ -391,6 +395,82 @@ specification or answered with a reason. Run names are the testbench runs listed
      - minor (flow)
      - The patch keeps the copy's register names for the 11 new registers.
      - the ECO sign-off's ``equiv`` check
+   * - F1
+     - The first ECO 2 text gated the fail bits with the new done as well.
+       That done falls asynchronously to ``tck`` at a reset, so one capture
+       could take bit 0 from before the fall and a fail bit from after it,
+       reading 0x0001 for a failing die.
+     - serious (crossing)
+     - The fail bits keep the 1.2 gating by the synchronized done, which
+       changes only on ``tck`` edges, and only bit 0 takes the new done. A
+       capture in the first three ``clk`` cycles after ``rst_n`` may show old
+       fail bits with done at 0, and the interface says so.
+     - the specification's ECO 2 section, crossing argument; the timed paths
+       of ``make eco2-paths``; not simulated (no delays in the bench)
+   * - F2
+     - With a ``rst_n`` pulse shorter than one ``clk`` period, the port gate
+       rises again on the second ``clk`` edge, one edge before the engine
+       clears done and the fail bits, so done reads 1 after the reset and
+       meets the clearing edge unguarded.
+     - serious (function)
+     - done is also gated by the internal reset, which is low from the
+       second edge to at least the fourth, so it reads 0 from the assertion
+       onwards for any pulse width.
+     - ``status_reset`` (pulses shorter than a ``clk`` period) and its probe
+       without the internal reset
+   * - F3
+     - The ordering rests on delays that no constraint held: the new paths
+       from the core to ``tck`` were unbounded, and the crossings had no
+       entry.
+     - serious (crossing)
+     - ``constraints/pfv_eco2.sdc`` bounds the paths from ``done_q`` and both
+       reset stages to ``tck`` to one core period, as the fail bits' are, and
+       ``rst_n`` to the port gate is bounded already. The asynchronous clear
+       arc of the port gate is not a timed path, and its Liberty delay is
+       small against the two periods of margin. The sign-off configuration
+       lists the new crossing with its reason.
+     - the sign-off's ``timing`` and ``crossings`` checks; the paths in the
+       release record
+   * - F4
+     - The port gate net also drives the ``fs_ready`` and ``vd_valid`` gates
+       at opposite edges, and rerouting it whole can cost their output
+       budgets, which no resizing can recover in metal.
+     - serious (layout)
+     - The mapping takes each carrier nearest the spare group, and the
+       record compares the worst setup and hold slack through every rerouted
+       net before and after the change, in every mode at SS and FF.
+     - ``make eco2-paths``; the sign-off's ``timing`` check
+   * - F5
+     - No directed test reproduced the failing case, and a monitor on random
+       captures rarely lands near a reset.
+     - serious (procedure)
+     - ``status_reset`` resets the core during a run, after a failing run and
+       after a passing one, with long and short pulses, and captures on each
+       of the next ``tck`` edges. It fails on the 1.2 RTL and on each broken
+       copy. The monitor accepts the last status whole on the assertion edge
+       only. Races below a ``clk`` period are argued from timing, not
+       simulated.
+     - ``status_reset`` on RTL and on the routed ECO 2 netlist (the
+       sign-off's gate simulation); ``make eco2-probes``
+   * - F6
+     - The text said the synchronizer's second stage trades an inverter load
+       for a NOR2 load, which is not what the mapping does.
+     - minor (documentation)
+     - The section now names the gated net and the loads that gain a
+       branch.
+     - the specification's ECO 2 section
+   * - F7
+     - The mapping is checked by simulation only.
+     - minor (procedure)
+     - The sign-off's ``equiv`` proves the routed netlist against the
+       resynthesized copy, and ``rtl`` against the patched RTL.
+     - the sign-off's ``equiv`` and ``rtl`` checks
+   * - F8
+     - "A violation would be listed" let an antenna error stand.
+     - minor (procedure)
+     - A violation is fixed by a higher layer or another group first, and
+       listed only if neither serves.
+     - the stage's antenna check and the sign-off's ``antenna`` check
 
 The review of the walker change also asked nine questions where the plan's
 text could be built more than one way. All were answered from the RTL, with

@@ -18,7 +18,11 @@ adds a checkerboard background to the memory test and groups of spare cells,
 and leaves the outline, pins, grid, macros, clock tree and every other cell
 in place. The hand-off views are written from the ECO's routed layout, and
 the figures that the ECO changes are given under `Memory BIST`_, `Spare
-cells`_ and in the run record *Release 1.2*.
+cells`_ and in the run record *Release 1.2*. Release 1.3 is ECO 2, a
+metal-only change on the spare cells of release 1.2 that keeps every cell,
+fill included, and every wire on M8 and M9. It fixes the status that the TAP
+reads after a core reset (`Memory BIST`_), and its figures are in the run
+record *Release 1.3*.
 
 Outline and pins
 ================
@@ -660,6 +664,15 @@ word is found. It is started and read through the TAP.
    leaves them cleared, and set ``CONTROL.enable``. A start written before
    done reads 1 is ignored.
 
+From release 1.3 on, a core reset or a start hides the last result: done
+reads 0 from three ``clk`` cycles after the assertion of ``rst_n`` until a
+run started after it has ended. A capture in those three cycles may still
+show the last result whole, or done at 0 with the last run's fail bits, but
+never a pass that the run did not give. Release 1.2 and earlier
+can read done at 1 with the fail bits already cleared for up to two ``tck``
+edges after a core reset or a start, so a tester on those releases should
+wait three ``tck`` cycles after either before it reads the status.
+
 .. list-table:: MBIST run time, derived from the sequencer of ``pfv_mbist``
    :header-rows: 1
    :widths: 46 18 36
@@ -745,6 +758,37 @@ at the west edge of the keep-out (run record *Release 1.2*).
      - 112.54, 153.63
      - 172.37, 154.44 (column 4 left out)
 
+ECO 2 (release 1.3) uses three cells of group row 1, column 2 and leaves
+every other group whole, so 225 spare cells stay free: 18 groups of 11,
+and in group row 1, column 2 two ``INVx2``, one ``NAND2x1``, one
+``NOR2x1``, the ``AO22x1``, ``OAI22x1``, ``XOR2x2``, ``BUFx4`` and
+``DFFHQNx1``. The tie of that group still holds the free cells' inputs.
+``spares.txt`` marks the used cells, counts the free ones of each group and
+gives the farthest distance from a free cell of each kind.
+
+.. list-table:: Spare cells used by ECO 2 (release 1.3 run)
+   :header-rows: 1
+   :widths: 24 16 34 26
+
+   * - instance
+     - master
+     - inputs
+     - output and load
+   * - ``eco1_spare_1_2_3``
+     - ``NAND2x1``
+     - the capture select net ``_058735_``, the engine's done (``_061357_``)
+     - ``eco2_net_0``, to the NOR2
+   * - ``eco1_spare_1_2_4``
+     - ``NAND2x1``
+     - the internal core reset (``net2869``), the core port gate
+       (``_024206_``)
+     - ``eco2_net_1``, to the NOR2
+   * - ``eco1_spare_1_2_5``
+     - ``NOR2x1``
+     - ``eco2_net_0``, ``eco2_net_1``
+     - ``eco2_net_2``, to input A2 of ``_097424_``, which forms bit 0 of
+       MBIST_STATUS
+
 Estimates
 =========
 
@@ -766,8 +810,10 @@ Hand-off set
 ============
 
 ``make handoff`` builds the set into ``build/handoff`` from the routed
-database of the release, which from release 1.2 on is the ECO's. The pins of
-the abstract are those of 1.1, since the ECO keeps the pin shapes.
+database of the release, which from release 1.3 on is that of ECO 2. The
+pins of the abstract are those of 1.1, since both ECOs keep the pin shapes.
+The SDC of each mode holds the bounds that ECO 2 adds on the paths from the
+core's done and reset to ``tck``.
 
 .. list-table::
    :header-rows: 1

@@ -741,8 +741,15 @@ The block has no boundary-scan register.
      - core domain
 
 The fail bits read 0 while done reads 0. MBIST_STATUS reflects the core
-domain's result through a synchronizer, so a TAP reset leaves it unchanged
-and a core reset clears it.
+domain's result, so a TAP reset leaves it unchanged and a core reset clears
+it. After ``rst_n`` asserts, no capture of MBIST_STATUS shows done at 1 until
+a run started after that reset has ended, and the fail bits read with done
+at 1 are that run's. Likewise, once a start has been written, done reads 0
+until that run ends. The first three ``clk`` cycles after ``rst_n`` asserts
+are the exception: a capture in them may still show the last result whole,
+or done at 0 with the last run's fail bits, but never done at 1 with fail
+bits that have cleared. Release 1.2 and earlier show done at 1 with the fail
+bits cleared on up to two ``tck`` edges after a core reset or a start.
 
 Memory BIST
 ===========

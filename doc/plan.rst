@@ -1425,6 +1425,215 @@ test word: ``checker_q`` to each wrapper's ``test_checker_q`` crosses the
 block as ``test_bit`` does, and ``test_checker_q`` reaches the odd bits of the
 macro's write data through one XOR and its buffer tree.
 
+ECO 2: status after a core reset
+================================
+
+Release 1.2 can report a pass for a failing die. A core reset clears the
+engine's done and fail registers a few ``clk`` cycles after ``rst_n``
+asserts, but the TAP's copy of done comes through a two-flop synchronizer on
+``tck`` and stays at 1 for up to two ``tck`` edges. MBIST_STATUS showed that
+copy as done, so a capture in the window reads done at 1 with every fail bit
+at 0. A tester that resets the core after a failing run and reads the status
+at once ships the die. The same window opens when a new run starts, since
+the start also clears done and the fail bits in the core before the
+synchronizer has seen it (review row E8). The fix is made in metal only, on
+the spare cells of ECO 1, so that every base-layer mask of release 1.2 is
+kept.
+
+Failing case
+------------
+
+With ``clk`` at 937.5 MHz and ``tck`` at 50 MHz, release 1.2 fails like this:
+
+#. A run ends with fail bits set. done and its synchronized copy are 1.
+#. ``rst_n`` asserts. The reset port gate ``u_rst_core.port_q`` falls at
+   once. The internal reset ``u_rst_core.out_q`` falls on the second ``clk``
+   edge after that, and the engine's registers, ``done_q`` and the fail
+   registers among them, clear on the third, about 3 ns after ``rst_n``.
+#. The next ``tck`` edge samples done at 0 into the synchronizer's first
+   stage, but the second stage holds 1 until the edge after. A capture of
+   MBIST_STATUS on either of the first two ``tck`` edges after the engine has
+   cleared reads 0x0001, a pass.
+
+A reset pulse shorter than the synchronizer's two edges makes it worse, as
+the core is out of reset again before the TAP has seen done fall.
+
+Fix
+---
+
+Done is shown only while the synchronized done, the engine's own ``done_q``,
+the port gate and the internal reset are all 1. The fail bits keep the 1.2
+gating by the synchronized done:
+
+.. code-block:: systemverilog
+
+   assign done_shown  = done_sync & mbist_done & core_port_n & core_rst_n;
+   assign status_word = {mbist_fail & {14{done_sync}}, 1'b0, done_shown};
+
+``core_port_n`` and ``core_rst_n`` are new inputs of the TAP, driven by the
+two outputs of the core's reset synchronizer. No register is added. The fail
+bits are left on the synchronized done because that signal changes only on
+``tck`` edges. Had they been gated by ``done_shown``, whose fall at a reset
+is asynchronous to ``tck``, one capture could take done from before the fall
+and a fail bit from after it. The price is that a capture in the first three
+``clk`` cycles after ``rst_n`` asserts can show the last run's fail bits with
+done at 0, which the interface allows. The change is the patch
+``eco/pfv_eco2.patch``, which ``make`` applies on top of
+``eco/pfv_eco1.patch`` in a copy of its own.
+
+Mapping onto the spares
+-----------------------
+
+The synthesized copy differs from the routed 1.2 netlist at one endpoint,
+the data input of ``u_tap.dr_q[0]``. ``flow/eco_spares.py`` finds it by
+simulating both netlists from the same random leaves, as ``flow/eco_patch.py``
+does, and sees that the new logic reads three leaves that the old did not,
+``u_mbist.done_q``, ``u_rst_core.port_q`` and ``u_rst_core.out_q``. It then
+looks, nearest the endpoint first, for a routed net and those of its loads
+that lead to changed endpoints alone, such that gating the loads with the
+AND of the new leaves makes the endpoint equal to the copy's, on 8,192
+patterns and over every value of the endpoint's 15 leaves. In the routed
+netlist, bit 0's capture value comes from an ``AO32x1`` whose AND term holds
+the synchronized done and the select of a capture of MBIST_STATUS. The
+script gates another input of that term (net ``_058735_``), which is the
+same function as gating the synchronized done there, and leaves that net's
+other loads as they were.
+
+The AND of four inputs is built as ``NOR2(NAND2(a, done_q), NAND2(rst_core_n,
+port_n))`` from nets that already exist, taking for each leaf the carrier of
+the right polarity whose driver lies nearest the group: the inverter on the
+QN of ``done_q``, a buffer of the internal reset's tree (``net2869``) and the
+port gate's own inverter. It takes two ``NAND2x1`` and one ``NOR2x1``. The
+script picks the group with these free whose cells lie nearest the drivers
+and loads, group row 1, column 2 (lower-left corner 114.64, 63.99 um), about
+10 um east of the TAP's capture logic. The six spare inputs are cut from the
+group's tie net and joined to the four nets and the two NAND outputs, and the
+NOR's output takes the AO32's input. Nothing else changes in the netlist.
+Before it writes the edits, the script simulates the patched netlist against
+the copy at every endpoint.
+
+The spare flop is not needed, so no clock net gains a sink and the clock
+tree is unchanged. Spare group row 1, column 2 keeps one ``NAND2x1``, one
+``NOR2x1`` and its other cells for a later fix.
+
+Crossing argument
+-----------------
+
+The TAP now reads three core signals through logic rather than through a
+synchronizer, and only for bit 0 of MBIST_STATUS. They change as follows.
+
+* The fail bits reach their capture registers through the synchronized done
+  as in 1.2, so they change there only when the engine's fail registers
+  change: during a run, when done is 0, at the start of a run, and on the
+  third ``clk`` edge after ``rst_n`` asserts.
+* At a reset, the port gate pulls done to 0 as ``rst_n`` asserts, two
+  ``clk`` edges before the fail registers clear. The internal reset holds it
+  at 0 from the second edge on, and ``done_q`` from the third until a new
+  run ends. A capture on the edge of the fall may take done either way, and
+  with done at 1 it takes that run's fail bits, which do not change for
+  another two ``clk`` periods.
+* A pulse shorter than one ``clk`` period lets the port gate rise again on
+  the second edge, the same edge on which the internal reset falls. The
+  internal reset reaches the capture register through its buffer tree, so
+  for up to about 0.8 ns after that edge done may read 1 again, with the
+  fail bits still those of the last run, which clear only on the third
+  edge. Such a capture shows the last result whole, which the interface
+  allows in the first three ``clk`` cycles after the assertion.
+* At a start, ``done_q`` falls on the same ``clk`` edge as the fail
+  registers clear. The start was written by an UPDATE-DR of MBIST_CTRL, the
+  engine sees it three or four ``clk`` cycles later, and the TAP's next
+  capture is at least two ``tck`` edges after the update, so no capture is
+  near either change.
+* done rises on the second stage's ``tck`` edge, when ``done_q`` has been 1
+  for two edges. It rises with ``done_q`` itself only if the synchronized
+  copy is still 1 from the run before, that is, for a run with no group
+  selected that ends within two ``tck`` edges of its start. Its fail bits
+  were cleared at the start, and the next capture is again at least two
+  ``tck`` edges after the update that started it.
+
+The changes of the done bit around a reset are the only ones that a capture
+can meet, and every value it can take then is a correct status. The argument
+needs done to be 0 at ``u_tap.dr_q[0]`` before a changed fail bit reaches
+its own register. ``constraints/pfv_eco2.sdc`` bounds the paths from
+``u_mbist.done_q``, ``u_rst_core.port_q`` and ``u_rst_core.out_q`` to
+``tck`` to one core period, like the fail bits', and the paths from ``rst_n``
+to the port gate are already bounded to one period. The clear-to-output arc
+of the port gate's flop is a few tens of ps in its Liberty view and is not a
+timed path. So done is 0 at the capture register within about one period of
+the port gate's fall, and within one period of the second edge through the
+internal reset, while the fail bits cannot change there before the third
+edge plus their own clock-to-output and path. The internal reset's path is
+the longest of the three, through the reset's buffer tree; the record quotes
+it and the others with their slack at SS and FF.
+
+The bench holds this with a run that resets the core at several points and
+captures MBIST_STATUS on each of the next ``tck`` edges, and with a monitor
+on every capture in every run: with done at 1 there must have been a run
+started after the last assertion of ``rst_n`` that has ended, and the fail
+bits must be that run's. Simulation has no delays, so the sub-nanosecond
+orderings above rest on the constraints and the timed paths, not on the
+bench.
+
+What the layout keeps
+---------------------
+
+The stage is ``flow/eco_metal.tcl`` on the routed ECO 1 database. It adds,
+removes, moves and resizes no cell, fill included, and it fails if any
+cell's master, place or orientation differs at the end. It applies the
+edits, destroys the wires of every net whose pins changed, and routes those
+nets again incrementally on the signal layers M2 to M7, with pin access on
+M1. ``scripts/eco_wires.py`` then compares the DEF with the start. It fails
+if a component line or a supply shape differs, if any wire or via changes on
+M8 or M9, or if a changed wire lies in the keep-out, and it lists the nets
+whose wiring changed. The antenna check runs on the routed wires. No diode
+can be added, so a violation would be fixed by moving the net to a higher
+layer or by using another group, and listed only if neither serves.
+
+The sign-off configuration ``signoff/pfv_eco2.toml`` keeps ports, pins,
+pin order, outline, placement, base layers and the clock tree against the
+routed ECO 1 DEF, and every wire and via on V7 to M9. The frozen table has
+no exception, since no cell is added, removed or moved and no flop joins a
+clock. The new crossings have their own entry with the reason above.
+
+ECO 2 targets
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - figure
+     - bound
+     - derivation
+   * - ``cells_added``
+     - 0
+     - a metal-only change
+   * - ``cells_removed``
+     - 0
+     - a metal-only change
+   * - ``cells_resized``
+     - 0
+     - a metal-only change
+   * - ``cells_moved``
+     - 0
+     - a metal-only change
+   * - ``nets_rerouted``
+     - at most 50
+     - eight nets whose pins change (the three spare outputs, the gated net,
+       the done, port-gate and internal-reset carriers, and the group's tie
+       net), and up to about five neighbours each that the detailed router
+       may rip up around the TAP
+
+Timing is held to the same targets as before in every mode at SS and FF. The
+new paths are short: each new leaf reaches ``u_tap.dr_q[0]`` through its
+carrier, a NAND2, the NOR2 and the AO32, against a bound of one core period.
+Four existing nets gain a load and a branch of 10 to 25 um: the gated net,
+the true ``done_q``, a buffer net of the internal reset and the port gate.
+The port gate also drives the gates of ``fs_ready`` and ``vd_valid``, whose
+output budgets are tight, and nothing can be resized to recover them, so the
+record compares the worst paths through every rerouted net before and after
+the change.
+
 Verification
 ============
 
