@@ -490,6 +490,13 @@ $(ECO2_DB): $(ECO2_ROUTE_DIR)/inputs.md5 $(MENDED_LIBS)
 	    --out $(ECO2_ROUTE_DIR)/rerouted.txt
 	@cat $(ECO2_ROUTE_DIR)/reports/summary.txt
 
+# Picture of ECO 2: the spares used and the rerouted nets
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_DB)
+	@$(PYTHON) scripts/eco2_picture.py --def $(ECO2_DEF) --lef $(MACRO_LEFS) --nets $(ECO2_ROUTE_DIR)/rerouted.txt \
+	    --used $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO2_MAP_DIR)/summary.json"))["spares_used"]))') \
+	    --title "$(ECO2): spare cells used and rerouted nets on the routed 1.2 layout" --out $(ECO2_ROUTE_DIR)/$(TOP)_eco2.png
+
 # Nets rewired by ECO 2, with nothing else of the start changed
 eco2-wires: $(ECO2_DB)
 	@$(PYTHON) scripts/eco_wires.py --start $(ECO_DEF) --def $(ECO2_DEF) --keepout $(KEEPOUT) \
