@@ -360,8 +360,9 @@ answered with a reason. Run names are the testbench runs listed in the specifica
      - ECO 2 shows done only while the engine's done and both stages of the
        core reset are also set, so done reads 0 from the assertion of
        ``rst_n`` (and from a start) until a new run ends.
-     - ``status_reset``, which fails on the 1.2 RTL and on broken copies of
-       the fix; the specification's ECO 2 section
+     - the status sequence of ``reset_core`` (``+status_reset``), which
+       fails on the 1.2 RTL and on broken copies of the fix; the
+       specification's ECO 2 section
    * - E9
      - A start during a run leaves no trace, and the longer run widens the
        window in which a procedure timed for 1.1 restarts into a running
@@ -416,8 +417,8 @@ answered with a reason. Run names are the testbench runs listed in the specifica
      - done is also gated by the internal reset, which is low from the
        second edge to at least the fourth, so it reads 0 from the assertion
        onwards for any pulse width.
-     - ``status_reset`` (pulses shorter than a ``clk`` period) and its probe
-       without the internal reset
+     - the status sequence of ``reset_core`` (pulses shorter than a ``clk``
+       period) and its probe without the internal reset
    * - F3
      - The ordering rests on delays that no constraint held: the new paths
        from the core to ``tck`` were unbounded, and the crossings had no
@@ -444,13 +445,14 @@ answered with a reason. Run names are the testbench runs listed in the specifica
      - No directed test reproduced the failing case, and a monitor on random
        captures rarely lands near a reset.
      - serious (procedure)
-     - ``status_reset`` resets the core during a run, after a failing run and
-       after a passing one, with long and short pulses, and captures on each
-       of the next ``tck`` edges. It fails on the 1.2 RTL and on each broken
-       copy. The monitor accepts the last status whole on the assertion edge
-       only. Races below a ``clk`` period are argued from timing, not
-       simulated.
-     - ``status_reset`` on RTL and on the routed ECO 2 netlist (the
+     - The status sequence of ``reset_core`` resets the core during a run,
+       after a failing run and after a passing one, with pulses shorter than
+       a ``clk`` period, short and long, and captures between the first
+       ``clk`` edges and on each of the next ``tck`` edges. It fails on the
+       1.2 RTL and on each broken copy. The monitor accepts the last status
+       only in the first three ``clk`` cycles after the assertion. Races
+       below a ``clk`` period are argued from timing, not simulated.
+     - ``reset_core`` on RTL and on the routed ECO 2 netlist (the
        sign-off's gate simulation); ``make eco2-probes``
    * - F6
      - The text said the synchronizer's second stage trades an inverter load

@@ -1492,25 +1492,27 @@ does, and sees that the new logic reads three leaves that the old did not,
 looks, nearest the endpoint first, for a routed net and those of its loads
 that lead to changed endpoints alone, such that gating the loads with the
 AND of the new leaves makes the endpoint equal to the copy's, on 8,192
-patterns and over every value of the endpoint's 15 leaves. In the routed
+patterns and over every value of the endpoint's leaves. In the routed
 netlist, bit 0's capture value comes from an ``AO32x1`` whose AND term holds
 the synchronized done and the select of a capture of MBIST_STATUS. The
 script gates another input of that term (net ``_058735_``), which is the
 same function as gating the synchronized done there, and leaves that net's
 other loads as they were.
 
-The AND of four inputs is built as ``NOR2(NAND2(a, done_q), NAND2(rst_core_n,
-port_n))`` from nets that already exist, taking for each leaf the carrier of
-the right polarity whose driver lies nearest the group: the inverter on the
-QN of ``done_q``, a buffer of the internal reset's tree (``net2869``) and the
-port gate's own inverter. It takes two ``NAND2x1`` and one ``NOR2x1``. The
-script picks the group with these free whose cells lie nearest the drivers
-and loads, group row 1, column 2 (lower-left corner 114.64, 63.99 um), about
-10 um east of the TAP's capture logic. The six spare inputs are cut from the
-group's tie net and joined to the four nets and the two NAND outputs, and the
-NOR's output takes the AO32's input. Nothing else changes in the netlist.
-Before it writes the edits, the script simulates the patched netlist against
-the copy at every endpoint.
+The AND of four inputs is built as ``NOR2(NAND2(a, done_q),
+NAND2(rst_core_n, port_n))`` from nets that already exist, taking for each
+leaf the carrier of the right polarity whose driver lies nearest the group:
+the inverter on the QN of ``done_q``, a buffer of the internal reset's tree
+(``net2869``) and the port gate's own inverter. It takes two ``NAND2x1`` and
+one ``NOR2x1``, which every group holds, so no cell outside the groups and
+no base-layer change is needed. The script picks the group with these free
+whose cells lie nearest the drivers and loads, group row 1, column 2
+(lower-left corner 114.64, 63.99 um), about 10 um east and 8 um south of the
+TAP's capture logic. The six spare inputs are cut from the group's tie net
+and joined to the four nets and the two NAND outputs, and the NOR's output
+takes the AO32's input. Nothing else changes in the netlist. Before it
+writes the edits, the script simulates the patched netlist against the copy
+at every endpoint.
 
 The spare flop is not needed, so no clock net gains a sink and the clock
 tree is unchanged. Spare group row 1, column 2 keeps one ``NAND2x1``, one
@@ -1684,7 +1686,13 @@ stream, and checks every verdict against the model. Its runs are listed below.
        arriving while the core is in reset, with an access in the first
        cycle after the reset. It ends with a DFA memory test, with cells
        stuck at 1 in lanes 1 and 5 and stuck at 0 in lanes 2 and 4, after
-       which a core reset must leave ``MBIST_STATUS`` at 0000.
+       which a core reset must leave ``MBIST_STATUS`` at 0000. From ECO 2 on
+       it then runs the status sequence (``+status_reset``): 60 core resets
+       during a run, after a run with fail bits and after one without, with
+       pulses of 0.4 ns, 3 to 6 and 100 ``clk`` cycles, each followed by a
+       capture of MBIST_STATUS between two of the first three ``clk`` edges
+       or on one of the next four ``tck`` edges, and by a new run whose done
+       must come back with its own fail bits only.
    * - ``reset_ring``
      - ``ring_rst_n`` in mid-frame and during a pending write, with the
        stream running, and a frame after the idle bytes.
