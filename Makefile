@@ -1174,9 +1174,12 @@ ECO2_CHECK_VARS = SIM_DIR=$(ECO2_BUILD)/sim BENCH_RTL="$(ECO2_RTL)" BENCH_TB=$(E
     IR_DIR=$(BUILD)/signoff/$(ECO2)/ir IR_MAPS_DIR=$(ECO2_BUILD)/ir_maps
 SIGNOFF_SCRIPTS = scan-sim reset-sim ir-maps targets lane-reads
 
-# The three configurations are judged side by side, each on SIGNOFF_JOBS
-# threads, and the project's scripts follow one after another
-SIGNOFF_JOBS ?= 4
+# The three configurations are judged SIGNOFF_PARALLEL at a time, each on
+# SIGNOFF_JOBS threads, and the project's scripts follow one after another.
+# Three at once on 4 threads each took all 47 GB of a 15-core machine, and the
+# kernel stopped one of the runs, so two run at once by default.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_PARALLEL ?= 2
 
 .PHONY: signoff
 .PHONY: signoff-run
@@ -1186,13 +1189,10 @@ signoff: prerequisites-signoff
 signoff-run: gds eco-gds eco2-gds views eco-frozen-check eco2-frozen-check
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	pids=; \
-	for config in $(SIGNOFF_CONFIG) signoff/$(ECO).toml signoff/$(ECO2).toml; do \
-	    signoff run $$config -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff/$$(basename $$config .toml).log 2>&1 & \
-	    pids="$$pids $$!"; \
-	    sleep 60; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	printf '%s\n' $(SIGNOFF_CONFIG) signoff/$(ECO).toml signoff/$(ECO2).toml \
+	    | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG sh -c \
+	        'signoff run CONFIG -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff/$$(basename CONFIG .toml).log 2>&1' \
+	    || status=1; \
 	for config in $(SIGNOFF_CONFIG) signoff/$(ECO).toml signoff/$(ECO2).toml; do \
 	    cat $(BUILD)/signoff/$$(basename $$config .toml).log; \
 	done; \
