@@ -550,7 +550,10 @@ eco2-paths: $(ECO2_DB)
 	            || { tail -5 $(ECO2_PATHS_DIR)/$${side}_$${mode}_$$corner.log; exit 1; }; \
 	    done; \
 	    echo "$$mode $$corner: slack through each rerouted net, before and after (ps)"; \
-	    awk 'NR == FNR { after[FNR] = $$2 "  " $$3; next } FNR > 1 { printf "%s  %s\n", $$0, after[FNR] }' \
+	    awk 'NR == FNR { as[FNR] = $$(NF - 1); ah[FNR] = $$NF; next } \
+	        FNR == 2 { printf "%-28s %12s %12s %12s %12s\n", "net", "setup before", "hold before", "setup after", "hold after"; next } \
+	        FNR > 2 { name = $$1; for (i = 2; i <= NF - 2; i++) name = name " " $$i; \
+	            printf "%-28s %12s %12s %12s %12s\n", name, $$(NF - 1), $$NF, as[FNR], ah[FNR] }' \
 	        $(ECO2_PATHS_DIR)/after_$${mode}_$$corner.txt $(ECO2_PATHS_DIR)/before_$${mode}_$$corner.txt; \
 	done; done
 
