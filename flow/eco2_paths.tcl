@@ -57,4 +57,12 @@ if {[info exists ::env(FIX_CELLS)] && $::env(FIX_CELLS) ne ""} {
         report_checks -path_delay $kind -from $sources -through $outputs -group_path_count 3 \
             -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
     }
+    # The worst setup path from each core register that the fix reads
+    foreach source {u_mbist.done_q* u_rst_core.port_q* u_rst_core.out_q*} {
+        set out [open $report a]
+        puts $out "# worst max path from $source through the fix"
+        close $out
+        report_checks -path_delay max -from [get_cells $source] -through $outputs \
+            -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+    }
 }
