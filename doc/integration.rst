@@ -16,8 +16,9 @@ clone, run record *Release 1.0*). It gave SIGNOFF PASS. Release 1.2 is ECO 1
 on the routed database of release 1.1, whose layout equals 1.0's. The ECO
 adds a checkerboard background to the memory test and groups of spare cells,
 and leaves the outline, pins, grid, macros, clock tree and every other cell
-in place. The hand-off views are written from the ECO's routed layout, and
-the figures that the ECO changes are given under `Memory BIST`_, `Spare
+in place. The hand-off views are written from the routed layout of the
+latest ECO, ECO 2 from release 1.3 on, and the figures that ECO 1 changes
+are given under `Memory BIST`_, `Spare
 cells`_ and in the run record *Release 1.2*. Release 1.3 is ECO 2, a
 metal-only change on the spare cells of release 1.2 that keeps every cell,
 fill included, and every wire on M8 and M9. It fixes the status that the TAP
@@ -480,7 +481,7 @@ slack on a port path than the hand-off SDC (``func`` at FF, setup into
 ``scan_in[6]``); the hand-off SDC gives the budget exactly as the
 specification states it.
 
-.. list-table:: Worst slack in the release run (5% OCV, extracted parasitics)
+.. list-table:: Worst slack of ECO 2 in the sign-off run of release 1.3 (5% OCV, extracted parasitics)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -489,17 +490,18 @@ specification states it.
      - hold at FF
      - worst output port
    * - ``func``
-     - +86.6 ps
-     - +6.9 ps
-     - setup +261.6 ps (``fs_ready``, SS), hold +65.9 ps (``vd_match[8]``, FF)
+     - +71.8 ps (1.0: +86.6)
+     - +7.0 ps (1.0: +6.9)
+     - setup +262.6 ps (``fs_ready``, SS), hold +65.2 ps (``vd_match[8]``, FF)
    * - ``mbist``
-     - +86.6 ps
-     - +6.9 ps
+     - +71.8 ps
+     - +7.0 ps
      - as ``func``
    * - ``shift``
-     - +605.5 ps
-     - +6.9 ps
-     - setup +4.27 ns (``scan_out[4]``, SS)
+     - +298.6 ps (1.0: +605.5), on ECO 2's bounded path from the internal
+       core reset into the TAP's status capture
+     - +7.0 ps
+     - setup +4.25 ns (``scan_out[4]``, SS)
 
 Bring-up and table load
 =======================
@@ -894,7 +896,7 @@ routed netlist and SPEF and its own constraints under the instance.
 ``top/summary.txt`` gives every figure. The top has no wires of its own, and
 its registers' clock has no OCV.
 
-.. list-table:: Model against flat timing in the test top (ps, from ``make handoff`` of release 1.1)
+.. list-table:: Model against flat timing in the test top (ps, from ``make handoff`` of release 1.3)
    :header-rows: 1
    :widths: 14 10 14 14 14 14 20
 
@@ -907,46 +909,46 @@ its registers' clock has no OCV.
      - internal setup / hold, flat
    * - ``func``
      - SS
-     - 578.4 / 577.6
-     - 73.8 / 72.9
+     - 577.4 / 576.6
+     - 73.2 / 72.3
      - -2.8
      - 1.7
-     - 68.4 / 26.8
+     - 53.5 / 25.9
    * - ``func``
      - FF
-     - 802.0 / 801.0
-     - 29.2 / 28.1
+     - 801.6 / 800.6
+     - 28.8 / 27.8
      - -2.7
      - 1.9
-     - 429.9 / 8.3
+     - 432.7 / 8.4
    * - ``shift``
      - SS
-     - 9256.8 / 9259.6
-     - 73.8 / 72.9
+     - 9236.4 / 9239.2
+     - 73.2 / 72.3
      - -3.7
      - 2.5
-     - 603.1 / 26.8
+     - 294.9 / 25.9
    * - ``shift``
      - FF
-     - 9621.4 / 9623.9
-     - 29.2 / 28.1
+     - 9613.2 / 9615.6
+     - 28.8 / 27.8
      - -4.1
      - 2.6
-     - 845.4 / 8.3
+     - 670.7 / 8.4
    * - ``mbist``
      - SS
-     - 578.4 / 577.6
-     - 73.8 / 72.9
+     - 577.4 / 576.6
+     - 73.2 / 72.3
      - -2.8
      - 1.7
-     - 68.4 / 26.8
+     - 53.5 / 25.9
    * - ``mbist``
      - FF
-     - 802.0 / 801.0
-     - 29.2 / 28.1
+     - 801.6 / 800.6
+     - 28.8 / 27.8
      - -2.7
      - 1.9
-     - 516.6 / 8.3
+     - 441.2 / 8.4
 
 The largest difference on one port path is 4.1 ps, on ``scan_out[0]`` in
 ``shift`` at FF, where the model is the more pessimistic. The model never
@@ -955,22 +957,24 @@ read more than 2.6 ps more slack than flat timing, so the chip should hold
 The Liberty models hold no OCV of their own, so the chip applies its 5%
 derates to their arcs once.
 
-Flat timing in the top read the block's internal hold at FF as +8.3 ps in
+Flat timing in the top read the block's internal hold at FF as +8.4 ps in
 every mode, the same as the block's own hand-off timing on the hand-off
-SPEF. Sign-off, with its own extraction, reads +6.9 ps on its worst hold
-path, into the address of lane 0's DFA SRAM, which the hand-off SPEF reads
-as +9.3 ps. A chip that times the copies flat with the hand-off SPEF should
+SPEF (``make handoff`` of release 1.3). Sign-off, with its own extraction,
+reads +7.0 ps on its worst hold path, into the address of lane 0's DFA
+SRAM. In release 1.1 the hand-off SPEF read that path as +9.3 ps, where
+sign-off read +6.9 ps. A chip that times the copies flat with the hand-off SPEF should
 therefore allow for internal hold paths that read up to 2.4 ps better than
 sign-off's.
 
 The model cannot carry the reset pins' bound. A Liberty arc counts from the
 clock, while the bound leaves clock latency out, so the model reads the
-bound up to 222.8 ps more optimistically than flat timing. The chip must
+bound up to 223.4 ps more optimistically than flat timing (test top of
+release 1.3). The chip must
 instead time each reset pin against the latest arrival at the pin that the
 flat run found, counted from the clock at the chip's launching register
 without its latency.
 
-.. list-table:: Latest arrival of a reset at the block's pin (ps, ``func`` and ``mbist``)
+.. list-table:: Latest arrival of a reset at the block's pin (ps, ``func`` and ``mbist``, test top of release 1.3)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -980,16 +984,16 @@ without its latency.
      - FF
    * - ``rst_n``
      - 1,066.7
-     - 924.7
-     - 999.8
+     - 922.0
+     - 998.7
    * - ``ring_rst_n``
      - 5,000
      - 4,984.1
      - 4,993.0
    * - ``trst_n``
      - 20,000
-     - 19,703.3
-     - 19,851.9
+     - 19,699.2
+     - 19,850.1
 
 The test top also reads the abstract into a floorplan with two copies side
 by side at 300 um. Both lie inside the die without overlap and on the

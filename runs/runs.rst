@@ -170,3 +170,13 @@ not measure it.
      - 0 router, 0 deck
      - 62,097 synthesized, 13,714
      - release-1.2.rst
+   * - release 1.3, ECO 2: ``make signoff`` (three configurations), ``--release`` and ``make handoff`` at 78e51a1
+     - 855450e, ``eco/pfv_eco1.patch`` and ``eco/pfv_eco2.patch``
+     - metal-only ECO on the spares of 1.2, routed GDS, whole sign-off of ``pfv``, ``pfv_eco1`` and ``pfv_eco2``, SIGNOFF PASS; hand-off set from ECO 2
+     - +71.8
+     - 0
+     - +7.0
+     - 0
+     - 0 router, 0 deck
+     - 61,879 synthesized (73,988 placed, as 1.2), 13,714
+     - release-1.3.rst
