@@ -128,8 +128,8 @@ summaries, for example in ``order``::
     lane 0, 1503 records, 851 rows needed, 411 shared, 440 read, 0 dropped by reset, 0 pending, 0 faults
 
 Mutant 104 of the sign-off's draw holds bit 1 of the slot index at 1 where
-lane 0 looks up ``slot_full_q``. Applied by hand to a copy of the lane (lane 0
-alone, index 3 read as empty), ``make lane-reads`` failed ``order``,
+lane 0 looks up ``slot_full_q``. Applied as an edit to a copy of the lane
+(lane 0 alone, index 3 read as empty), ``make lane-reads`` failed ``order``,
 ``reset_core``, ``reset_tap`` and ``stale``::
 
     lane 0, 1503 records, 851 rows needed, 416 shared, 448 read, 0 dropped by reset, 0 pending, 13 faults
@@ -351,7 +351,7 @@ What was not run
   nothing to plant. The project's own new checks were each seen to fail on a
   bad input: the DFA breaks and lane-read mutant above, the read-back with
   1.0's SDC, the abstract probes, and the prerequisites without matplotlib.
-* The DFA breaks and the hand-applied mutant 104 ran in the simulator only,
+* The DFA breaks and mutant 104, applied as an edit to a copy, ran in the simulator only,
   not in Verilator, and the hand mutant reads slot index 3 as empty, which
   is one reading of the sign-off's out-of-range lookup.
 * The lane-read checker's faults for a read before its record was queued,
