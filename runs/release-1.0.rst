@@ -41,7 +41,7 @@ run in the simulator:
 .. list-table::
    :header-rows: 1
 
-   * - broken by hand
+   * - broken copy
      - run
      - message
    * - field-buffer fail flag never set (``pfv_mbist``)
@@ -173,7 +173,7 @@ What was not run
 * The deck ran on 90 of the die's 450 windows in both runs, as the sign-off
   command chooses, and no other seed was drawn.
 * No [[fault]] entry is configured, so the sign-off's faults check had
-  nothing to plant. The project's own checks were each seen to fail by hand
+  nothing to plant. The project's own checks were each seen to fail on a broken input
   (``lane-steps-and-start-rates.rst``, ``first-handoff.rst``).
 * Mutant 104 survives, and no check bound into the lanes for it was written
   (README, weaknesses).

@@ -86,7 +86,7 @@ simulator. The unbroken RTL passes every run.
 .. list-table::
    :header-rows: 1
 
-   * - broken by hand
+   * - broken copy
      - failing runs
      - message
    * - lane N's DFA fail bit held at 0 (``fail_dfa_q``), each lane alone

@@ -111,7 +111,7 @@ MBIST start inside a run, a counter's bit 22 and two lane efficiency
 conditions. The bench then got two checks. The mbist run raises another
 group's start inside a run, and the reset_tap run plants a stuck-at-1 cell in
 lane 2's DFA SRAM and a stuck-at-0 cell in lane 5's, which MBIST must report
-in exactly those lanes. Each check failed with its mutant applied by hand.
+in exactly those lanes. Each check failed with its mutant applied as an edit to a copy.
 
 ``make signoff`` then ran again on a clean clone of commit 031ccb7, in 47
 minutes. It gave SIGNOFF PASS with the same figures as above. Coverage rose to
