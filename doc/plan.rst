@@ -1636,6 +1636,160 @@ output budgets are tight, and nothing can be resized to recover them, so the
 record compares the worst paths through every rerouted net before and after
 the change.
 
+Eight-lane derivative pfv8
+==========================
+
+The requirements plan eight lanes and 12 SRAMs. Release 1.x has six lanes,
+because six came nearest the estimated cell count. ``pfv8`` is the planned
+block, built as a derivative of its own for a chip that needs the planned
+lane count or more headroom on mixed traffic (``mix199`` reaches 236.84 Gb/s
+at six lanes). It is hardened, signed off and released separately from
+``pfv``, and its outline joins its limits at its RTL freeze.
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - item
+     - ``pfv`` (release 1.3)
+     - ``pfv8``
+   * - lanes
+     - ``LANES`` = 6
+     - ``LANES`` = 8, set as the top's own default
+   * - SRAMs
+     - 6 DFA, 2 field-buffer and 2 table banks, 10 in all
+     - 8 DFA (256x128, one a lane), 2 field-buffer (64x256) and 2 table
+       (128x64) banks, 12 in all, every one at full size
+   * - outline
+     - 246.24 x 177.12 um
+     - set at RTL freeze from 53% utilization, 1.4:1 on the 2.16 um grid.
+       The floorplan trial at eight lanes gave about 188 um of height
+   * - DFA row
+     - three facing pairs
+     - four facing pairs, 4 x 49.4 = 197.6 um of the row
+   * - bump rows
+     - VDD at y = 25 and 125 um, VSS at 75 um
+     - the same, and a second VSS row at y = 175 um, since the outline is
+       taller than 183 um
+   * - grid
+     - VSS straps sized for a 102 um span against VDD's 52 um
+     - each rail sized for its own span at this outline (below)
+   * - power
+     - 65.1 mW at the workload (release 1.3 record)
+     - about 80 mW (estimate): 30 mW of SRAM and the logic scaled by the
+       cell count
+   * - spare cells
+     - placed by ECO 1 on the routed 1.1 database
+     - placed by the layout flow after global placement, with ECO 1's
+       group mix and pitch
+   * - scan
+     - ECO 1's 11 registers off the chains
+     - every functional flop on a chain
+   * - IDCODE
+     - 0x1504_6001 (part 0x5046)
+     - 0x1504_8001 (part 0x5048), version 1
+
+What stays
+----------
+
+The ports, their names, widths, edges and order, the clocks, resets and
+modes, the port budgets, the ring's registers and the TAP's instructions are
+those of ``pfv``, as *Sailfish-PFV interface* gives them. The function is
+that of release 1.3: MBIST marches the checkerboard and then the solid
+background (ECO 1), and MBIST_STATUS follows the status rule after a core
+reset (ECO 2). MBIST_STATUS keeps its layout, and the fail bits of lanes 6
+and 7 are now live. The ring's ID register reads ``LANES`` = 8.
+
+One difference in test mode is deliberate. ECO 1 held the checkerboard off
+while ``test_mode`` was high, only because its register was off the scan
+chains and scan capture had to see the engine of release 1.1. In ``pfv8``
+that register is scanned, so the gate is gone. With ``test_mode`` low, which
+is the only function the interface describes, nothing differs.
+
+Source organization
+-------------------
+
+``rtl/`` is the frozen source of release 1.x. The released builds
+synthesize it as it is and apply the ECO patches to copies of it, so its
+files never change. ``rtl8/`` holds the units of ``pfv8`` whose text
+differs: the top, the lane, the field buffer, the rule-group table, the
+three SRAM wrappers, the MBIST engine and the TAP. ECO 1 and ECO 2 are
+merged into them as ordinary source. Each is named ``pfv8_*``, so a chip
+that simulates both blocks has no clash of module names. The walker,
+dispatch, merge, ring node, ring port, synchronizers and clock gate are
+shared from ``rtl/`` unchanged, because their text does not differ. A unit
+that a long-path fix changes later moves into ``rtl8/`` under its own name.
+
+We chose this over a define in ``rtl/``, which would change the text that
+the released synthesis reads and that the ECO patches apply to, and over a
+stack of patches, which a chip team can't read or take as source. Copying
+every unit would give the team eight identical units to track twice.
+
+The bench is ``tb/pfv8_tb.sv`` with the SRAM models in ``sim/macros8/``,
+started from the bench of release 1.3. The constraints are
+``constraints/pfv8_*.sdc``, the sign-off configuration
+``signoff/pfv8.toml`` with ``design_pfv8.json``, and the make targets
+``pfv8-*`` build into ``build/pfv8``. None of these is read by the released
+builds, and any flow script that both read keeps its old behaviour unless a
+``pfv8`` setting asks otherwise. ``make signoff`` therefore rebuilds the
+base, ECO 1 and ECO 2 with the routed DEFs of the release 1.3 record, byte
+for byte.
+
+Outline and grid
+----------------
+
+The outline follows the same rule as ``pfv``'s, from the cells, taps and
+macros of the first synthesis of ``pfv8`` at 53%. The macros take 15,071
+um\ :sup:`2` at eight lanes (8 x 1,404.5 + 2 x 1,556.1 + 2 x 361.2). With
+the 68,715 cells that eight lanes gave in the first synthesis of ``pfv``,
+the core comes to about 270 x 193 um.
+
+At that height the bump grid gives VDD two rows (y = 25 and 125 um) and VSS
+two (y = 75 and 175 um), as the design review's R10 case foresaw for an
+outline over 183 um tall. The worst span then becomes about 68 um for VDD,
+from its north row to the north edge, and 75 um for VSS, from its south row
+to the south edge, against 52 and 102 um at six lanes. The drop along a
+strip grows with the square of its span, so VSS needs about 1.2 times VDD's
+strap width, not four times. The heaviest load, the DFA row, now lies
+between the VDD row at 125 um and the VSS row at 175 um, so each rail's
+worst point moves away from it. The floorplan script derives the strap
+counts and widths from the spans, and the run record gives the drop per
+rail against the 2.4% limit.
+
+Spare cells and scan
+--------------------
+
+The layout flow places the spare groups after global placement, with ECO 1's
+mix of 11 cells and a tie and its pitch of about 49 by 44 um, so the larger
+outline gets more groups. None lies in the keep-out, every input is tied and
+each cell is marked dont-touch. No ECO adds them.
+
+Every functional flop is on a scan chain, the checkerboard registers of the
+engine and of the 12 wrappers included. The flops that stay off are the TAP
+(clocked by ``tck``, and tested through its own protocol), the reset
+synchronizers (a scanned reset stage would reset the block during shift) and
+the synchronizer stages of the crossings (a chain must not end on a first
+stage). The flow writes the list with each flop's reason.
+
+Verification of pfv8
+--------------------
+
+Every run of the sign-off bench runs at eight lanes. The case files already
+hold the model's expectations for every lane count from 6 to 10, and the
+rule groups name lanes 6 and 7. The peak workload keeps all eight lanes
+stepping every cycle (``make pfv8-lane-steps`` counts 8.000 a cycle) and
+must give at least 239 Gb/s. The status sequence and its monitor, the bridge
+plants in every lane and the lane-pair plants carry over, with lanes 6 and
+7 added. Coverage and mutants are held to the same bars as ``pfv``.
+
+``pfv8`` is not released until its own sign-off passes with the outline in
+its limits. Long paths that eight lanes bring are fixed in the source before
+the freeze, once placed timing at SS with scan, clock gates, 5% OCV and the
+uncertainty shows them.
+
 Verification
 ============
 
