@@ -10,6 +10,11 @@ also lie. The design itself is described in the specification
 (*Sailfish-PFV specification*). This document gives what is seen at the ports
 and registers, precisely enough to verify from.
 
+The eight-lane derivative ``pfv8`` has the same ports, registers and
+behaviour, with ``LANES`` = 8. A tester tells the two apart by IDCODE, and
+the ring by the ``LANES`` field of ``ID``. MBIST_STATUS reports lanes 6 and 7
+of ``pfv8`` in bits 8 and 9.
+
 Ports
 =====
 
@@ -557,7 +562,8 @@ wide, zero-extended, and wrap.
      - read
      - constant
      - bits 23:20 version (1), bits 19:16 ``LANES``, bits 15:0 0x5046, the
-       rest 0. At six lanes it reads 0x0000_0000_0016_5046.
+       rest 0. At six lanes it reads 0x0000_0000_0016_5046, and
+       ``pfv8`` reads 0x0000_0000_0018_5046.
    * - 0x0001
      - ``CONTROL``
      - read, write
@@ -701,7 +707,7 @@ The block has no boundary-scan register.
    * - IDCODE
      - 31:0
      - 0x1504_6001: version 1 (31:28), part 0x5046 (27:12), maker code 0
-       (11:1), bit 0 = 1
+       (11:1), bit 0 = 1. ``pfv8`` reads 0x1504_8001, part 0x5048
      - constant
    * - MBIST_CTRL
      - 0
