@@ -535,6 +535,37 @@ def case_backpressure():
     return case
 
 
+def case_backpressure8():
+    """0 tables and enable; 1 random traffic on eight lanes under gaps and stalls, then 255-byte records
+    on permutation rows, for pfv8."""
+    case = Case("backpressure8", 1313)
+    rng = case.rng
+    lanes = list(range(8))
+    states = [0, 33, 190, 192, 224, 208, 230]
+    types = standard_tables(case, lanes, states)
+
+    # permutation rows beside every lane's DFA, so a wrong byte anywhere in a record changes its verdict
+    permuted = list(range(248, 256))
+    for lane in lanes:
+        perm_rows, perm_accept = permutation_rows(rng, permuted, rng.sample(range(64), 8))
+        for state in permuted:
+            case.frame(dfa_frame(RING_ID, lane, state, perm_rows[state]), lane)
+        case.frame(accept_frame(RING_ID, lane, 3, [perm_accept.get(48 + k, (False, 0)) for k in range(16)]), lane)
+        case.entry(0x44 + lane, 1 << lane, 248)
+    case.enable()
+    case.segment()
+
+    random_traffic(case, types, lanes, 220, gap_max=2)
+
+    # Eight 255-byte records fill a bank, and an order of 11 lanes hands the record that opens each bank
+    # to another lane each time. That lane asks for row 0 while the walker is still writing the bank.
+    order = [6, 0, 1, 7, 2, 3, 6, 4, 5, 7, 7]
+    for number in range(176):
+        case.packet([(0x44 + order[number % len(order)], 255, text(rng, 255))])
+    case.segment()
+    return case
+
+
 def case_records():
     """0 tables and enable; 1 record lengths 0 to 255 at many offsets; 2, 3, 4 packed 7-, 17-
     and 31-byte records for lane steps per cycle."""
@@ -1141,6 +1172,7 @@ def case_stale():
 CASES = [
     case_workload, case_backpressure, case_records, case_framing, case_order, case_mix199,
     case_reset_core, case_reset_ring, case_reset_tap, case_ring, case_mbist, case_stale,
+    case_backpressure8,
 ]
 
 

@@ -1,4 +1,14 @@
 // Lane row reads against the rows its records need, bound into every lane beside the testbench
+
+// The lane module and testbench top that the harness binds into: pfv's,
+// unless the bench ahead of it in the file list defines a derivative's
+`ifndef PFV_LANE_MODULE
+`define PFV_LANE_MODULE pfv_lane
+`endif
+`ifndef PFV_TB_TOP
+`define PFV_TB_TOP pfv_tb
+`endif
+
 module pfv_lane_reads #(
   parameter int INDEX = 0
 ) (
@@ -169,4 +179,4 @@ module pfv_lane_reads #(
 
 endmodule
 
-bind pfv_lane pfv_lane_reads #(.INDEX(INDEX)) u_reads (.*);
+bind `PFV_LANE_MODULE pfv_lane_reads #(.INDEX(INDEX)) u_reads (.*);

@@ -1,0 +1,105 @@
+# Make targets of the eight-lane derivative pfv8: bench runs on the RTL
+
+.PHONY: pfv8-lane-steps pfv8-lane-reads pfv8-walker-bounds pfv8-plants
+
+PFV8_DESIGN = design_pfv8.json
+PFV8_LANES = 8
+PFV8_BENCH_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PFV8_DESIGN)"))["files"]))')
+PFV8_BENCH_TB = tb/pfv8_tb.sv
+PFV8_MODELS = $(foreach m,$(MACROS),$(ECO2_SRC)/sim/macros/$(m).sv)
+PFV8_SIM_DIR = $(BUILD)/pfv8/sim
+
+# $(call pfv8_files,FILE LIST,HARNESS): the RTL, cell and SRAM models, the bench and a harness
+define pfv8_files
+	@mkdir -p $(dir $(1))
+	@test -n "$(PFV8_BENCH_RTL)" || { echo "$@: no RTL files in $(PFV8_DESIGN)"; exit 1; }
+	@printf '%s\n' $(PFV8_BENCH_RTL) $(wildcard sim/cells/*.sv) $(PFV8_MODELS) $(PFV8_BENCH_TB) $(2) > $(1)
+endef
+
+# $(call pfv8_runs,FILE): the plusargs of every bench run, one run a line
+define pfv8_runs
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(PFV8_DESIGN)"))["bench"]["plusargs"]))' \
+	    > $(1) || { echo "$@: cannot read the runs from $(PFV8_DESIGN)"; exit 1; }
+	@test -s $(1) || { echo "$@: no runs in $(PFV8_DESIGN)"; exit 1; }
+endef
+
+# The workload run with a step counter bound into every lane. The bench fails
+# it when the lanes together, or any one lane, step in less than 239/240 of
+# the window's cycles.
+PFV8_STEPS_DIR = $(PFV8_SIM_DIR)/lane_steps
+PFV8_STEPS_LOG = $(PFV8_STEPS_DIR)/workload.log
+
+pfv8-lane-steps: $(ECO2_SRC)/.patched | $(BUILD)/.exists
+	$(call pfv8_files,$(PFV8_STEPS_DIR)/files.f,tests/harness/pfv_lane_steps.sv)
+	@$(call sim,$(PFV8_STEPS_LOG),$(PFV8_STEPS_DIR)/files.f,pfv8_tb,+test=workload); result=$$?; \
+	grep -h -e '^FIGURE stream_gbps ' -e '^FIGURE lane_' $(PFV8_STEPS_LOG); \
+	if [ $$result -ne 0 ] || ! grep -qx 'BENCH PASS' $(PFV8_STEPS_LOG) \
+	    || ! grep -q '^FIGURE lane_steps_per_cycle ' $(PFV8_STEPS_LOG); then \
+	    grep -m3 -E 'ERROR|rror' $(PFV8_STEPS_LOG); \
+	    echo "pfv8-lane-steps: FAIL, see $(PFV8_STEPS_LOG)"; exit 1; \
+	fi
+
+# Every bench run with the lanes' row reads checked against the rows their
+# records need, which only a checker inside each lane can see
+PFV8_READS_DIR = $(PFV8_SIM_DIR)/lane_reads
+
+pfv8-lane-reads: $(ECO2_SRC)/.patched | $(BUILD)/.exists
+	$(call pfv8_files,$(PFV8_READS_DIR)/files.f,tests/harness/pfv_lane_reads.sv)
+	$(call pfv8_runs,$(PFV8_READS_DIR)/runs.txt)
+	@status=0; while read -r run; do \
+	    name=$$(echo "$$run" | sed 's/^+test=\([a-z0-9_]*\).*/\1/'); \
+	    log=$(PFV8_READS_DIR)/$$name.log; \
+	    $(call sim,$$log,$(PFV8_READS_DIR)/files.f,pfv8_tb,$$run +lane_reads); result=$$?; \
+	    summaries=$$(grep -c '^lane reads: lane [0-9]*, ' $$log); \
+	    echo "$$name:"; grep -h '^lane reads: ' $$log | sed 's/^lane reads: /  /'; \
+	    if [ $$result -ne 0 ] || ! grep -qx 'BENCH PASS' $$log || [ "$$summaries" -ne $(PFV8_LANES) ] \
+	        || grep -q '^lane reads: .*, [1-9][0-9]* faults$$' $$log; then \
+	        grep -m3 -E 'ERROR|rror' $$log; \
+	        echo "pfv8-lane-reads: FAIL in $$name ($$summaries of $(PFV8_LANES) lane summaries), see $$log"; status=1; \
+	    fi; \
+	done < $(PFV8_READS_DIR)/runs.txt; exit $$status
+
+# Every bench run with the walker's queue depths checked at each cycle. The
+# walker is shared with pfv, and so is its harness.
+PFV8_BOUNDS_DIR = $(PFV8_SIM_DIR)/walker_bounds
+
+pfv8-walker-bounds: $(ECO2_SRC)/.patched | $(BUILD)/.exists
+	$(call pfv8_files,$(PFV8_BOUNDS_DIR)/files.f,tests/harness/pfv_walker_bounds.sv)
+	$(call pfv8_runs,$(PFV8_BOUNDS_DIR)/runs.txt)
+	@status=0; while read -r run; do \
+	    name=$$(echo "$$run" | sed 's/^+test=\([a-z0-9_]*\).*/\1/'); \
+	    log=$(PFV8_BOUNDS_DIR)/$$name.log; \
+	    $(call sim,$$log,$(PFV8_BOUNDS_DIR)/files.f,pfv8_tb,$$run); result=$$?; \
+	    echo "$$name: $$(grep -h '^walker queues:' $$log)"; \
+	    if [ $$result -ne 0 ] || ! grep -qx 'BENCH PASS' $$log || ! grep -q '^walker queues:' $$log; then \
+	        grep -m3 -E 'ERROR|rror' $$log; \
+	        echo "pfv8-walker-bounds: FAIL in $$name, see $$log"; status=1; \
+	    fi; \
+	done < $(PFV8_BOUNDS_DIR)/runs.txt; exit $$status
+
+# The planted SRAM faults of the bench runs against their rules, at eight lanes
+pfv8-plants:
+	@$(PYTHON) tb/pfv8_plants.py $(PFV8_DESIGN)
+
+# Release 1.3 and pfv8 compiled together, as a chip that holds both would:
+# every unit that pfv8 shares must be release 1.3's text of it, byte for
+# byte, and the two file lists with each shared unit once must elaborate
+# both tops with no module missing or defined twice (the SystemVerilog
+# front end flattens each top, so the listing names only the two tops).
+PFV8_TOGETHER_DIR = $(BUILD)/pfv8/together
+PFV8_SHARED = $(filter rtl/%,$(PFV8_BENCH_RTL))
+PFV8_OWN = $(filter-out rtl/%,$(PFV8_BENCH_RTL))
+
+.PHONY: pfv8-together
+pfv8-together: $(ECO2_SRC)/.patched
+	@mkdir -p $(PFV8_TOGETHER_DIR)
+	@test -n "$(PFV8_SHARED)" -a -n "$(PFV8_OWN)" || { echo "pfv8-together: no file list"; exit 1; }
+	@status=0; for file in $(PFV8_SHARED); do \
+	    test -f $(ECO2_SRC)/$$file || { echo "pfv8-together: release 1.3 has no $$file"; status=1; continue; }; \
+	    cmp -s $$file $(ECO2_SRC)/$$file || { echo "pfv8-together: $$file is not release 1.3's text"; status=1; }; \
+	done; exit $$status
+	@yosys -q -l $(PFV8_TOGETHER_DIR)/compile.log -p '$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),read_liberty -lib $(lib); ) read_slang --top pfv --top pfv8 $(ECO2_RTL) $(PFV8_OWN); tee -o $(PFV8_TOGETHER_DIR)/tops.txt ls' \
+	    > /dev/null 2>&1 || { grep -m5 -i error $(PFV8_TOGETHER_DIR)/compile.log; echo "pfv8-together: FAIL"; exit 1; }
+	@grep -qw pfv $(PFV8_TOGETHER_DIR)/tops.txt && grep -qw pfv8 $(PFV8_TOGETHER_DIR)/tops.txt \
+	    || { echo "pfv8-together: a top is missing from the compile"; exit 1; }
+	@echo "pfv8-together: pfv (release 1.3) and pfv8 elaborate together; $(words $(PFV8_SHARED)) shared units, each release 1.3's text, compiled once"
