@@ -528,7 +528,7 @@ def check_scan(report, design, pins, chains_path, skip_path):
             master = comps[inst][0]
             if master.startswith(("BUF", "HB")):
                 pin = "A"
-            elif master.startswith("INV"):
+            elif master.startswith(("INV", "CKINV")):
                 pin = "A"
                 inversions += 1
             elif master.startswith("ICG"):
@@ -579,14 +579,20 @@ def check_scan(report, design, pins, chains_path, skip_path):
             gated = False
             while driver and driver[0] != "PIN" and hops < 64:
                 master = comps[driver[0]][0]
+                chain_pin = "A"
                 if master.startswith("AND2") and driver[0].startswith("scan_out_gate_"):
-                    if trace(driver[0], "B")[:2] != ("PIN", "scan_en"):
+                    # scan_en on B and the chain on A, or the two swapped by repair
+                    if trace(driver[0], "B")[:2] == ("PIN", "scan_en"):
+                        chain_pin = "A"
+                    elif trace(driver[0], "A")[:2] == ("PIN", "scan_en"):
+                        chain_pin = "B"
+                    else:
                         faults.append(f"scan_out[{index}] gate {driver[0]} not enabled by scan_en")
                     gated = True
-                elif not master.startswith(("BUF", "INV", "HB")):
+                elif not master.startswith(("BUF", "INV", "CKINV", "HB")):
                     break
-                inverted += master.startswith("INV")
-                driver = drivers.get(net_of.get((driver[0], "A")))
+                inverted += master.startswith(("INV", "CKINV"))
+                driver = drivers.get(net_of.get((driver[0], chain_pin)))
                 hops += 1
             if not gated:
                 faults.append(f"scan_out[{index}] is not gated by scan_en")

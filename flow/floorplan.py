@@ -58,6 +58,17 @@ M9_WIDE_SPACING = 1.2
 # pad contacts the strap all along it
 PAD_POINTS = 9
 
+# Grid of release 1.3 (246.24 x 177.12 um), the reference for a grid sized for
+# power. Its VDD, with a worst span of 52.12 um and 6 um of M9 a bump pitch
+# (one 2 um strap under each pad and two midway), dropped 1.91% at the
+# workload's 65.13 mW. Its logic drew what the SRAMs left of that power, over
+# 10,799 um2 of cells.
+REFERENCE_SPAN = 52.12
+REFERENCE_M9 = 6.0
+REFERENCE_DENSITY = 65.13 / (246.24 * 177.12)
+LOGIC_DENSITY = (65.13 - 24.0) / 10799.4
+SRAM_MW = {"fakeram_256x128": 3.0, "fakeram7_64x256": 2.0, "fakeram7_128x64": 1.0}
+
 
 def snap_down(value, step):
     return math.floor(value / step + 1e-9) * step
@@ -123,14 +134,17 @@ def place_dfa(lanes, width, height, dfa_size):
         fail(f"{lanes} DFA macros need {sum(widths) - row_end:.1f} um more width than the row has")
 
     # Equal spaces where they are wide enough for tapped rows; else the
-    # slots abut back to back and the spare width goes to the west end.
+    # slots stand back to back a macro gap apart, and the spare width goes to
+    # the west end.
     space = slack / (len(slots) + 1)
     if space >= NARROW_ROWS:
         x = space
         between = space
     else:
-        x = slack
-        between = 0.0
+        between = MACRO_GAP
+        x = slack - (len(slots) - 1) * MACRO_GAP
+        if x < 0:
+            fail(f"{lanes} DFA macros need {-x:.1f} um more width than the row has")
 
     y = height - macro_h
     macros = []
@@ -209,7 +223,7 @@ def worst_span(bump_rows, height):
     return max(spans)
 
 
-def strap_widths(bump_list, height):
+def strap_widths(bump_list, height, density_ratio=None):
     """Per-net widths of the north-south straps. A strap fed at one end and
     loaded along its length drops in proportion to its length squared over
     its width, so M9 width scales with the square of each net's worst span,
@@ -218,7 +232,12 @@ def strap_widths(bump_list, height):
     under each pad, VDD to the west and VSS to the east of the bump's centre;
     where they don't fit, the net with several gives up width. M7 is held to
     0.544 um, so the net with the longer span gets two M7 straps a pitch in
-    place of a wider one."""
+    place of a wider one.
+
+    With a density ratio (this block's power density over the reference
+    grid's), each net scales from the reference span instead, and its straps
+    midway between the columns make up the M9 width that the reference had
+    at its span and density."""
     spans = {}
     for net in ("VDD", "VSS"):
         rows = {y for _, y, n in bump_list if n == net}
@@ -227,14 +246,21 @@ def strap_widths(bump_list, height):
         spans[net] = worst_span(rows, height)
     shortest = min(spans.values())
     widths = {}
+    scales = {}
     for net, span in spans.items():
         scale = (span / shortest) ** 2
+        if density_ratio is not None:
+            scales[net] = (span / REFERENCE_SPAN) ** 2 * density_ratio
+            widths[("M7", net)] = 0.544
+            widths[("M7 straps", net)] = 1 if scale < 1.5 else 2
+            scale = max(1.0, scales[net])
         wanted = snap(M9_MAX_WIDTH * scale, 0.08)
         count = math.ceil(wanted / M9_MAX_WIDTH - 1e-9)
         widths[("M9", net)] = min(M9_MAX_WIDTH, snap(wanted / count, 0.08))
         widths[("M9 straps", net)] = count
-        widths[("M7", net)] = 0.544
-        widths[("M7 straps", net)] = 1 if scale < 1.5 else 2
+        if density_ratio is None:
+            widths[("M7", net)] = 0.544
+            widths[("M7 straps", net)] = 1 if scale < 1.5 else 2
 
     room = PAD - 2 * M9_EDGE - M9_GAP
     counts = {net: widths[("M9 straps", net)] for net in spans}
@@ -252,7 +278,27 @@ def strap_widths(bump_list, height):
     # at least two, so that they lie symmetric about the middle
     for net in spans:
         widths[("M9 between", net)] = max(2, counts[net])
-    return spans, widths
+    if density_ratio is not None:
+        for net in spans:
+            under = widths[("M9", net)] * counts[net]
+            wanted = REFERENCE_M9 * max(1.0, scales[net]) - under
+            widths[("M9 between", net)] = max(2, math.ceil(wanted / M9_MAX_WIDTH - 1e-9))
+        # the net with fewer straps midway flanks the other in two halves
+        outer = min(spans, key=lambda net: (widths[("M9 between", net)], net == "VDD"))
+        widths[("M9 between", outer)] += widths[("M9 between", outer)] % 2
+        groups = m9_between(widths)
+        last = groups[-1]
+        footprint = 2 * (last[1] + M9_MAX_WIDTH / 2 + (last[2] - 1) * (M9_MAX_WIDTH + M9_WIDE_SPACING))
+        free = BUMP_PITCH - PAD + 2 * M9_EDGE - 2 * M9_GAP
+        if footprint > free + 1e-9:
+            fail(f"the M9 straps midway between the columns need {footprint:.1f} um of {free:.1f}")
+    return spans, widths, scales
+
+
+def m9_total(widths, net):
+    """M9 width of one net in a bump pitch, under the pad and midway."""
+    return (widths[("M9", net)] * widths[("M9 straps", net)]
+            + M9_MAX_WIDTH * widths[("M9 between", net)])
 
 
 def m9_between(widths):
@@ -372,6 +418,9 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--sources", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--size-grid-for-power", action="store_true",
+                        help="size each net's straps for its span and the block's estimated power, "
+                             "from the drop of the release 1.3 grid")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -424,8 +473,13 @@ def main():
         ("bottom", middle + 15, width - 5, ["ring_*"]),
     ]
 
+    # Power at the workload for the grid: each SRAM's figure, and the logic
+    # at release 1.3's power per um2 of cells
+    power = sum(SRAM_MW.get(m, 0.0) for _, m in instances) + LOGIC_DENSITY * logic
+    density_ratio = power / (width * height) / REFERENCE_DENSITY if args.size_grid_for_power else None
+
     bump_list = bumps(width, height)
-    spans, widths = strap_widths(bump_list, height)
+    spans, widths, scales = strap_widths(bump_list, height, density_ratio)
     offsets = m9_offsets(widths)
     m9_columns = sorted({x for x, _, _ in bump_list})
 
@@ -452,11 +506,18 @@ def main():
         "m9_offsets_um": offsets,
         "m9_between_um": m9_between(widths),
     }
+    if density_ratio is not None:
+        summary["power_estimate_mw"] = round(power, 1)
+        summary["density_ratio"] = round(density_ratio, 3)
+        summary["grid_scale"] = {net: round(value, 3) for net, value in scales.items()}
     with open(args.summary, "w") as out:
         json.dump(summary, out, indent=1)
     print(f"outline {width:.2f} x {height:.2f} um at {lanes} lanes, utilization {args.util_text}")
     print(f"bumps VDD {sum(1 for b in bump_list if b[2] == 'VDD')}, VSS {sum(1 for b in bump_list if b[2] == 'VSS')}; "
           f"worst span VDD {spans['VDD']:.0f} um, VSS {spans['VSS']:.0f} um")
+    if density_ratio is not None:
+        print(f"grid for {power:.1f} mW (estimate), {density_ratio:.3f} times the reference density; "
+              f"M9 a bump pitch VDD {m9_total(widths, 'VDD'):.2f} um, VSS {m9_total(widths, 'VSS'):.2f} um")
 
 
 def lane_key(name):

@@ -45,6 +45,13 @@ source [file dirname [info script]]/pdn.tcl
 # after the grid so that no south pin lands on an M5 strap
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
+# A derivative keeps its reference block's pin order where the build gives it
+if {[info exists ::env(PIN_ORDER)]} {
+    source [file dirname [info script]]/pin_order.tcl
+    source $::env(PIN_ORDER)
+    foreach group $pin_order { order_pins {*}$group }
+}
+
 # Scan flops in place of the plain ones
 source [file dirname [info script]]/scan.tcl
 scan_swap $::env(UNSCANNED)

@@ -42,6 +42,13 @@ scan_stitch
 # Placement with the chains, timing driven
 global_placement -density 0.6 -skip_io -timing_driven -skip_initial_place
 
+# Spare cells, where the build places them with the layout
+set spares {}
+if {[info exists ::env(SPARE_PITCH)]} {
+    source [file dirname [info script]]/spares.tcl
+    set spares [spare_place $keepout]
+}
+
 # A buffer on every port that switches. scan_en and test_mode are constant
 # under the functional constraints, so buffer_ports passes them over.
 buffer_ports
@@ -62,6 +69,7 @@ connect_supplies $sram_instances
 # Legal placement, every cell on the grid
 detailed_placement
 check_placement -verbose
+if {[llength $spares]} { spare_report $spares $keepout $results/spares.txt }
 check_power_grid -net VDD
 check_power_grid -net VSS
 estimate_parasitics -placement
@@ -78,6 +86,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 # An unconstrained endpoint, an unclocked register or a loop stops the flow
 check_setup -verbose > $reports/check_setup.rpt
+if {[llength $spares]} { spare_filter_check $spares $reports/check_setup.rpt }
 if {[file size $reports/check_setup.rpt] > 0} {
     error "check_setup finds faults in the constraints; see $reports/check_setup.rpt"
 }

@@ -35,6 +35,23 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8
+
+# scan_en and test_mode are held by case analysis in every mode, and the
+# timer then gives the nets behind them no wire load and no slew, so the
+# repair above passes them over while sign-off's extraction reads their full
+# slew. Where the build asks for it, they are repaired once more with the
+# case analysis lifted, and the modes are then read again.
+if {[info exists ::env(REPAIR_CONSTANT_NETS)]} {
+    foreach mode {func shift mbist} {
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    set_mode func
+    estimate_parasitics -global_routing
+    repair_design
+    read_modes_propagated
+    estimate_parasitics -global_routing
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 check_placement -verbose

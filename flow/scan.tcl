@@ -191,7 +191,7 @@ proc scan_source {iterm} {
         set master [[$inst getMaster] getName]
         if {[regexp {^(BUF|HB)} $master]} {
             set iterm [$inst findITerm A]
-        } elseif {[regexp {^INV} $master]} {
+        } elseif {[regexp {^(CK)?INV} $master]} {
             set iterm [$inst findITerm A]
             incr inversions
         } else {
@@ -234,20 +234,30 @@ proc scan_record {record} {
         set extra 0
         if {$driver ne ""} {
             set master [[$driver getMaster] getName]
-            if {[regexp {^(BUF|HB|INV)} $master]} {
+            if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                 lassign [scan_source [$driver findITerm A]] last extra
-                if {[string match INV* $master]} { incr extra }
+                if {[regexp {^(CK)?INV} $master]} { incr extra }
                 if {[string match "scan_out_gate_*" $last]} {
+                    # The chain enters the AND on A, or on B where repair
+                    # has swapped its inputs; scan_en drives the other one
                     set gate [$block findInst $last]
-                    lassign [scan_source [$gate findITerm A]] last more
-                    incr extra $more
+                    set last ""
+                    foreach pin {A B} {
+                        lassign [scan_source [$gate findITerm $pin]] found more
+                        if {$found eq $source || $last eq ""} {
+                            set last $found
+                            set gate_extra $more
+                        }
+                    }
+                    incr extra $gate_extra
                 }
             } else {
                 set last [$driver getName]
             }
         }
         if {![llength $flops] || $last ne $source} {
-            error "scan: chain $index ends on '$last', not on its last flop"
+            set what [expr {[$block findInst $last] ne "NULL" ? " ([[[$block findInst $last] getMaster] getName])" : ""}]
+            error "scan: chain $index ends on '$last'$what, not on its last flop"
         }
         incr inversions $extra
         set clock [scan_clock_port [[lindex $flops 0] findITerm CLK]]

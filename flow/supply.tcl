@@ -5,6 +5,9 @@ proc connect_supplies {srams} {
     set vdd [$block findNet VDD]
     set vss [$block findNet VSS]
     foreach inst [$block getInsts] {
+        # A dont-touch cell (a spare) refuses any connect. Its supply pins
+        # were connected when it was made.
+        if {[$inst isDoNotTouch]} continue
         if {[string match CORE* [[$inst getMaster] getType]]} {
             foreach iterm [$inst getITerms] {
                 set type [[$iterm getMTerm] getSigType]
