@@ -136,7 +136,7 @@ $(FLOOR_DB): $(FLOOR_DIR)/inputs.md5
 	@cd flow && $(PYTHON) floorplan.py --netlist ../$(SYNTH_NETLIST) \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	    --tcl ../$(FLOOR_DIR)/plan.tcl --sources ../$(FLOOR_DIR)/power_sources.toml \
-	    --summary ../$(FLOOR_DIR)/plan.json
+	    --summary ../$(FLOOR_DIR)/plan.json $(FLOORPLAN_OPTIONS)
 	@NETLIST=$(SYNTH_NETLIST) PLAN_TCL=$(FLOOR_DIR)/plan.tcl UNSCANNED=$(SYNTH_DIR)/unscanned.txt \
 	    $(call pnr,$(FLOOR_DIR)/floorplan.log,flow/floorplan.tcl) \
 	    || { tail -20 $(FLOOR_DIR)/floorplan.log; exit 1; }
@@ -1220,7 +1220,8 @@ signoff-run: gds eco-gds eco2-gds views eco-frozen-check eco2-frozen-check
 
 # ----------------------------------------------------------------------------
 # Continuous integration: the function checks, the walker's queue bounds and
-# the lanes' counted steps, the flow through placement with its check and the
+# the lanes' counted steps, the lock, design and bench of pfv8 and its compile
+# beside release 1.3, the flow through placement with its check and the
 # lane-count trials, equivalence of the placed netlist with the RTL, and the
 # early sign-off of the placed design. The two branches are independent, so
 # make -j2 runs them side by side.
@@ -1229,6 +1230,7 @@ SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_DIR = $(BUILD)/ci
 CI_CHECKS = lock,design,bench,coverage,mutants
 CI_ECO_CHECKS = lock,design,bench
+CI_PFV8_CHECKS = lock,design,bench
 
 .PHONY: ci ci-function ci-layout equivalence early
 
@@ -1243,6 +1245,8 @@ ci-function: | $(BUILD)/.exists
 	$(MAKE) --no-print-directory walker-bounds
 	$(MAKE) --no-print-directory lane-steps
 	$(MAKE) --no-print-directory lane-reads
+	signoff run signoff/pfv8.toml --only $(CI_PFV8_CHECKS) --out $(CI_DIR)/pfv8 -j $(THREADS)
+	$(MAKE) --no-print-directory pfv8-together
 
 ci-layout: place sources-check lanes-check equivalence early
 
@@ -1253,3 +1257,6 @@ equivalence: $(PLACE_DB)
 
 early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP)_placed.def --out $(CI_DIR)/early -j $(THREADS)
+
+# The eight-lane derivative pfv8
+include flow/pfv8.mk tb/pfv8.mk
