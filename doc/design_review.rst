@@ -12,7 +12,9 @@ the same way from the plan alone (W1 to W5), and so was ECO 1, the
 checkerboard background of the memory test, from the specification and its
 ECO section alone (E1 to E13). ECO 2, the metal-only fix of row E8, was
 reviewed from the requirements, the interface specification and its ECO
-section alone (F1 to F8). Every row below was fixed in the specification or
+section alone (F1 to F8). The eight-lane derivative ``pfv8`` was reviewed
+from the requirements, the specification, the interface specification and
+the specification's section on the derivative (D1 to D5). Every row below was fixed in the specification or
 answered with a reason. Run names are the testbench runs listed in the specification
 (*Sailfish-PFV specification*, Verification).
 
@@ -473,6 +475,62 @@ answered with a reason. Run names are the testbench runs listed in the specifica
      - A violation is fixed by a higher layer or another group first, and
        listed only if neither serves.
      - the stage's antenna check and the sign-off's ``antenna`` check
+   * - D1
+     - At about 193 um of height the DFA row spans y = 110 to 194 um, and
+       VDD's worst span runs from its row at 125 um to the north edge,
+       inside that row, the heaviest load. The section said each rail's
+       worst point moves away from the row and sized VSS at 1.2 times VDD.
+       Scaled from release 1.3, VDD would drop about 23 mV (3.3%) against
+       16.8 mV.
+     - serious (power grid)
+     - The section now puts VDD's span over the DFA row. The floorplan
+       script scales each net's M9 width from release 1.3's measured VDD
+       drop by its span squared and the block's power density, 1.78 times
+       for VDD and 2.08 for VSS, with VSS's span at the south edge.
+     - the sign-off's power and drop check on ``pfv8`` in its first full
+       pass, each rail against 16.8 mV, with the worst point
+   * - D2
+     - Four DFA pairs at the six-lane spacing need 265.5 um, and only 244 um
+       lie west of the keep-out and its gap, so the east pair would land in
+       the keep-out.
+     - serious (floorplan)
+     - The pairs stand back to back, 1.08 um apart, each with its 16 um
+       channel inside it, and the row runs from x = 42.9 to 244.0 um. Lane logic stays in its own pair's
+       channel. The section gives the row.
+     - ``make pfv8-place`` with the placed check (keep-out, macros, pins)
+       and the floorplan picture of the first pass
+   * - D3
+     - The section gave both about 188 um and about 193 um of height, from
+       ``pfv``'s first synthesis at eight lanes, which has neither ECO.
+     - serious (derivation)
+     - The outline comes from ``pfv8``'s own first synthesis (73,997 cells,
+       13,158 um\ :sup:`2`): 274.32 x 194.40 um at 53.2%. Spans, row fit and
+       bump rows follow from that one outline, and it is derived again at
+       RTL freeze.
+     - ``make pfv8-floorplan`` (its plan summary) and ``make pfv8-targets``
+       at the freeze
+   * - D4
+     - In ``pfv8`` the status reads ``u_mbist.done_q``,
+       ``u_rst_core.port_q`` and ``u_rst_core.out_q`` through logic into the
+       ``tck`` capture. Without release 1.3's one-period bounds a slow reset
+       tree in the larger block could let a capture take done at 1 with fail
+       bits already cleared.
+     - serious (crossing)
+     - The bounds and their reason stand in release 1.3's ECO 2
+       constraints, which each of ``pfv8``'s modes sources, and the
+       crossing entry in its sign-off configuration. The section says so.
+     - the sign-off's ``crossings`` and timing checks on ``pfv8``, and the
+       ``reset_core`` run with the status sequence and its monitor
+   * - D5
+     - A chip that compiles release 1.3 and ``pfv8`` together gets the
+       shared units twice. Nothing gave ``pfv8``'s ring load time (2,345
+       frames, 234.5 us) or its hand-off.
+     - serious (integration)
+     - Shared units have one text and are compiled once, and every unit
+       that differs has its own name. The section gives the ring load. The
+       hand-off views and integration notes come with the release.
+     - ``make pfv8-together``, a compile of both blocks with the shared
+       units once; the hand-off at release (not yet run)
 
 The review of the walker change also asked nine questions where the plan's
 text could be built more than one way. All were answered from the RTL, with

@@ -1665,18 +1665,19 @@ What changes
        (128x64) banks, 12 in all, every one at full size
    * - outline
      - 246.24 x 177.12 um
-     - set at RTL freeze from 53% utilization, 1.4:1 on the 2.16 um grid.
-       The floorplan trial at eight lanes gave about 188 um of height
+     - 274.32 x 194.40 um from the first synthesis of ``pfv8`` at 53%
+       utilization, set again from the frozen source at RTL freeze
    * - DFA row
-     - three facing pairs
-     - four facing pairs, 4 x 49.4 = 197.6 um of the row
-   * - bump rows
-     - VDD at y = 25 and 125 um, VSS at 75 um
-     - the same, and a second VSS row at y = 175 um, since the outline is
-       taller than 183 um
+     - three facing pairs, 16 um between pairs
+     - four facing pairs back to back, 1.08 um apart, x = 42.9 to 244.0 um
+   * - bumps
+     - 15: VDD at y = 25 and 125 um, VSS at 75 um
+     - 20: the same rows, and a second VSS row at y = 175 um, since the
+       outline is taller than 183 um
    * - grid
      - VSS straps sized for a 102 um span against VDD's 52 um
-     - each rail sized for its own span at this outline (below)
+     - each rail sized for its own span and the block's power density
+       (below)
    * - power
      - 65.1 mW at the workload (release 1.3 record)
      - about 80 mW (estimate): 30 mW of SRAM and the logic scaled by the
@@ -1687,7 +1688,8 @@ What changes
        group mix and pitch
    * - scan
      - ECO 1's 11 registers off the chains
-     - every functional flop on a chain
+     - every functional flop on a chain, the 13 checkerboard registers
+       included
    * - IDCODE
      - 0x1504_6001 (part 0x5046)
      - 0x1504_8001 (part 0x5048), version 1
@@ -1723,14 +1725,16 @@ dispatch, merge, ring node, ring port, synchronizers and clock gate are
 shared from ``rtl/`` unchanged, because their text does not differ. A unit
 that a long-path fix changes later moves into ``rtl8/`` under its own name.
 
-We chose this over a define in ``rtl/``, which would change the text that
-the released synthesis reads and that the ECO patches apply to, and over a
-stack of patches, which a chip team can't read or take as source. Copying
-every unit would give the team eight identical units to track twice.
+A define in ``rtl/`` would change the text that the released synthesis
+reads and that the ECO patches apply to, and a stack of patches is no
+source that a chip team can read or take. Copying every unit would give the
+team eight identical units to track twice.
 
-The bench is ``tb/pfv8_tb.sv`` with the SRAM models in ``sim/macros8/``,
-started from the bench of release 1.3. The constraints are
-``constraints/pfv8_*.sdc``, the sign-off configuration
+The bench is ``tb/pfv8_tb.sv``, started from the bench of release 1.3, with
+release 1.3's SRAM models (the copy that ``make eco2-src`` patches) and the
+lane harnesses of ``tests/harness``, which the bench points at ``pfv8``'s
+lanes. The constraints ``constraints/pfv8_*.sdc`` source release 1.3's of
+each mode, ECO 2's crossing bounds included. The sign-off configuration is
 ``signoff/pfv8.toml`` with ``design_pfv8.json``, and the make targets
 ``pfv8-*`` build into ``build/pfv8``. None of these is read by the released
 builds, and any flow script that both read keeps its old behaviour unless a
@@ -1741,23 +1745,42 @@ for byte.
 Outline and grid
 ----------------
 
-The outline follows the same rule as ``pfv``'s, from the cells, taps and
-macros of the first synthesis of ``pfv8`` at 53%. The macros take 15,071
-um\ :sup:`2` at eight lanes (8 x 1,404.5 + 2 x 1,556.1 + 2 x 361.2). With
-the 68,715 cells that eight lanes gave in the first synthesis of ``pfv``,
-the core comes to about 270 x 193 um.
+The outline follows the same rule as ``pfv``'s. The first synthesis of
+``pfv8``, from ``rtl8/`` with both ECOs merged, has 73,997 cells of 13,158
+um\ :sup:`2`, and the flow adds 157 um\ :sup:`2` of taps and end cells. With
+the 15,070 um\ :sup:`2` of macros (8 x 1,404.5 + 2 x 1,556.1 + 2 x 361.2),
+the core at 53% is 53,557 um\ :sup:`2`, and the 1.4:1 outline on the 2.16 um
+grid nearest it is 274.32 x 194.40 um (53,328 um\ :sup:`2`, 1.41:1, 53.2%).
+The walker has grown by 4,258 cells since the first synthesis of ``pfv`` at
+eight lanes (68,715 cells), the same in both blocks, so the outline is
+larger than that count would give. It is derived again from the frozen
+source at RTL freeze.
 
-At that height the bump grid gives VDD two rows (y = 25 and 125 um) and VSS
+The four DFA pairs do not fit at ``pfv``'s spacing. Each pair is 49.4 um
+wide with its 16 um channel inside it, and at the six-lane spacing the row
+would need 265.5 um, more than the 244 um west of the keep-out and its 5 um
+gap. The pairs therefore stand back to back, 1.08 um apart, and the row
+runs from x = 42.9 to 244.0 um at y = 110.4 to 194.4 um. Each lane's step logic stays in its own pair's
+channel, so nothing but the row's wiring crosses between pairs, and the
+field buffer's rows reach the channels from below as before. The merge and
+the verdict pins stay east, below the keep-out.
+
+At this height the bump grid gives VDD two rows (y = 25 and 125 um) and VSS
 two (y = 75 and 175 um), as the design review's R10 case foresaw for an
-outline over 183 um tall. The worst span then becomes about 68 um for VDD,
-from its north row to the north edge, and 75 um for VSS, from its south row
-to the south edge, against 52 and 102 um at six lanes. The drop along a
-strip grows with the square of its span, so VSS needs about 1.2 times VDD's
-strap width, not four times. The heaviest load, the DFA row, now lies
-between the VDD row at 125 um and the VSS row at 175 um, so each rail's
-worst point moves away from it. The floorplan script derives the strap
-counts and widths from the spans, and the run record gives the drop per
-rail against the 2.4% limit.
+outline over 183 um tall. The columns stop at x = 225 um, since a column at
+275 um would need a width of 283 um. The worst span becomes 69.4 um for
+VDD, from its north row to the north edge, and 75 um for VSS, from its
+south row to the south edge, against 52 and 102 um at six lanes. VDD's span
+lies over the DFA row, the heaviest load, and VSS's under the walker.
+
+The grid is sized from the drop of release 1.3's, which the sign-off
+measured. The drop along a strip grows with the square of its span and with
+the power density, and falls with the strip's width. The floorplan script
+scales each net's M9 width from ``pfv``'s VDD (6 um a bump pitch at a 52
+um span, 1.91% drop) by (span / 52.12)\ :sup:`2` times the density ratio
+(80.1 mW estimated over 53,328 um\ :sup:`2`, 1.006 times ``pfv``'s), which is
+1.78 for VDD and 2.08 for VSS. The run record gives the drop of each rail
+and its worst point against the 2.4% limit.
 
 Spare cells and scan
 --------------------
@@ -1784,6 +1807,77 @@ stepping every cycle (``make pfv8-lane-steps`` counts 8.000 a cycle) and
 must give at least 239 Gb/s. The status sequence and its monitor, the bridge
 plants in every lane and the lane-pair plants carry over, with lanes 6 and
 7 added. Coverage and mutants are held to the same bars as ``pfv``.
+
+Beyond release 1.3's runs, ``pfv8``'s bench has these. The ``backpressure``
+run takes the case ``backpressure8``: random stalls over all eight lanes,
+then 176 records of 255 bytes on permutation rows beside every lane's DFA,
+in an order of 11 lanes that hands the record opening each field-buffer
+bank to another lane while the walker still writes that bank. The
+``reset_core`` run adds a fourth reset to its sequence: a pulse of 0.4 ns
+while a memory test holds a raised CONTROL write, which the ring side may
+not see, after which CONTROL must keep its reset value and the abandoned
+write must be counted. The ``workload`` run checks that lanes 6 and 7 are
+offered record bytes and that verdicts of the rule group that only they
+serve come back. ``make pfv8-lane-reads`` binds the lane-read checker into
+all eight lanes, and ``make pfv8-plants`` lists the planted SRAM faults of
+every run against their rules.
+
+**The 10-lane case.** The derivation in Field-buffer port load and lane
+step rate above predicts every
+lane stepping every cycle on 17- and 31-byte records at any lane count up
+to 10, and a stream rising from 51 to 60 Gb/s on packed 7-byte records from
+6 to 10 lanes. The ``records`` run measures both at the built lane count:
+
+.. list-table:: Packed records, ``records`` run (6 lanes: release 1.3's bench; 8 lanes: ``pfv8``'s first-pass sign-off)
+   :header-rows: 1
+
+   * - record
+     - lane steps a cycle, 6 lanes
+     - stream, 6 lanes (Gb/s)
+     - lane steps a cycle, 8 lanes
+     - stream, 8 lanes (Gb/s)
+   * - 7 bytes
+     - 4.912
+     - 38.32
+     - 5.838
+     - 34.10
+   * - 17 bytes
+     - 5.620
+     - 88.83
+     - 7.392
+     - 80.06
+   * - 31 bytes
+     - 5.275
+     - 239.93
+     - 7.084
+     - 239.93
+
+The eight-lane runs support the derivation for records of 31 bytes and
+more: the stream stays at its full 239.93 Gb/s and the lanes take every
+byte offered. They do not support it for short records. On 17-byte records
+the lanes step 94% of cycles at six lanes and 92% at eight, near the
+derivation's 100%, but the stream falls from 88.83 to 80.06 Gb/s. On 7-byte
+records the stream falls from 38.32 to 34.10 Gb/s where the derivation has
+it rise, since the field-buffer bank being filled takes the walker's writes
+and the lanes' reads on one port. ``mix199`` falls from 236.84 Gb/s at six
+lanes to 232.07 at eight. A probe of that run in a scratch copy, not kept,
+saw the walker wait for a free field-buffer bank behind the long records;
+the derivation has no term for that wait. A 10-lane
+derivative would therefore need runs of its own for short records and
+mixed traffic; its 239 Gb/s peak workload of 31-byte records rests on the
+derivation with the support of both lane counts.
+
+The MBIST status reads the engine's done and both stages of the core reset
+through logic, as in release 1.3. The one-period bounds on those paths and
+their crossing entry carry over into ``pfv8``'s constraints and sign-off
+configuration, and the ``reset_core`` run keeps the status sequence and its
+monitor.
+
+A chip that holds both blocks compiles the shared units once. Their text is
+the same in both, and every unit that differs has its own name. Loading one
+``pfv8`` over the ring takes 2,048 + 256 + 8 + 32 + 1 = 2,345 frames, 234.5
+us, against 182.3 us for ``pfv``. The hand-off views and integration notes
+of ``pfv8`` come with its release.
 
 ``pfv8`` is not released until its own sign-off passes with the outline in
 its limits. Long paths that eight lanes bring are fixed in the source before
