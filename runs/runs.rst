@@ -180,3 +180,13 @@ not measure it.
      - 0 router, 0 deck
      - 61,879 synthesized (73,988 placed, as 1.2), 13,714
      - release-1.3.rst
+   * - ``pfv8`` first full pass: layout and ``signoff run signoff/pfv8.toml --record``
+     - b4755bf (``rtl8/``, 8 lanes, 12 SRAMs)
+     - routed GDS, whole sign-off of ``pfv8``, SIGNOFF PASS (no outline goal in the lock yet)
+     - +139.9
+     - 0
+     - +8.5
+     - 0
+     - 0 router, 0 deck
+     - 73,997 by unit (74,078 flat), 13,158
+     - pfv8-first-pass.rst
