@@ -1644,7 +1644,8 @@ because six came nearest the estimated cell count. ``pfv8`` is the planned
 block, built as a derivative of its own for a chip that needs the planned
 lane count or more headroom on mixed traffic (``mix199`` reaches 236.84 Gb/s
 at six lanes). It is hardened, signed off and released separately from
-``pfv``, and its outline joins its limits at its RTL freeze.
+``pfv``. Its outline is derived from the source frozen at its RTL freeze,
+and joins its limits in a later job.
 
 What changes
 ------------
@@ -1680,7 +1681,8 @@ What changes
        (below)
    * - power
      - 65.1 mW at the workload (release 1.3 record)
-     - about 80 mW (estimate): 30 mW of SRAM and the logic scaled by the
+     - 78.26 mW at the workload (``runs/pfv8-first-pass.rst``), against
+       an estimate of 80 mW: 30 mW of SRAM and the logic scaled by the
        cell count
    * - spare cells
      - placed by ECO 1 on the routed 1.1 database
