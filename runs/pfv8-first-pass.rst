@@ -219,7 +219,10 @@ span) by each rail's span squared and the power density (the specification,
 Eight-lane derivative pfv8, Outline and grid): 1.78 times for VDD and 2.08
 times for VSS. Both rails came out within 0.05 points of the reference.
 
-Power at the workload: 78.26 mW on the ``workload`` run in ``func`` at TT, of which the 12 SRAMs take 61.90 mW as their Liberty views and the limits' figures give it, the clock 5.59 mW, the registers 9.09 mW and leakage 1.67 mW (the floorplan's estimate was 80.1 mW).
+Power at the workload: 78.26 mW on the ``workload`` run in ``func`` at TT,
+of which the 12 SRAMs take 61.90 mW as their Liberty views and the limits'
+figures give it, the clock 5.59 mW, the registers 9.09 mW and leakage 1.67
+mW (the floorplan's estimate was 80.1 mW).
 
 Failing checks
 --------------
