@@ -1,6 +1,8 @@
 """Shrink a layout picture of the flow for a run record: 900 pixels wide
 and 128 colours, so that the record's picture stays small in the
-repository. Usage: record_picture.py SOURCE.png RECORD.png"""
+repository. Pillow comes with matplotlib (requirements.txt), whose names
+``make signoff`` checks as module names. Usage: record_picture.py
+SOURCE.png RECORD.png"""
 import sys
 
 from PIL import Image
