@@ -96,19 +96,21 @@ module pfv8_tap (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift_q <= IR_CAPTURE;
-      ir_q       <= IR_IDCODE;
-    end else begin
-      if (state_q == CAPTURE_IR) begin
-        ir_shift_q <= IR_CAPTURE;
-      end else if (state_q == SHIFT_IR) begin
-        ir_shift_q <= {tdi, ir_shift_q[3:1]};
-      end
+    end else if (state_q == CAPTURE_IR) begin
+      ir_shift_q <= IR_CAPTURE;
+    end else if (state_q == SHIFT_IR) begin
+      ir_shift_q <= {tdi, ir_shift_q[3:1]};
+    end
+  end
 
-      if (state_q == RESET) begin
-        ir_q <= IR_IDCODE;
-      end else if (state_q == UPDATE_IR) begin
-        ir_q <= ir_shift_q;
-      end
+  // Update-IR and Test-Logic-Reset act on the falling edge, as IEEE 1149.1 asks
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ir_q <= IR_IDCODE;
+    end else if (state_q == RESET) begin
+      ir_q <= IR_IDCODE;
+    end else if (state_q == UPDATE_IR) begin
+      ir_q <= ir_shift_q;
     end
   end
 
@@ -157,8 +159,8 @@ module pfv8_tap (
     end
   end
 
-  // MBIST control register
-  always_ff @(posedge tck or negedge trst_n) begin
+  // MBIST control register, written on the falling edge in Update-DR
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ctrl_q <= 4'd0;
     end else if (state_q == RESET) begin
