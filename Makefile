@@ -48,6 +48,8 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* \
 
 # Modules whose flops stay out of the scan chains
 SCAN_SKIP_MODULES = pfv_tap pfv_sync pfv_rst_sync
+# Port that enables the gates in front of scan_out
+SCAN_OUT_ENABLE = scan_en
 
 include tools/tools.mk
 
@@ -72,7 +74,7 @@ GDS_DIR = $(BUILD)/gds
 VIEWS_DIR = $(BUILD)/handoff
 
 # Settings that the layout scripts read
-export PLATFORM_DIR THREADS TOP SDC_FUNC SDC_SHIFT SDC_MBIST TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
+export PLATFORM_DIR THREADS TOP SDC_FUNC SDC_SHIFT SDC_MBIST TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SCAN_OUT_ENABLE
 export SLOW_LIBS := $(SLOW_LIBS)
 export FAST_LIBS := $(FAST_LIBS)
 export TIMING_SLOW_LIBS := $(TIMING_SLOW_LIBS)
@@ -146,7 +148,7 @@ $(FLOOR_DB): $(FLOOR_DIR)/inputs.md5
 # Placement, with scan stitching and timing at the slow corner
 PLACE_INPUTS = $(FLOOR_DIR)/inputs.md5 $(SDC_SOURCES) tools/tools.mk \
     flow/place.tcl flow/scan.tcl flow/supply.tcl
-PLACE_SETTINGS = $(DONT_USE)
+PLACE_SETTINGS = $(DONT_USE) $(SCAN_OUT_ENABLE)
 PLACE_DB = $(PLACE_DIR)/$(TOP)_placed.odb
 
 place: $(PLACE_DB)
@@ -170,7 +172,7 @@ $(PLACE_DIR)/check.txt: $(PLACE_DB) flow/check_placed.py
 	@cd flow && $(PYTHON) check_placed.py --def ../$(PLACE_DIR)/$(TOP)_placed.def \
 	    --plan ../$(FLOOR_DIR)/plan.json --lef $(CHECK_LEFS) --flow place.tcl \
 	    --chains ../$(PLACE_DIR)/scan_chains.txt --unscanned ../$(SYNTH_DIR)/unscanned.txt \
-	    > ../$@.new; status=$$?; cat ../$@.new; \
+	    --scan-out-enable $(SCAN_OUT_ENABLE) > ../$@.new; status=$$?; cat ../$@.new; \
 	    if [ $$status -eq 0 ]; then mv ../$@.new ../$@; else exit $$status; fi
 
 place: $(PLACE_DIR)/check.txt
@@ -556,6 +558,129 @@ eco2-paths: $(ECO2_DB)
 	            printf "%-28s %12s %12s %12s %12s\n", name, $$(NF - 1), $$NF, as[FNR], ah[FNR] }' \
 	        $(ECO2_PATHS_DIR)/after_$${mode}_$$corner.txt $(ECO2_PATHS_DIR)/before_$${mode}_$$corner.txt; \
 	done; done
+
+# ECO 3 on the routed database of ECO 2: the short-reset port gate, the
+# ring's reset flag, the memory test's stop with enable low and the TAP's
+# falling-edge updates. Its patch goes on top of ECO 1's and ECO 2's in a copy
+# of its own, the copy is synthesized, and the difference from the routed
+# ECO 2 netlist becomes edits for the ECO stage, as in ECO 1. No spares are
+# placed, and the spare cells of ECO 1 stay as they are.
+ECO3 = $(TOP)_eco3
+ECO3_PREFIX = eco3
+ECO3_BUILD = $(BUILD)/eco3
+ECO3_SRC = $(ECO3_BUILD)/src
+ECO3_PATCH = eco/$(ECO3).patch
+ECO3_RTL := $(addprefix $(ECO3_SRC)/,$(RTL))
+ECO3_SYNTH_DIR = $(ECO3_BUILD)/synth
+ECO3_NETLIST = $(ECO3_SYNTH_DIR)/$(TOP).v
+ECO3_PATCH_DIR = $(ECO3_BUILD)/patch
+ECO3_EDITS = $(ECO3_PATCH_DIR)/edits.tcl
+ECO3_ROUTE_DIR = $(ECO3_BUILD)/route
+ECO3_DB = $(ECO3_ROUTE_DIR)/$(TOP)_routed.odb
+ECO3_DEF = $(ECO3_ROUTE_DIR)/$(TOP)_routed.def
+ECO3_GDS_DIR = $(ECO3_BUILD)/gds
+ECO3_GDS = $(ECO3_GDS_DIR)/$(TOP).gds
+ECO3_SDC_SOURCES = constraints/pfv_eco3_func.sdc constraints/pfv_eco3.sdc constraints/pfv_eco2.sdc $(SDC_SOURCES)
+ECO3_SDCS = $(foreach mode,func shift mbist,constraints/pfv_eco3_$(mode).sdc) constraints/pfv_eco3.sdc $(ECO2_SDCS)
+
+.PHONY: eco3-src eco3-synth eco3-route eco3-gds eco3
+eco3-src: $(ECO3_SRC)/.patched
+eco3-synth: $(ECO3_NETLIST)
+eco3-route: $(ECO3_DB)
+eco3-gds eco3: $(ECO3_GDS)
+
+$(ECO3_SRC)/inputs.md5: force | $(BUILD)/.exists
+	$(call stamp,$(ECO_PATCH) $(ECO2_PATCH) $(ECO3_PATCH) $(ECO_COPIED),)
+
+$(ECO3_SRC)/.patched: $(ECO3_SRC)/inputs.md5
+	@rm -rf $(ECO3_SRC)/rtl $(ECO3_SRC)/tb $(ECO3_SRC)/sim
+	@mkdir -p $(ECO3_SRC)
+	@tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO3_SRC)
+	@for patch in $(ECO_PATCH) $(ECO2_PATCH) $(ECO3_PATCH); do \
+	    patch -p1 -s -d $(ECO3_SRC) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+# Synthesis of the copy, on the ECO's own functional constraints
+$(ECO3_SYNTH_DIR)/inputs.md5: force $(ECO3_SRC)/.patched
+	$(call stamp,$(ECO3_SRC)/inputs.md5 $(ECO3_SDC_SOURCES) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS))
+
+$(ECO3_NETLIST): SYNTH_DIR = $(ECO3_SYNTH_DIR)
+$(ECO3_NETLIST): RTL = $(ECO3_RTL)
+$(ECO3_NETLIST): SDC_FUNC = constraints/pfv_eco3_func.sdc
+$(ECO3_NETLIST): $(ECO3_SYNTH_DIR)/inputs.md5
+	@echo "synthesis of the ECO 3 copy"
+	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_HIERARCHY=flat $(SYNTH_ENV) $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# Edits: what differs between the routed ECO 2 netlist and the copy's
+$(ECO3_PATCH_DIR)/inputs.md5: force $(ECO3_NETLIST) $(ECO2_DB)
+	$(call stamp,$(ECO3_NETLIST) $(ECO2_ROUTE_DIR)/inputs.md5 flow/eco_patch.py flow/eco_clocks.py flow/eco_unused.py flow/eco_scan_out.tcl,$(SLOW_LIBS) $(MACRO_LIBS) $(ECO3_PREFIX))
+
+# The start netlist without the unused spares of ECO 1, whose flops would
+# read as registers that the change removes
+ECO3_START_NETLIST = $(ECO3_PATCH_DIR)/start.v
+
+$(ECO3_EDITS): $(ECO3_PATCH_DIR)/inputs.md5
+	@echo "ECO 3 edits"
+	@$(PYTHON) flow/eco_unused.py --netlist $(ECO2_ROUTE_DIR)/$(TOP)_routed.v --pattern '$(ECO_PREFIX)_spare_*' \
+	    --out $(ECO3_START_NETLIST)
+	@$(PYTHON) flow/eco_patch.py --old $(ECO3_START_NETLIST) --new $(ECO3_NETLIST) \
+	    --liberty $(SLOW_LIBS) $(MACRO_LIBS) --prefix $(ECO3_PREFIX) \
+	    --tcl $@.new --summary $(ECO3_PATCH_DIR)/summary.json > $(ECO3_PATCH_DIR)/patch.log 2>&1; \
+	    status=$$?; cat $(ECO3_PATCH_DIR)/patch.log; [ $$status -eq 0 ] || { rm -f $@.new; exit 1; }
+	@$(PYTHON) flow/eco_clocks.py --old $(ECO3_START_NETLIST) --new $(ECO3_NETLIST) \
+	    --liberty $(SLOW_LIBS) $(MACRO_LIBS) --tcl $@.new --summary $(ECO3_PATCH_DIR)/clocks.json \
+	    > $(ECO3_PATCH_DIR)/clocks.log 2>&1; \
+	    status=$$?; cat $(ECO3_PATCH_DIR)/clocks.log; [ $$status -eq 0 ] || { rm -f $@.new; exit 1; }
+	@echo "source flow/eco_scan_out.tcl" >> $@.new
+	@mv $@.new $@
+
+# ECO stage on the routed ECO 2 database
+$(ECO3_ROUTE_DIR)/inputs.md5: force $(ECO3_EDITS)
+	$(call stamp,$(ECO3_PATCH_DIR)/inputs.md5 $(ECO3_EDITS) $(MODE_SDCS) $(ECO3_SDCS) tools/tools.mk \
+	    flow/eco.tcl flow/timing.tcl flow/supply.tcl flow/clock_report.tcl,)
+
+$(ECO3_DB): $(ECO3_ROUTE_DIR)/inputs.md5 $(MENDED_LIBS)
+	@echo "ECO 3 stage on $(ECO2_DB)"
+	@ECO_DIR=$(ECO3_ROUTE_DIR) ECO_START_DB=$(ECO2_DB) ECO_PATCH=$(ECO3_EDITS) ECO_PREFIX=$(ECO3_PREFIX) \
+	    ECO_SPARE_COLUMNS=0 ECO_SPARE_ROWS=0 ECO_SPARE_MASTERS= ECO_READ_MODES_AGAIN=1 \
+	    SDC_FUNC=constraints/pfv_eco3_func.sdc SDC_SHIFT=constraints/pfv_eco3_shift.sdc SDC_MBIST=constraints/pfv_eco3_mbist.sdc \
+	    $(call pnr,$(ECO3_ROUTE_DIR)/eco.log,flow/eco.tcl) || { tail -20 $(ECO3_ROUTE_DIR)/eco.log; exit 1; }
+	@PICTURE_DEF=$(ECO3_DEF) PICTURE_PNG=$(ECO3_ROUTE_DIR)/$(TOP)_routed.png \
+	    $(call picture,$(ECO3_ROUTE_DIR)/picture.log,flow/picture.tcl)
+	@$(PYTHON) scripts/eco_picture.py --def $(ECO3_DEF) --lef $(MACRO_LEFS) --cells $(ECO3_ROUTE_DIR)/eco_cells.txt \
+	    --title "$(ECO3): cells of the ECO on the routed 1.3 layout" --out $(ECO3_ROUTE_DIR)/$(TOP)_eco3.png
+	@cat $(ECO3_ROUTE_DIR)/reports/summary.txt
+
+$(ECO3_GDS_DIR)/inputs.md5: force $(ECO3_DB)
+	$(call stamp,$(ECO3_ROUTE_DIR)/inputs.md5 flow/stream.py,$(CELL_GDS) $(LAYOUT_TECH))
+
+$(ECO3_GDS): $(ECO3_GDS_DIR)/inputs.md5
+	@echo "GDS of ECO 3"
+	@$(STREAM_PYTHON) flow/stream.py --def $(ECO3_DEF) --top $(TOP) --tech $(LAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	    --black-box $(MACROS) --out $@.new > $(ECO3_GDS_DIR)/stream.log 2>&1 \
+	    || { tail -20 $(ECO3_GDS_DIR)/stream.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(ECO3_GDS_DIR)/stream.log
+
+# The configuration's [frozen] table names the cells that the patch removes,
+# the registers it adds and those whose clock edge it changes.
+# signoff/pfv_eco3.frozen.toml is that list, committed.
+ECO3_FROZEN = signoff/$(ECO3).frozen.toml
+eco3_frozen = $(PYTHON) scripts/eco_frozen.py --summary $(ECO3_PATCH_DIR)/summary.json \
+    --clocks $(ECO3_PATCH_DIR)/clocks.json --start $(ECO2_DEF) --name $(ECO3) --release 1.3 --out $(1)
+
+.PHONY: eco3-frozen-check eco3-frozen-update
+eco3-frozen-check: $(ECO3_EDITS)
+	@$(call eco3_frozen,$(ECO3_PATCH_DIR)/frozen.compare)
+	@cmp -s $(ECO3_FROZEN) $(ECO3_PATCH_DIR)/frozen.compare \
+	    || { echo "$(ECO3_FROZEN) differs from the ECO's patch; run make eco3-frozen-update"; exit 1; }
+	@echo "$(ECO3_FROZEN) matches the ECO's patch"
+
+eco3-frozen-update: $(ECO3_EDITS)
+	@$(call eco3_frozen,$(ECO3_FROZEN))
 
 # Hand-off views: abstract, netlists, SPEF at each corner, and each mode's
 # self-contained SDC and Liberty model at each corner, the power intent and
@@ -1245,6 +1370,7 @@ ci-function: | $(BUILD)/.exists
 	$(MAKE) --no-print-directory walker-bounds
 	$(MAKE) --no-print-directory lane-steps
 	$(MAKE) --no-print-directory lane-reads
+	$(MAKE) --no-print-directory eco3-src
 	signoff run signoff/pfv8.toml --only $(CI_PFV8_CHECKS) --out $(CI_DIR)/pfv8 -j $(THREADS)
 	$(MAKE) --no-print-directory pfv8-together
 

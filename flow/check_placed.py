@@ -498,7 +498,7 @@ def read_chains(path):
     return chains
 
 
-def check_scan(report, design, pins, chains_path, skip_path):
+def check_scan(report, design, pins, chains_path, skip_path, scan_out_enable):
     chains = read_chains(chains_path)
     with open(skip_path) as text:
         skipped = [line.split()[0] for line in text if line.strip()]
@@ -581,13 +581,13 @@ def check_scan(report, design, pins, chains_path, skip_path):
                 master = comps[driver[0]][0]
                 chain_pin = "A"
                 if master.startswith("AND2") and driver[0].startswith("scan_out_gate_"):
-                    # scan_en on B and the chain on A, or the two swapped by repair
-                    if trace(driver[0], "B")[:2] == ("PIN", "scan_en"):
+                    # the enable on B and the chain on A, or the two swapped by repair
+                    if trace(driver[0], "B")[:2] == ("PIN", scan_out_enable):
                         chain_pin = "A"
-                    elif trace(driver[0], "A")[:2] == ("PIN", "scan_en"):
+                    elif trace(driver[0], "A")[:2] == ("PIN", scan_out_enable):
                         chain_pin = "B"
                     else:
-                        faults.append(f"scan_out[{index}] gate {driver[0]} not enabled by scan_en")
+                        faults.append(f"scan_out[{index}] gate {driver[0]} not enabled by {scan_out_enable}")
                     gated = True
                 elif not master.startswith(("BUF", "INV", "CKINV", "HB")):
                     break
@@ -595,7 +595,7 @@ def check_scan(report, design, pins, chains_path, skip_path):
                 driver = drivers.get(net_of.get((driver[0], chain_pin)))
                 hops += 1
             if not gated:
-                faults.append(f"scan_out[{index}] is not gated by scan_en")
+                faults.append(f"scan_out[{index}] is not gated by {scan_out_enable}")
             if driver != previous:
                 faults.append(f"scan_out[{index}] driven by {driver}, wants {previous}")
             inversions += inverted
@@ -623,6 +623,7 @@ def main():
     parser.add_argument("--flow", required=True, help="placement script, for its routing layers")
     parser.add_argument("--chains", help="chain record of the scan step; placed designs only")
     parser.add_argument("--unscanned", help="instances that scan leaves out")
+    parser.add_argument("--scan-out-enable", default="scan_en", help="port that enables the scan-out gates")
     args = parser.parse_args()
 
     report = Report()
@@ -646,7 +647,7 @@ def main():
         if placed:
             if not args.unscanned:
                 raise CannotRun("--chains needs --unscanned")
-            check_scan(report, design, pins, args.chains, args.unscanned)
+            check_scan(report, design, pins, args.chains, args.unscanned, args.scan_out_enable)
     except (CannotRun, OSError, KeyError, ValueError, IndexError) as error:
         report.print()
         print(f"CANNOT RUN  {type(error).__name__}: {error}")

@@ -90,6 +90,7 @@ proc eco_remove {inst} {
     set i [find_inst $inst]
     if {$i eq "NULL"} { error "no instance $inst" }
     lappend ::removed_cells $inst
+    $i setDoNotTouch 0
     odb::dbInst_destroy $i
 }
 proc eco_remove_net {net} {
@@ -191,6 +192,7 @@ proc spare_groups {} {
     set y_max [expr {[$::core yMax] / double($::dbu)}]
     set columns $::env(ECO_SPARE_COLUMNS)
     set rows $::env(ECO_SPARE_ROWS)
+    if {!$columns || !$rows} { return {} }
     set step_x [expr {($x_max - $x_min) / $columns}]
     set step_y [expr {($y_max - $y_min) / $rows}]
     for {set row 0} {$row < $rows} {incr row} {
@@ -301,6 +303,12 @@ foreach entry $new_clocks {
     if {$best eq ""} { error "no register clocked from $source near $name" }
     [$inst findITerm $pin] connect $best
     puts "clock of $name from [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+}
+
+# The constraints name new registers too, so a build that asks for it reads
+# the modes again once the patch has made them
+if {[info exists ::env(ECO_READ_MODES_AGAIN)]} {
+    read_modes_propagated
 }
 
 # Repair of the new logic only: start cells and their untouched nets are

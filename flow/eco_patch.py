@@ -663,8 +663,15 @@ def main():
             continue
         changed.append(key)
         if not name:
-            raise SystemExit("eco_patch: output port %s changes, which this patch does not handle" % pin)
-        if patch.rewire_in_place(net, new_net):
+            # An output port changes at the input of its port buffer
+            driver = old.driver.get(net)
+            if not driver or not driver[0] or not is_buffer(old.instances[driver[0]][0]) or any(load for load, _ in old.loads.get(net, [])):
+                raise SystemExit("eco_patch: output port %s changes and has no port buffer of its own" % pin)
+            name = driver[0]
+            master, pins = old.instances[name]
+            pin = old.library[master]["inputs"][0]
+            net = pins[pin]
+        elif patch.rewire_in_place(net, new_net):
             continue
         source = patch.resolve(new_net)
         patch.connect.append((name, pin, source))

@@ -127,7 +127,9 @@ proc scan_stitch {} {
         lappend chains [lrange $by_x $first $last]
     }
     lappend chains $ring
-    set scan_en [[$block findBTerm scan_en] getNet]
+    set enable_port scan_en
+    if {[info exists ::env(SCAN_OUT_ENABLE)]} { set enable_port $::env(SCAN_OUT_ENABLE) }
+    set out_enable [[$block findBTerm $enable_port] getNet]
 
     set index 0
     foreach flops $chains {
@@ -151,14 +153,16 @@ proc scan_stitch {} {
         set tie_net [$input getNet]
         $input disconnect
 
-        # An AND with scan_en holds scan_out low in functional mode, as the RTL
-        # ties it, so the port never shows an unreset flop or toggles in use.
+        # An AND holds scan_out low in functional mode, as the RTL ties it, so
+        # the port never shows an unreset flop or toggles in use. Its enable is
+        # scan_en unless the build names test_mode, whose constant value leaves
+        # the shift path from scan_en to scan_out out of the port budgets.
         set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$index"]
         $gate setLocation {*}[$buffer getLocation]
         $gate setPlacementStatus PLACED
         set gated [odb::dbNet_create $block "scan_out_gated_$index"]
         [$gate findITerm A] connect $net
-        [$gate findITerm B] connect $scan_en
+        [$gate findITerm B] connect $out_enable
         [$gate findITerm Y] connect $gated
         $input connect $gated
         if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
@@ -239,7 +243,7 @@ proc scan_record {record} {
                 if {[regexp {^(CK)?INV} $master]} { incr extra }
                 if {[string match "scan_out_gate_*" $last]} {
                     # The chain enters the AND on A, or on B where repair
-                    # has swapped its inputs; scan_en drives the other one
+                    # has swapped its inputs; the enable drives the other one
                     set gate [$block findInst $last]
                     set last ""
                     foreach pin {A B} {

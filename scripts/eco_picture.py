@@ -36,7 +36,7 @@ def main():
             added.add(fields[1])
         elif fields and fields[0] == "spare":
             spares.add(fields[1])
-    if not added or not spares:
+    if not added and not spares:
         raise SystemExit("eco_picture: no added or spare cells in " + arguments.cells)
 
     text = open(arguments.def_path).read()
