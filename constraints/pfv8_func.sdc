@@ -1,5 +1,5 @@
-# pfv8 functional mode: release 1.3's constraints of the func mode, with
-# ECO 2's crossing bounds. pfv8 has the same ports, clocks, port budgets and
-# exceptions as release 1.3, and every lane, bank and wrapper pattern in them
+# pfv8 functional mode: release 1.4's constraints of the func mode, with
+# the crossing bounds of ECO 2 and ECO 3. pfv8 has the same ports, clocks, port budgets and
+# exceptions as release 1.4, and every lane, bank and wrapper pattern in them
 # matches all eight lanes and all 12 SRAMs.
-source [file join [file dirname [info script]] pfv_eco2_func.sdc]
+source [file join [file dirname [info script]] pfv_eco3_func.sdc]

@@ -6,15 +6,19 @@
 PFV8_BUILD = build/pfv8
 PFV8_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design_pfv8.json"))["files"]))')
 PFV8_TOP_LANES = $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl8/pfv8.sv)
-# pfv8's modes take release 1.3's constraints, which they source
-PFV8_SDC_SOURCES = constraints/pfv8_func.sdc $(ECO2_SDCS) \
+# pfv8's modes take release 1.4's constraints, which they source
+PFV8_SDC_SOURCES = constraints/pfv8_func.sdc $(ECO3_SDCS) \
     $(foreach mode,func shift mbist common,constraints/pfv_$(mode).sdc)
 PFV8_MAKE = $(MAKE) --no-print-directory TOP=pfv8 BUILD=$(PFV8_BUILD) RTL="$(PFV8_RTL)" LANES=$(PFV8_TOP_LANES) \
     SDC_FUNC=constraints/pfv8_func.sdc SDC_SHIFT=constraints/pfv8_shift.sdc SDC_MBIST=constraints/pfv8_mbist.sdc \
-    SDC_SOURCES="$(PFV8_SDC_SOURCES)" SCAN_SKIP_MODULES="pfv8_tap pfv_sync pfv_rst_sync" THREADS=$(THREADS)
+    SDC_SOURCES="$(PFV8_SDC_SOURCES)" SCAN_SKIP_MODULES="pfv8_tap pfv_sync pfv_rst_sync" SCAN_OUT_ENABLE=test_mode THREADS=$(THREADS)
 
 .PHONY: pfv8-synth pfv8-floorplan pfv8-place pfv8-cts pfv8-route pfv8-gds \
     pfv8-sources-check pfv8-sources-update pfv8-targets pfv8-ci-layout
+
+# The units that pfv8 shares with pfv are those of ECO 3's copy
+pfv8-synth pfv8-floorplan pfv8-place pfv8-cts pfv8-route pfv8-gds pfv8-sources-check pfv8-sources-update \
+    pfv8-targets pfv8-ci-layout: $(ECO3_SRC)/.patched
 
 pfv8-synth:
 	@$(PFV8_MAKE) synth

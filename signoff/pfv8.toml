@@ -21,34 +21,34 @@ sdc = ["constraints/pfv8_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/pfv8_mbist.sdc"]
 
-# SRAMs, with release 1.3's behavioural models (the copy that make eco2-src patches)
+# SRAMs, with release 1.4's behavioural models (the copy that make eco3-src patches)
 [[macro]]
 name = "fakeram_256x128"
-model = ["build/eco2/src/sim/macros/fakeram_256x128.sv"]
+model = ["build/eco3/src/sim/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["build/eco2/src/sim/macros/fakeram7_64x256.sv"]
+model = ["build/eco3/src/sim/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["build/eco2/src/sim/macros/fakeram7_128x64.sv"]
+model = ["build/eco3/src/sim/macros/fakeram7_128x64.sv"]
 
 # Clock-domain crossings
 [[crossing]]
 scheme = "other"
-from = ["u_mbist.done_q", "u_rst_core.port_q", "u_rst_core.out_q"]
+from = ["u_mbist.done_q", "u_rst_core.gate_q", "u_rst_core.out_q"]
 to = ["u_tap.dr_q"]
-reason = "bit 0 of MBIST_STATUS is the synchronized done ANDed with the engine's done and both stages of the core reset, each path bounded to one core period. The port gate falls as rst_n asserts and the internal reset on the second clk edge, both before the engine clears done and the fail bits on the third, and done falls at a start at least two tck edges before the next capture. Listed here first, as the earlier entries take the synchronizers of done and of the port gate. The bench run status_reset and its monitor check every capture"
+reason = "bit 0 of MBIST_STATUS is the synchronized done ANDed with the engine's done, the port gate and the internal reset, each path bounded to one core period. The port gate falls as rst_n asserts and the internal reset on the second clk edge, both before the engine clears done and the fail bits on the third, and done falls at a start at least two tck edges before the next capture. Listed here first, as the earlier entries take the synchronizers of done and of the port gate. The bench run status_reset and its monitor check every capture"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.req", "u_ring.u_port.ack", "u_ring.u_port.armed"]
-reason = "four-phase handshake between the ring and the core, each flag through a two-flop synchronizer"
+from = ["u_ring.req", "u_ring.u_port.ack", "u_ring.u_port.armed", "u_ring.u_port.reset_flag", "u_ring.reset_answer"]
+reason = "four-phase handshakes between the ring and the core, the request's and that of the core's reset flag, each flag through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rst_core.port_q", "u_rst_ring.port_q"]
+from = ["u_rst_core.gate_q", "u_rst_ring.gate_q"]
 reason = "each domain's reset state is synchronized into the other, so a cut handshake is abandoned on both sides"
 
 [[crossing]]

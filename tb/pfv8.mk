@@ -6,7 +6,7 @@ PFV8_DESIGN = design_pfv8.json
 PFV8_LANES = 8
 PFV8_BENCH_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PFV8_DESIGN)"))["files"]))')
 PFV8_BENCH_TB = tb/pfv8_tb.sv
-PFV8_MODELS = $(foreach m,$(MACROS),$(ECO2_SRC)/sim/macros/$(m).sv)
+PFV8_MODELS = $(foreach m,$(MACROS),$(ECO3_SRC)/sim/macros/$(m).sv)
 PFV8_SIM_DIR = $(BUILD)/pfv8/sim
 
 # $(call pfv8_files,FILE LIST,HARNESS): the RTL, cell and SRAM models, the bench and a harness
@@ -29,7 +29,7 @@ endef
 PFV8_STEPS_DIR = $(PFV8_SIM_DIR)/lane_steps
 PFV8_STEPS_LOG = $(PFV8_STEPS_DIR)/workload.log
 
-pfv8-lane-steps: $(ECO2_SRC)/.patched | $(BUILD)/.exists
+pfv8-lane-steps: $(ECO3_SRC)/.patched | $(BUILD)/.exists
 	$(call pfv8_files,$(PFV8_STEPS_DIR)/files.f,tests/harness/pfv_lane_steps.sv)
 	@$(call sim,$(PFV8_STEPS_LOG),$(PFV8_STEPS_DIR)/files.f,pfv8_tb,+test=workload); result=$$?; \
 	grep -h -e '^FIGURE stream_gbps ' -e '^FIGURE lane_' $(PFV8_STEPS_LOG); \
@@ -43,7 +43,7 @@ pfv8-lane-steps: $(ECO2_SRC)/.patched | $(BUILD)/.exists
 # records need, which only a checker inside each lane can see
 PFV8_READS_DIR = $(PFV8_SIM_DIR)/lane_reads
 
-pfv8-lane-reads: $(ECO2_SRC)/.patched | $(BUILD)/.exists
+pfv8-lane-reads: $(ECO3_SRC)/.patched | $(BUILD)/.exists
 	$(call pfv8_files,$(PFV8_READS_DIR)/files.f,tests/harness/pfv_lane_reads.sv)
 	$(call pfv8_runs,$(PFV8_READS_DIR)/runs.txt)
 	@status=0; while read -r run; do \
@@ -63,7 +63,7 @@ pfv8-lane-reads: $(ECO2_SRC)/.patched | $(BUILD)/.exists
 # walker is shared with pfv, and so is its harness.
 PFV8_BOUNDS_DIR = $(PFV8_SIM_DIR)/walker_bounds
 
-pfv8-walker-bounds: $(ECO2_SRC)/.patched | $(BUILD)/.exists
+pfv8-walker-bounds: $(ECO3_SRC)/.patched | $(BUILD)/.exists
 	$(call pfv8_files,$(PFV8_BOUNDS_DIR)/files.f,tests/harness/pfv_walker_bounds.sv)
 	$(call pfv8_runs,$(PFV8_BOUNDS_DIR)/runs.txt)
 	@status=0; while read -r run; do \
@@ -81,25 +81,27 @@ pfv8-walker-bounds: $(ECO2_SRC)/.patched | $(BUILD)/.exists
 pfv8-plants:
 	@$(PYTHON) tb/pfv8_plants.py $(PFV8_DESIGN)
 
-# Release 1.3 and pfv8 compiled together, as a chip that holds both would:
-# every unit that pfv8 shares must be release 1.3's text of it, byte for
-# byte, and the two file lists with each shared unit once must elaborate
-# both tops with no module missing or defined twice (the SystemVerilog
-# front end flattens each top, so the listing names only the two tops).
+# Release 1.4 (ECO 3) and pfv8 compiled together, as a chip that holds both
+# would: every unit that pfv8 shares must come from the copy that ECO 3's
+# patch makes, which is release 1.4's text of it, and the two file lists with
+# each shared unit once must elaborate both tops with no module missing or
+# defined twice (the SystemVerilog front end flattens each top, so the
+# listing names only the two tops).
 PFV8_TOGETHER_DIR = $(BUILD)/pfv8/together
-PFV8_SHARED = $(filter rtl/%,$(PFV8_BENCH_RTL))
-PFV8_OWN = $(filter-out rtl/%,$(PFV8_BENCH_RTL))
+PFV8_SHARED = $(filter $(ECO3_SRC)/rtl/%,$(PFV8_BENCH_RTL))
+PFV8_OWN = $(filter rtl8/%,$(PFV8_BENCH_RTL))
 
 .PHONY: pfv8-together
-pfv8-together: $(ECO2_SRC)/.patched
+pfv8-together: $(ECO3_SRC)/.patched
 	@mkdir -p $(PFV8_TOGETHER_DIR)
 	@test -n "$(PFV8_SHARED)" -a -n "$(PFV8_OWN)" || { echo "pfv8-together: no file list"; exit 1; }
-	@status=0; for file in $(PFV8_SHARED); do \
-	    test -f $(ECO2_SRC)/$$file || { echo "pfv8-together: release 1.3 has no $$file"; status=1; continue; }; \
-	    cmp -s $$file $(ECO2_SRC)/$$file || { echo "pfv8-together: $$file is not release 1.3's text"; status=1; }; \
+	@status=0; for file in $(filter-out $(PFV8_SHARED) $(PFV8_OWN),$(PFV8_BENCH_RTL)); do \
+	    echo "pfv8-together: $$file is neither pfv8's own nor release 1.4's"; status=1; \
+	done; for file in $(PFV8_SHARED); do \
+	    test -f $$file || { echo "pfv8-together: release 1.4 has no $$file"; status=1; }; \
 	done; exit $$status
-	@yosys -q -l $(PFV8_TOGETHER_DIR)/compile.log -p '$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),read_liberty -lib $(lib); ) read_slang --top pfv --top pfv8 $(ECO2_RTL) $(PFV8_OWN); tee -o $(PFV8_TOGETHER_DIR)/tops.txt ls' \
+	@yosys -q -l $(PFV8_TOGETHER_DIR)/compile.log -p '$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),read_liberty -lib $(lib); ) read_slang --top pfv --top pfv8 $(ECO3_RTL) $(PFV8_OWN); tee -o $(PFV8_TOGETHER_DIR)/tops.txt ls' \
 	    > /dev/null 2>&1 || { grep -m5 -i error $(PFV8_TOGETHER_DIR)/compile.log; echo "pfv8-together: FAIL"; exit 1; }
 	@grep -qw pfv $(PFV8_TOGETHER_DIR)/tops.txt && grep -qw pfv8 $(PFV8_TOGETHER_DIR)/tops.txt \
 	    || { echo "pfv8-together: a top is missing from the compile"; exit 1; }
-	@echo "pfv8-together: pfv (release 1.3) and pfv8 elaborate together; $(words $(PFV8_SHARED)) shared units, each release 1.3's text, compiled once"
+	@echo "pfv8-together: pfv (release 1.4) and pfv8 elaborate together; $(words $(PFV8_SHARED)) shared units, each release 1.4's text, compiled once"
