@@ -369,9 +369,10 @@ Resets
 
 Each domain has its own active-low reset pin, and a reset of one domain
 leaves the other two running. A port in reset allows no transfer from the
-moment its pin falls, even with its clock stopped. The core and ring resets
-are released through synchronizers inside the block, and the TAP's reset
-clears its flops directly.
+moment its pin falls, even with its clock stopped, until the fourth edge of
+its clock after the pin rises. The core and ring resets are released through
+synchronizers inside the block, and the TAP's reset clears its flops
+directly.
 
 .. list-table:: Resets of one domain alone
    :header-rows: 1
@@ -559,8 +560,9 @@ chain.
      - MBIST_CTRL
      - 4
      - bit 0 start, bit 1 DFA group, bit 2 field-buffer group, bit 3 table
-       group. Capture returns the register and Update-DR writes it. Cleared
-       by a TAP reset.
+       group. Capture returns the register, and Update-DR writes it on the
+       falling edge of ``tck``. It clears whenever the TAP enters
+       Test-Logic-Reset, by ``trst_n`` or by TMS.
    * - 0b1001
      - MBIST_STATUS
      - 16
@@ -675,40 +677,8 @@ can read done at 1 with the fail bits already cleared for up to two ``tck``
 edges after a core reset or a start, so a tester on those releases should
 wait three ``tck`` cycles after either before it reads the status.
 
-.. list-table:: MBIST run time, derived from the sequencer of ``pfv_mbist``
-   :header-rows: 1
-   :widths: 46 18 36
-
-   * - part
-     - words
-     - ``clk`` cycles
-   * - DFA SRAMs, all lanes together
-     - 256
-     - 5,137
-   * - field-buffer banks
-     - 64
-     - 1,297
-   * - table banks
-     - 128
-     - 2,577
-   * - fixed steps of a run
-     -
-     - 12
-   * - all three groups
-     - 448
-     - 9,023 (9.62 us)
-
-March C- takes 10 operations a word, and the engine issues one a cycle. Each
-group adds one cycle to select it and, after each of its two passes, eight
-to drain the last compare into its fail flag, so a group of N words takes
-20N + 17 cycles (10N + 9 in release 1.1). The fixed steps
-are eight cycles for the units to settle after the hold, one to find the
-block quiet, one to clear ``CONTROL.enable``, one final select and one to set
-done. The count runs from the cycle in which the engine sees the
-synchronized start to the cycle that sets done, with the stream already
-quiet. The start crosses a two-flop synchronizer first, and done reaches the
-TAP through another on ``tck`` (two to three cycles each). How long the
-block takes to become quiet depends on the open packet and on ``vd_ready``.
+The cycles that each group and a whole run take are given in *Sailfish-PFV
+interface*, Memory BIST.
 
 Spare cells
 -----------

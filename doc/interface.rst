@@ -222,19 +222,26 @@ A beat is transferred at a rising edge of ``clk`` where ``fs_valid`` and
 depend on any input in the same cycle. Once the sender raises ``fs_valid`` it
 holds the beat unchanged until it is taken. The block may hold ``fs_ready``
 low for any number of cycles. In steady state it takes one beat a cycle as
-long as each beat holds at most one record start and no lane is named by
-kept records in consecutive beats. A lane takes one reservation every other
-cycle, so a run of beats that each start a kept record for the same lane is
-taken at one beat every other cycle once the walker's release queue is full.
-A beat with k record starts costs k cycles when they are not kept. Kept
-starts in one beat share its ``fs_type`` and so name the same lanes, and a
-beat with k of them costs 2k - 1 cycles, or 2k when the next beat names one of
-the same lanes, as long as no lane falls behind (two kept starts a beat are
-taken at one beat every three cycles). ``fs_ready`` is low in these cases:
+long as each beat holds at most one record start, no lane is named by kept
+records in consecutive beats, no lane falls behind and the field buffer's port
+keeps up. A kept record costs the port of the bank being filled a row write
+and a lane read for each row it touches (*Sailfish-PFV specification*,
+Field-buffer port load and lane step rate), so short kept records run slower.
+Beats that each start a short kept record for one lane (one that ends in the
+same beat) are taken at one beat every other cycle or faster, as long as no
+lane falls behind. A lane takes one reservation every other cycle, so a run of
+beats that each start a kept record for the same lane is taken at one beat
+every other cycle once the walker's release queue is full. A beat with k
+record starts costs k cycles when they are not kept. Kept starts in one beat
+share its ``fs_type`` and so name the same lanes, and a beat with k of them
+costs 2k - 1 cycles, or 2k when the next beat names one of the same lanes, as
+long as no lane falls behind (two kept starts a beat are taken at one beat
+every three cycles). ``fs_ready`` is low in these cases:
 
 * while ``rst_n`` is low, from the moment it falls, and after the reset
   until ``CONTROL.enable`` is set
-* while ``CONTROL.enable`` is 0
+* while ``CONTROL.enable`` is 0, except while an MBIST start lets an open
+  packet finish (last case below)
 * for a few cycles while a ring write to the rule-group table waits for the
   lookups in flight
 * while the walker waits at a record start for a free field-buffer bank, at
@@ -247,6 +254,9 @@ taken at one beat every three cycles). ``fs_ready`` is low in these cases:
 * from an MBIST start until the ring sets ``CONTROL.enable`` after the run,
   except that it rises every other cycle at most while an open packet is
   being finished (see `Memory BIST`_)
+
+With ``CONTROL.enable`` set, the walker idle and none of these cases,
+``fs_ready`` is high within one cycle.
 
 A verdict is transferred at a rising edge of ``clk`` where ``vd_valid`` and
 ``vd_ready`` are both high. ``vd_ready`` selects what the verdict port
@@ -373,13 +383,15 @@ class 6 to 't'. The stream then carries these beats.
      - 0x0043
      - 03 77 77 77 (``fs_bytes`` = 4)
 
-Beat 1 holds two record starts and is taken in two cycles. Its first record,
-"Host", is folded to "host" and steps 1, 2, 3, 4, 192, so lane 0 reports
-group 5. The second, "HOSTS", reaches 192 after "host" and falls to 0 on the
-last "s", so it reports nothing. Beat 2 has a record with L = 6 that the
-packet's end cuts after four bytes. The cut record "host" still ends in state
-192 and reports group 5. Beat 3 comes while no packet is open and is dropped.
-Beat 4's record has DNS type 1, which is not covered, so it is dropped.
+Beat 1 holds two record starts, which the walker handles one a cycle. From an
+idle walker the four beats are taken on consecutive cycles. The first record
+of beat 1, "Host", is folded to "host" and steps 1, 2, 3, 4, 192, so lane 0
+reports group 5. The second, "HOSTS", reaches 192 after "host" and falls to 0
+on the last "s", so it reports nothing. Beat 2 has a record with L = 6 that
+the packet's end cuts after four bytes. The cut record "host" still ends in
+state 192 and reports group 5. Beat 3 comes while no packet is open and is
+dropped. Beat 4's record has DNS type 1, which is not covered, so it is
+dropped.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +434,7 @@ a frame is exactly 20 bytes.
        destination ``ring_id``.
    * - B1
      - space. 0 control and status, 1 rule-group table, 2 class bounds, 3 DFA
-       row, 4 accept map. Spaces 5 to 7 are ignored.
+       row, 4 accept map. B1 values 5 to 255 are ignored.
    * - B2, B3
      - address, B2 the low byte
    * - B4 to B19
@@ -449,7 +461,7 @@ Writes
      - bit 0 = enable, other bits ignored
    * - 1 table
      - bit 7 bank, bits 6:0 field type
-     - bits 63:0 = the entry, written whole
+     - bits 63:0 = the entry, written whole, bytes 8 to 15 ignored
    * - 2 class bounds
      - bits 3:0 lane
      - byte k (k = 0 to 14) = bound k + 1, byte 15 ignored
@@ -458,12 +470,13 @@ Writes
      - byte c = next state for class c (c = 0 to 15)
    * - 4 accept map
      - bits 11:8 lane, bits 1:0 quarter q
-     - byte k sets the entry of state 192 + 16q + k, with bit 6 = report and
-       bits 5:0 = group
+     - byte k sets the entry of state 192 + 16q + k, with bit 6 = report,
+       bits 5:0 = group and bit 7 ignored
 
-A write that names a lane at or above ``LANES`` is acknowledged and has no
-effect. Every write replaces whole entries, so writing the same frame twice
-has the same effect as writing it once. The table, DFA rows, class bounds and
+In spaces 1 to 4, address bits outside these fields are ignored. A write
+that names a lane at or above ``LANES`` is acknowledged and has no effect.
+Every write replaces whole entries, so writing the same frame twice has the
+same effect as writing it once. The table, DFA rows, class bounds and
 accept maps cannot be read over the ring.
 
 For example, this frame writes state 1 of lane 0 in the worked example above,
@@ -481,7 +494,7 @@ register at its address. When the answer is there as B11 passes, the block
 replaces B11 by 0x01 and B12 to B19 by the answer, with B12 = data[7:0]. When
 it is not (the core is in reset or the handshake is busy), B11 to B19 pass
 unchanged. The ring master sends B11 as 0x00, so it can tell the two apart.
-A read of spaces 1 to 7 passes unchanged.
+A read of any other space passes unchanged.
 
 The ring-domain counters (0x0020, 0x0021) are answered in the ring domain
 without the handshake, so they are answered even while the core is in reset
@@ -493,6 +506,8 @@ Dropped frames
 A frame for this block whose request comes while the previous request is
 still pending, waiting for the core or in its handshake, is dropped. It is not
 acted on, a dropped read passes unchanged, and ``frames_dropped`` counts it.
+Reads of spaces 1 to 255 and writes to spaces 5 to 255 make no request, so
+they are never dropped or counted.
 Frames sent back to back to one block are all acted on, because a handshake
 takes about 10 ring cycles (estimate) and a frame 20. A read right after a
 write to the same block comes only four bytes after the write's B19, so the
@@ -522,17 +537,24 @@ A request crosses from ``ring_clk`` to ``clk`` by a four-phase handshake.
 
 Each side also sees the other's reset through a synchronizer.
 
-* Core reset. The ring side treats the core as ready only when it sees the
-  core out of reset through its synchronizer and the core side's armed flag
-  high through another. The core side clears the flag in its reset and sets
-  it again only once it has seen ``req`` low, so even a core reset too short
-  for the ring side's synchronizer makes the core look not ready. When the
-  core is not ready while a request is raised and not yet acknowledged, the
-  ring side drops ``req`` and abandons the request, counting it in
-  ``writes_abandoned`` if it was a write. A write frame that completes while
-  the core is not ready waits, and is raised once the core is ready and
-  ``ack`` is low. It is neither dropped nor counted. A read in that state is
-  not answered and not counted in ``frames_dropped``.
+* Core reset. A core reset clears the core side's armed flag and sets its
+  reset flag, which stays set until the ring side has answered it. The ring
+  side treats the core as ready only when it sees, each through its own
+  synchronizer, the core out of reset, the armed flag high and the reset flag
+  low, so even a core reset far shorter than a ``ring_clk`` period makes the
+  core look not ready. When the core is not ready while a request is raised
+  and not yet acknowledged, the ring side drops ``req`` and abandons the
+  request, counting it in ``writes_abandoned`` if it was a write. Once its
+  ``req`` is low it answers the reset flag, and the core side clears the flag
+  when it sees the answer. The core side sets the armed flag again only when
+  the reset flag, the answer and ``req`` are all low, so after the reset it
+  takes only requests raised after the answer. The ring side can raise its
+  next request about six ``ring_clk`` cycles after ``rst_n`` rises (30 to 35
+  ns), or up to about ten after a reset too short for the flag to be answered
+  during it. A write frame that completes while the core is not ready waits,
+  and is raised once the core is ready and ``ack`` is low. It is neither
+  dropped nor counted. A read in that state is not answered and not counted in
+  ``frames_dropped``.
 * Ring reset. The ring side's request is cleared. While the core side sees
   the ring in reset it drops ``ack`` and disarms, and it discards a request
   that its target has not yet accepted.
@@ -568,7 +590,8 @@ wide, zero-extended, and wrap.
      - ``CONTROL``
      - read, write
      - 0 (core)
-     - bit 0 enable. ``fs_ready`` can be high only while it is 1.
+     - bit 0 enable. ``fs_ready`` can be high only while it is 1, or while
+       an MBIST start lets an open packet finish (see `Memory BIST`_).
    * - 0x0002
      - ``STATE``
      - read
@@ -665,7 +688,12 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 0b0001. Data shifts in at ``tdi`` into the most significant bit and out at
 ``tdo`` from the least significant bit. ``tdo`` and ``tdo_en`` change on the
 falling edge of ``tck``, and ``tdo_en`` is high in Shift-IR and Shift-DR only.
-The block has no boundary-scan register.
+As the standard gives, the instruction register loads on the falling edge of
+``tck`` in Update-IR and MBIST_CTRL on the falling edge in Update-DR. On the
+falling edge in Test-Logic-Reset, and at once when ``trst_n`` asserts, the
+instruction returns to IDCODE and MBIST_CTRL clears, so MBIST_CTRL clears
+whenever the TAP enters Test-Logic-Reset, by ``trst_n`` or by TMS. The block
+has no boundary-scan register.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -765,13 +793,16 @@ A run is started and read through the TAP.
 1. Write MBIST_CTRL with start = 0, then with start = 1 and the groups to
    test. The core sees the rising edge of the synchronized start bit and
    samples the groups. Done and every fail bit clear.
-2. The stream stops at a packet boundary. While a packet is open,
-   ``fs_ready`` rises at most every other cycle, so that the packet can
-   finish. No beat with ``fs_sop`` is taken, except one that arrives while a
-   packet is still open. That beat closes the open packet and opens its own,
-   which is then finished in the same way. Once no packet is open,
-   ``fs_ready`` stays low and the next beat with ``fs_sop`` waits outside the
-   block. Ring writes wait and ring reads are still answered.
+2. The stream stops at a packet boundary. From the fifth rising edge of
+   ``clk`` after the falling edge of ``tck`` in Update-DR at the latest,
+   ``fs_ready`` follows these rules. While a packet is open, ``fs_ready``
+   rises at most every other cycle, so that the packet can finish, and it
+   does so even while ``CONTROL.enable`` is 0. No beat with ``fs_sop`` is
+   taken, except one that arrives while a packet is still open. That beat
+   closes the open packet and opens its own, which is then finished in the
+   same way. Once no packet is open, ``fs_ready`` stays low and the next beat
+   with ``fs_sop`` waits outside the block. Ring writes wait and ring reads
+   are still answered.
 3. The run waits until the open packet has ended with its ``fs_eop``, every
    verdict has been taken and no ring request is being performed.
 4. ``CONTROL.enable`` is cleared and ``STATE`` shows MBIST active.
@@ -781,13 +812,47 @@ A run is started and read through the TAP.
    checkerboard bit *i* of the word at address *a* holds the March data bit
    inverted when *i* and *a* differ in their lowest bit, so adjacent bits of
    a word and the same bit of adjacent addresses hold opposite values. The
-   solid pass leaves the memories cleared. A group takes 5,136 ``clk``
-   cycles (DFA), 1,296 (field buffer) or 2,576 (table), about 9,000 cycles or
-   9.6 us for all three. Release 1.1 marches the solid words only, in half
-   these times.
+   solid pass leaves the memories cleared. The run takes the ``clk`` cycles
+   in the table below.
 6. Done is set and MBIST active clears. Poll MBIST_STATUS until done reads 1.
 7. The ring master rewrites the DFA rows and the table and sets
    ``CONTROL.enable``. Only then does ``fs_ready`` rise for the waiting beat.
+
+.. list-table:: MBIST run time
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - part
+     - words
+     - ``clk`` cycles
+   * - DFA SRAMs, all lanes together
+     - 256
+     - 5,137
+   * - field-buffer banks
+     - 64
+     - 1,297
+   * - table banks
+     - 128
+     - 2,577
+   * - fixed steps of a run
+     -
+     - 12
+   * - all three groups
+     - 448
+     - 9,023 (9.62 us)
+
+March C- takes 10 operations a word, and the engine issues one a cycle. Each
+group adds one cycle to select it and, after each of its two passes, eight
+to drain the last compare into its fail flag, so a group of N words takes
+20N + 17 cycles. The fixed steps are eight cycles for the units to settle
+after the hold, one to find the block quiet, one to clear ``CONTROL.enable``,
+one final select and one to set done. The count runs from the ``clk`` edge at
+which the engine takes the synchronized start to the edge that sets done,
+with the stream already quiet. The start crosses a two-flop synchronizer
+first, and done reaches the TAP through another on ``tck`` (two to three
+cycles each). How long the block takes to become quiet depends on the open
+packet and on ``vd_ready``. Release 1.1 marches the solid words only, and a
+group takes 10N + 9 cycles.
 
 A run with no group selected still stops the stream, clears
 ``CONTROL.enable`` and reports done at once. A rising edge of start during a
@@ -846,26 +911,36 @@ Where requests meet
      - Dropped and counted in ``frames_dropped``. A dropped read passes
        unchanged. Reads of 0x0020 and 0x0021 are never dropped.
    * - read of a core register while the core is in reset
-     - Not answered and not counted, B11 to B19 pass unchanged.
+     - Not answered and not counted, B11 to B19 pass unchanged, unless a
+       request is still pending ahead of it (a write that waits for the
+       core, for example), which drops it and counts it in
+       ``frames_dropped``. The same holds after the reset until the ring side
+       has answered the core's reset flag.
    * - write frame arriving while the core is in reset
-     - The write waits and is performed once the core is out of reset. It is
+     - The write waits and is performed once the core is ready again. It is
        neither dropped nor counted. Frames for this block that follow it are
        dropped until then.
    * - core reset during a ring write
      - The write is performed once before the reset takes hold, or not at
        all. The ring side abandons it and counts it in ``writes_abandoned``.
+   * - core reset during a ring read
+     - The read is answered with the register's value from before the reset,
+       or not at all, and is never counted.
    * - ring reset during a pending request
      - The request is performed if its target had already accepted it,
        otherwise never.
    * - ``CONTROL.enable`` cleared during traffic
      - ``fs_ready`` falls in the next cycle. A packet left open stays open
-       and resumes when enable is set. Verdicts go on for packets already
-       taken.
+       and resumes when enable is set, unless an MBIST start finishes it
+       first (see `Memory BIST`_). Verdicts go on for packets already taken.
    * - order-queue room running out
-     - While fewer than eight entries are free, ``fs_ready`` stays low for
-       every beat. Every packet in the queue but the open one is closed and
-       drains without a further beat, so the packet in progress completes
-       once verdicts are taken.
+     - While fewer than eight of the 128 entries are free, ``fs_ready`` stays
+       low for every beat. Every packet in the queue but the open one is
+       closed and drains without a further beat, so the packet in progress
+       completes once verdicts are taken. With ``vd_ready`` held low and no
+       matches, the block opens at least 123 and at most 126 packets, two of
+       which leave the queue as the verdict at the port and the one in its
+       skid register.
    * - verdict presented when ``rst_n`` falls
      - ``vd_valid`` falls at once and the verdict is lost.
    * - matches of one packet from several lanes
@@ -882,7 +957,9 @@ Resets
 ======
 
 A reset of one domain leaves the other two running. A port in reset takes no
-transfer from the moment its reset pin asserts, before any clock edge.
+transfer from the moment its reset pin asserts, before any clock edge, until
+the fourth edge of its clock after the pin rises, by which time the registers
+behind it hold their reset values.
 
 .. list-table::
    :header-rows: 1
@@ -942,11 +1019,11 @@ transfer from the moment its reset pin asserts, before any clock edge.
      - unchanged
      - unchanged
    * - handshake, ring side
-     - request abandoned
+     - request abandoned, reset flag answered
      - idle
      - unchanged
    * - handshake, core side
-     - idle, waits for ``req`` low
+     - idle, reset flag set until answered, waits for ``req`` low
      - idle, waits for ``req`` low
      - unchanged
    * - TAP controller and instruction

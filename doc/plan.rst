@@ -101,17 +101,20 @@ Resets
 
 Each domain has its own active-low reset pin. The core and ring resets pass
 through ``pfv_rst_sync``. Its first two flops are cleared asynchronously by
-the pin and give the port gate (``rst_core_port_n``, ``rst_ring_port_n``).
-Two more flops without reset follow and give the internal reset
-(``rst_core_n``, ``rst_ring_n``). The port gate therefore asserts at once,
-even with the clock stopped, and closes the ports of its domain, while the
-internal reset asserts two edges later and releases two edges after the gate.
-The gate is released only on the second edge after the pin rises, so even a
-short pulse, or one that comes while the clock is stopped, holds the internal
-reset for two edges once the clock runs. The asynchronous assertion reaches
-only the port gates and never a flop's D input. Every other flop in these two
-domains is reset synchronously from the internal reset, because the ASAP7 scan
-flop has no asynchronous reset.
+the pin and release on the second edge after the pin rises. Two more flops
+without reset follow and give the internal reset (``rst_core_n``,
+``rst_ring_n``), which asserts two edges after the pin falls and releases on
+the fourth edge after it rises. The port gate (``rst_core_port_n``,
+``rst_ring_port_n``) is a fifth flop, also cleared asynchronously by the pin,
+which loads the AND of the second and third flops. It therefore closes the
+ports of its domain at once, even with the clock stopped, and opens on the
+fourth edge after the pin rises, together with the internal reset. For any
+pulse, even a short one or one that comes while the clock is stopped, the
+internal reset acts on the third and fourth edges after the pin rises, so the
+ports stay closed until the registers behind them hold their reset values. The
+asynchronous assertion reaches only the port gates and never a flop's D input.
+Every other flop in these two domains is reset synchronously from the internal
+reset, because the ASAP7 scan flop has no asynchronous reset.
 
 The TAP is reset by ``trst_n`` directly. Its flops are cleared asynchronously,
 as IEEE 1149.1 asks, so the reset takes effect with ``tck`` stopped. Only the reset
@@ -128,11 +131,13 @@ synchronizers and the TAP use ``DFFASRHQNx1``, and neither is scanned.
    * - core
      - ``rst_n``
      - ``rst_core_port_n`` gates ``fs_ready`` and ``vd_valid``
-     - ``rst_core_n``, synchronous, two edges behind the gate
+     - ``rst_core_n``, synchronous, asserts two edges after the gate and
+       releases with it
    * - ring
      - ``ring_rst_n``
      - ``rst_ring_port_n`` forces ``ring_out`` to the idle byte
-     - ``rst_ring_n``, synchronous, two edges behind the gate
+     - ``rst_ring_n``, synchronous, asserts two edges after the gate and
+       releases with it
    * - test
      - ``trst_n``
      - ``tdo_en`` comes from a flop cleared by ``trst_n``
@@ -178,11 +183,12 @@ Clock-domain crossings
      - what
      - scheme
    * - ``ring_clk`` to ``clk``
-     - table-write and read request with its data, ring reset indication
+     - table-write and read request with its data, ring reset indication,
+       the answer to the core's reset flag
      - four-phase handshake, data qualified by the synchronized request
    * - ``clk`` to ``ring_clk``
-     - acknowledge with read data, the core side's armed flag, core reset
-       indication
+     - acknowledge with read data, the core side's armed flag and reset flag,
+       core reset indication
      - synchronized acknowledge, data qualified by it
    * - ``tck`` to ``clk``
      - MBIST start and group select
@@ -380,7 +386,8 @@ the queue except the open one is closed and has all its records written, so
 the queue drains without a further beat. While an MBIST start stops the
 stream, the walker raises ``fs_ready`` only while a packet is open and at most
 every other cycle, so that it sees the packet's end before it could take
-another beat.
+another beat. It does so even while ``CONTROL.enable`` is 0, because the
+MBIST engine waits for that packet to end.
 
 Rule-group table
 ----------------
@@ -473,16 +480,18 @@ Ring node
 parses frames, forwards every byte through one register stage, substitutes
 read answers, raises requests and keeps the ring-domain counters. The core
 part completes the handshake, holds ``CONTROL.enable`` and the core counters,
-answers status reads, and drives the internal table-write bus
-(``tw_valid``, ``tw_space``, ``tw_addr``, ``tw_data``, with ``tw_ready`` from
-the addressed target). The four-phase handshake keeps the request stable
-until it is acknowledged, and each side sees the other's reset through a
-synchronizer. The core side's armed flag crosses as well, so a core reset too
-short for the ring side's synchronizer still makes the ring side give the
-request up. A request cut by either reset is abandoned on both sides and never
-performed late. A write frame that arrives while the core is in reset waits
-and is performed once the core is back. The frame format and the handshake
-rules are in the interface specification.
+answers status reads, and drives the internal table-write bus (``tw_valid``,
+``tw_space``, ``tw_addr``, ``tw_data``, with ``tw_ready`` from the addressed
+target). The four-phase handshake keeps the request stable until it is
+acknowledged, and each side sees the other's reset through a synchronizer. A
+core reset also sets a flag on the core side that stays set until the ring
+side, having seen it through its synchronizer and given up any request without
+an acknowledge, answers it. The core side re-arms only once the flag, the
+answer and ``req`` are low, so even a core reset far shorter than a
+``ring_clk`` period makes the ring side give the request up, and a request cut
+by either reset is never performed late. A write frame that arrives while the
+core is in reset waits and is performed once the core is ready again. The
+frame format and the handshake rules are in the interface specification.
 
 MBIST
 -----
@@ -498,10 +507,9 @@ gives what ``fs_ready`` does meanwhile. The engine waits until the walker is
 idle, the order queue is empty with no verdict left at the port, and no ring
 request is being performed. It then clears ``CONTROL.enable`` and runs.
 
-March C- takes 10 operations a word, and after each group the engine waits 8
-cycles for the last compare to reach its fail flag. A group therefore takes
-about 2,568 cycles (DFA), 648 (field buffer) and 1,288 (table), about 4,500
-cycles or 4.8 us for all three (estimate, without the drain). March C- leaves
+March C- takes 10 operations a word, and after each pass the engine waits 8
+cycles for the last compare to reach its fail flag. The run time of each
+group is given in *Sailfish-PFV interface*, Memory BIST. March C- leaves
 the memories cleared, so the stream stays stopped until the ring has reloaded
 the tables and set ``CONTROL.enable`` again. The backgrounds are solid words,
 so coupling between bits of one word is not covered. The first ECO adds a
@@ -512,7 +520,10 @@ TAP
 
 ``pfv_tap`` is an IEEE 1149.1 controller with a 4-bit instruction register,
 IDCODE, BYPASS and the MBIST control and status registers. ``tdo`` and
-``tdo_en`` change on the falling edge of ``tck``. The instructions and
+``tdo_en`` change on the falling edge of ``tck``. As the standard gives, the
+instruction register loads on the falling edge in Update-IR and MBIST_CTRL on
+the falling edge in Update-DR, and on the falling edge in Test-Logic-Reset
+the instruction returns to IDCODE and MBIST_CTRL clears. The instructions and
 registers are in the interface specification.
 
 Scan and clock gating
@@ -998,11 +1009,12 @@ merge, MBIST engine and the core side of the ring node. Packets in flight are
 lost without a verdict, and sequence numbers restart at zero. The memories,
 class bounds and accept maps keep their contents. ``CONTROL.enable`` returns
 to 0, so after the reset the stream stays stopped until the ring sets it
-again. The ring side sees the core reset through its synchronizer, or through
-the core side's armed flag when the reset is too short for that synchronizer.
-It abandons a request already raised and counts it if it was a write. A write
-frame that arrives during the reset waits and is performed once the core is
-back, while a read of a core register is not answered.
+again. The ring side sees the core reset through the core side's reset flag,
+which stays set until the ring side has answered it, so even a reset far
+shorter than a ``ring_clk`` period is seen. It abandons a request that has no
+acknowledge yet and counts it if it was a write. A write frame that arrives
+during the reset waits and is performed once the core is ready again, while a
+read of a core register is not answered.
 
 **Ring.** ``ring_out`` carries the idle byte as soon as ``ring_rst_n`` falls,
 so the ring is cut at this block and frames in flight are lost. The parser,
@@ -1296,9 +1308,8 @@ MBIST_STATUS and every port keep their layout. A core reset clears
 ``checker_q`` with the rest of the engine, and the TAP sees the same done and
 fail bits as before, only later.
 
-A group now takes twice its 1.1 length: 5,136 cycles (DFA), 1,296 (field
-buffer) and 2,576 (table), about 9,000 cycles or 9.6 us for all three
-(estimate, without the drain of the stream).
+A group now takes two passes where 1.1 took one. *Sailfish-PFV interface*,
+Memory BIST, gives the cycle counts of both.
 
 ECO stage
 ---------
@@ -1534,35 +1545,35 @@ synchronizer, and only for bit 0 of MBIST_STATUS. They change as follows.
   run ends. A capture on the edge of the fall may take done either way, and
   with done at 1 it takes that run's fail bits, which do not change for
   another two ``clk`` periods.
-* A pulse shorter than one ``clk`` period lets the port gate rise again on
-  the second edge, the same edge on which the internal reset falls. The
-  internal reset reaches the capture register through its buffer tree, so
-  for up to about 0.8 ns after that edge done may read 1 again, with the
-  fail bits still those of the last run, which clear only on the third
-  edge. Such a capture shows the last result whole, which the interface
-  allows in the first three ``clk`` cycles after the assertion.
+* After a pulse of any width the port gate stays low until the fourth edge
+  after ``rst_n`` rises, where the internal reset rises as well, and
+  ``done_q`` has cleared on the third. done therefore stays 0 from the
+  assertion until a new run ends, even after a pulse shorter than one
+  ``clk`` period.
 * At a start, ``done_q`` falls on the same ``clk`` edge as the fail
-  registers clear. The start was written by an UPDATE-DR of MBIST_CTRL, the
-  engine sees it three or four ``clk`` cycles later, and the TAP's next
-  capture is at least two ``tck`` edges after the update, so no capture is
-  near either change.
+  registers clear. The start was written on the falling ``tck`` edge in
+  Update-DR of MBIST_CTRL, the engine sees it three or four ``clk`` cycles
+  later, and the TAP's next capture comes on the third rising ``tck`` edge
+  after the update at the earliest, two and a half ``tck`` periods later, so
+  no capture is near either change.
 * done rises on the second stage's ``tck`` edge, when ``done_q`` has been 1
   for two edges. It rises with ``done_q`` itself only if the synchronized
   copy is still 1 from the run before, that is, for a run with no group
-  selected that ends within two ``tck`` edges of its start. Its fail bits
-  were cleared at the start, and the next capture is again at least two
-  ``tck`` edges after the update that started it.
+  selected that ends before the second rising ``tck`` edge after the
+  update. Its fail bits were cleared at the start, and the next capture is
+  again no earlier than the third rising ``tck`` edge after the update.
 
 The changes of the done bit around a reset are the only ones that a capture
 can meet, and every value it can take then is a correct status. The argument
 needs done to be 0 at ``u_tap.dr_q[0]`` before a changed fail bit reaches
 its own register. ``constraints/pfv_eco2.sdc`` bounds the paths from
-``u_mbist.done_q``, ``u_rst_core.port_q`` and ``u_rst_core.out_q`` to
-``tck`` to one core period, like the fail bits', and the paths from ``rst_n``
-to the port gate are already bounded to one period. The clear-to-output arc
-of the port gate's flop is a few tens of ps in its Liberty view and is not a
-timed path. So done is 0 at the capture register within about one period of
-the port gate's fall, and within one period of the second edge through the
+``u_mbist.done_q`` and ``u_rst_core.out_q`` to ``tck`` to one core period,
+like the fail bits', ``constraints/pfv_eco3.sdc`` bounds the path from the
+port gate's flop (``u_rst_core.gate_q``) in the same way, and the paths from
+``rst_n`` to the port gate are already bounded to one period. The
+clear-to-output arc of the port gate's flop is a few tens of ps in its
+Liberty view and is not a timed path. So done is 0 at the capture register
+within about one period of the port gate's fall, and within one period of the second edge through the
 internal reset, while the fail bits cannot change there before the third
 edge plus their own clock-to-output and path. The internal reset's path is
 the longest of the three, through the reset's buffer tree; the record quotes
