@@ -509,7 +509,7 @@ def check_scan(report, design, pins, chains_path, skip_path, scan_out_enable):
         for inst, pin in conns:
             net_of[(inst, pin)] = net
             if inst == "PIN":
-                if design["pins"].get(pin, {}).get("net") and pin.startswith(("scan_in", "clk", "ring_clk", "tck", "scan_en")):
+                if design["pins"].get(pin, {}).get("net") and pin.startswith(("scan_in", "clk", "ring_clk", "tck", "scan_en", scan_out_enable)):
                     drivers[net] = ("PIN", pin)
             elif pins.get(comps.get(inst, ("", None))[0], {}).get(pin) == "OUTPUT":
                 drivers[net] = (inst, pin)
