@@ -39,7 +39,7 @@ model = ["build/eco3/src/sim/macros/fakeram7_128x64.sv"]
 scheme = "other"
 from = ["u_mbist.done_q", "u_rst_core.gate_q", "u_rst_core.out_q"]
 to = ["u_tap.dr_q"]
-reason = "bit 0 of MBIST_STATUS is the synchronized done ANDed with the engine's done, the port gate and the internal reset, each path bounded to one core period. The port gate falls as rst_n asserts and the internal reset on the second clk edge, both before the engine clears done and the fail bits on the third, and done falls at a start at least two tck edges before the next capture. Listed here first, as the earlier entries take the synchronizers of done and of the port gate. The bench run status_reset and its monitor check every capture"
+reason = "bit 0 of MBIST_STATUS is the synchronized done ANDed with the engine's done, the port gate and the internal reset, each path bounded to one core period. The port gate falls as rst_n asserts and the internal reset on the second clk edge, both before the engine clears done and the fail bits on the third, and the gate rises again only with the internal reset, on the fourth edge after the release. A start is written on the falling tck edge in Update-DR, and done falls at least two tck edges before the next capture. Listed here first, as the earlier entries take the synchronizers of done and of the port gate. The bench run status_reset and its monitor check every capture"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -42,7 +42,7 @@ model = ["build/eco3/src/sim/macros/fakeram7_128x64.sv"]
 scheme = "other"
 from = ["u_mbist.done_q", "u_rst_core.gate_q", "u_rst_core.out_q"]
 to = ["u_tap.dr_q"]
-reason = "bit 0 of MBIST_STATUS is the synchronized done ANDed with the engine's done, the port gate and the internal reset, through two NAND2 and a NOR2 of spare cells, each path bounded to one core period. The port gate falls as rst_n asserts and the internal reset on the second clk edge, both before the engine clears done and the fail bits on the third, and done falls at a start at least two tck edges before the next capture. Listed here first, as the earlier entries take the synchronizers of done and of the port gate. The bench run status_reset and its monitor check every capture"
+reason = "bit 0 of MBIST_STATUS is the synchronized done ANDed with the engine's done, the port gate and the internal reset, each path bounded to one core period. The port gate falls as rst_n asserts and the internal reset on the second clk edge, both before the engine clears done and the fail bits on the third, and the gate rises again only with the internal reset, on the fourth edge after the release. A start is written on the falling tck edge in Update-DR, and done falls at least two tck edges before the next capture. Listed here first, as the earlier entries take the synchronizers of done and of the port gate. The bench run status_reset and its monitor check every capture"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -95,3 +95,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement, and the RTL only declares the ports, with the outputs tied low"
+
+# An ECO with new cells on the routed ECO 2 database, with the bounds derived
+# in the specification's ECO 3 targets
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_removed"
+max = 110
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 500
