@@ -403,6 +403,7 @@ class Patch:
         self.old, self.new = old, new
         self.old_values, self.new_values = old_values, new_values
         self.old_support, self.new_support = old_support, new_support
+        self.old_inputs = set(old.inputs)
         self.prefix = prefix
         self.created = {}          # instance -> (master, {pin: net})
         self.new_nets = []
@@ -558,14 +559,20 @@ class Patch:
         if new_net in self.tainted:
             return None
         best = None
+        port = None
         for _, old_net in self.by_value.get(self.new_values[new_net], []):
             if not self.same(old_net, new_net):
+                continue
+            # An input port's own net feeds only its port buffer, so a new
+            # load takes the buffer's output or another copy of the net
+            if old_net in self.old_inputs:
+                port = port or old_net
                 continue
             if self.old_support[old_net] == self.new_support[new_net]:
                 return old_net
             if best is None:
                 best = old_net
-        return best
+        return best if best is not None else port
 
 
 def is_buffer(master):
