@@ -78,10 +78,12 @@ def write_repair(arguments, summary):
         "# every cell of the start and its clock tree. The exceptions are the",
         "# change's own: %d new registers join the clock tree as sinks on existing" % len(added),
         "# leaf nets, %d registers move to the leaf net of their new clock edge, and" % len(moved),
-        "# %d gates that the patch leaves without a load are removed." % len(removed),
+        "# %d gates that the patch leaves without a load are removed. New signal" % len(removed),
+        "# wires stay on M2 to M7, so every wire and via on V7 to M9 is kept too.",
         "[frozen]",
         'start = "%s"' % arguments.start,
         'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
+        'layers = ["V7", "M8", "V8", "M9"]',
         'reason = "%s is made on the signed-off layout of release %s; the sinks added are its new '
         'registers, the sinks moved are the registers whose clock edge it changes, and the cells '
         'removed are gates left without a load"' % (arguments.name, arguments.release),

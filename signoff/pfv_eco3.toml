@@ -107,6 +107,10 @@ figure = "cells_removed"
 max = 110
 
 [[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
 figure = "cells_moved"
 max = 0
 
