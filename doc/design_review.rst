@@ -14,9 +14,12 @@ ECO section alone (E1 to E13). ECO 2, the metal-only fix of row E8, was
 reviewed from the requirements, the interface specification and its ECO
 section alone (F1 to F8). The eight-lane derivative ``pfv8`` was reviewed
 from the requirements, the specification, the interface specification and
-the specification's section on the derivative (D1 to D5). Every row below was fixed in the specification or
-answered with a reason. Run names are the testbench runs listed in the specification
-(*Sailfish-PFV specification*, Verification).
+the specification's section on the derivative (D1 to D5). ECO 3, the four
+repairs of release 1.4 and the timing of ``scan_en`` in shift, was reviewed
+from the requirements, the interface specification and the specification
+alone (G1 to G17). Every row below was fixed in the documents or answered
+with a reason, except the rows marked open. Run names are the testbench runs
+listed in the specification (*Sailfish-PFV specification*, Verification).
 
 .. list-table::
    :header-rows: 1
@@ -198,10 +201,15 @@ answered with a reason. Run names are the testbench runs listed in the specifica
      - serious (reset)
      - Each domain's reset state crosses to the other through a
        synchronizer. The sender drops its request, and the receiver acts on
-       no request until it has seen it low. The core side's armed flag
-       crosses as well, so a core reset too short for the synchronizer still
-       makes the ring side give the request up.
-     - ``reset_core``, with a ring write pending
+       no request until it has seen it low. From release 1.4 a core reset
+       also sets a reset flag that the ring side must answer, through a
+       synchronizer each way, before the core side re-arms. A core reset far
+       shorter than a ``ring_clk`` period therefore still makes the ring side
+       give the request up. Release 1.3 relied on the armed flag for such a
+       reset, which let a write counted as abandoned be performed.
+     - ``reset_core``, with a ring write pending; ``write_cut`` (carried by
+       ``ring``), which fails on release 1.3 and on the reset flag's probe
+       (``make eco3-probes``)
    * - S4
      - Lane 0 holds a copy of a row read just after record A was written
        into it. Record B is then packed into the same row and its
@@ -418,9 +426,13 @@ answered with a reason. Run names are the testbench runs listed in the specifica
      - serious (function)
      - done is also gated by the internal reset, which is low from the
        second edge to at least the fourth, so it reads 0 from the assertion
-       onwards for any pulse width.
+       onwards for any pulse width. From release 1.4 the port gate is a
+       register that stays low until the fourth edge as well, so either term
+       alone holds done at 0.
      - the status sequence of ``reset_core`` (pulses shorter than a ``clk``
-       period) and its probe without the internal reset
+       period), and on release 1.3 its probe without the internal reset
+       (``make eco2-probes``). On 1.4 a probe that removes one of the two
+       terms would pass, since the other holds done
    * - F3
      - The ordering rests on delays that no constraint held: the new paths
        from the core to ``tck`` were unbounded, and the crossings had no
@@ -431,7 +443,9 @@ answered with a reason. Run names are the testbench runs listed in the specifica
        ``rst_n`` to the port gate is bounded already. The asynchronous clear
        arc of the port gate is not a timed path, and its Liberty delay is
        small against the two periods of margin. The sign-off configuration
-       lists the new crossing with its reason.
+       lists the new crossing with its reason. From release 1.4 the port
+       gate is the register ``gate_q``, which ECO 3's constraints bound in
+       the same way.
      - the sign-off's ``timing`` and ``crossings`` checks; the paths in the
        release record
    * - F4
@@ -516,9 +530,10 @@ answered with a reason. Run names are the testbench runs listed in the specifica
        tree in the larger block could let a capture take done at 1 with fail
        bits already cleared.
      - serious (crossing)
-     - The bounds and their reason stand in release 1.3's ECO 2
-       constraints, which each of ``pfv8``'s modes sources, and the
-       crossing entry in its sign-off configuration. The section says so.
+     - The bounds and their reason stand in the constraints of release
+       1.4, ECO 2's and ECO 3's bound on the port gate's register, which
+       each of ``pfv8``'s modes sources, and in the crossing entry of its
+       sign-off configuration. The section says so.
      - the sign-off's ``crossings`` and timing checks on ``pfv8``, and the
        ``reset_core`` run with the status sequence and its monitor
    * - D5
@@ -531,6 +546,163 @@ answered with a reason. Run names are the testbench runs listed in the specifica
        hand-off views and integration notes come with the release.
      - ``make pfv8-together``, a compile of both blocks with the shared
        units once; the hand-off at release (not yet run)
+   * - G1
+     - A core reset just after the core side acknowledges a ring read of
+       STATE. If the reset cleared the read data, the ring side would answer
+       0x00, a value STATE never holds.
+     - serious (reset)
+     - No fault. The core side's read data has no reset and loads only
+       through a clock gate in DECODE for a read of space 0, and no new
+       request is taken until ``req`` is low, so the answer holds through
+       the reset. The specification (Resets, Ring node) and the interface
+       now say so, where they implied that every core flop resets.
+     - reading the RTL. No bench run places a core reset there.
+   * - G2
+     - A short ``ring_rst_n`` pulse restarts the parser in mid-frame, and a
+       data byte with bit 7 set and this block's ID starts a write that was
+       never sent. The 20 idle bytes after the release do not stop it.
+     - serious (reset)
+     - No RTL change, since a header guard would be a new feature. The
+       interface (Dropped frames) and the integration notes (Resets) require
+       ``ring_rst_n`` of the master and of every copy to assert together,
+       and the master to send only idle bytes from the assertion until at
+       least 20 idle bytes after the release, leaving a cut frame
+       unfinished. Every copy's ``ring_out`` is idle in reset, so no tail
+       survives.
+     - none run
+   * - G3
+     - A ring reset of one copy alone turns the bytes passing it into 0x00,
+       and the copies after it perform those frames with wrong data.
+     - serious (reset)
+     - No fix, since a check byte would change the frame format. The
+       interface and the integration notes state the effect and that the
+       chip resets the whole ring together. A chip that resets one copy
+       alone reloads that copy and every copy after it, because rewriting
+       the frames in flight (28 byte times before the assertion until the
+       release) cannot undo a write that a cut header lets a parser invent.
+     - none run
+   * - G4
+     - A ``CONTROL`` write with enable = 1 waits through an MBIST run and is
+       performed at its end, so ``fs_ready`` rises over cleared tables.
+     - serious (function)
+     - No RTL change (a new feature). The interface (Memory BIST, Where
+       requests meet) and the integration notes state it, and that the
+       tester starts a run only while the ring master is quiet, or the
+       master clears enable and reloads the tables after every run.
+     - none run
+   * - G5
+     - ``write_cut`` requires ``fs_ready`` to stay low, which fails on a
+       correct design when the pulse comes after the write was performed.
+     - minor (test)
+     - Open. The check must allow ``fs_ready`` high between the write and
+       the pulse, and require it low from the pulse until the next
+       ``CONTROL`` write, with ``CONTROL`` reading 0.
+     - not yet run
+   * - G6
+     - ``scan_en`` is constrained against ``clk`` but drives chain 7 on
+       ``ring_clk``, so a slow path there might pass untimed.
+     - minor (timing)
+     - No fault. The common constraints keep paths between the clocks in the
+       analysis, so these are timed ``clk`` to ``ring_clk`` paths, both
+       clocks at 10 ns in shift. The specification (Scan enable timing)
+       says so.
+     - the sign-off's timing check in ``shift``, with the figure in the run
+       record *Release 1.4*
+   * - G7
+     - A ``trst_n`` a few ns after the Update-DR that writes a start clears
+       the groups before the engine samples them. The run then tests no
+       group, stops the stream and clears enable.
+     - minor (function)
+     - No fix, since a TAP reset in the start window is a tester error. The
+       interface and the integration notes give the window (about five
+       ``clk`` cycles) and its outcomes, and the master then reloads and
+       sets enable.
+     - none run
+   * - G8
+     - The ring side runs on for two ``ring_clk`` edges after
+       ``ring_rst_n`` falls. A write whose B19 is taken in them is never
+       raised, since its request would come two edges after B19 and the
+       third edge clears it. A write request due on the first edge is still
+       raised, and the core side performs it if it sees ``req`` before the
+       ring reset.
+     - minor (reset)
+     - Open weakness, present since release 1.0 and outside ECO 3's four
+       repairs. The interface states the window (Resets, Where requests
+       meet). Such a write was sent whole before the reset, and the master
+       sends it again afterwards, which gives the same state.
+     - reading the RTL. No bench run places a ring reset there.
+   * - G9
+     - A write that completes just after ``rst_n`` falls is raised and then
+       abandoned and counted, where the interface said it waits.
+     - minor (documentation)
+     - The interface (Where requests meet) and the specification give the
+       boundary. A write whose B19 is taken on the first ``ring_clk`` edge
+       after the fall can be raised, and is then abandoned, counted and not
+       performed. The review's three cycles are more than the RTL allows.
+     - reading the RTL. None run.
+   * - G10
+     - A read soon after the ring side answers the core's reset flag goes
+       unanswered, though the interface put the boundary at that answer.
+     - minor (documentation)
+     - The row now runs until the ring side sees the core ready again,
+       which the Ring-to-core handshake puts at about six to ten
+       ``ring_clk`` cycles after ``rst_n`` rises.
+     - none run
+   * - G11
+     - The ECO 3 text limited the three-cycle status allowance to a capture
+       on the edge of the assertion, but done at 0 with the last fail bits
+       can be captured anywhere in those three cycles.
+     - minor (documentation)
+     - Reworded. Only the last result whole is now limited to that edge,
+       and the allowance stays as the interface gives it.
+     - the status sequence of ``reset_core`` and its monitor
+   * - G12
+     - The crossing table left out the unsynchronized reads behind bit 0 of
+       MBIST_STATUS.
+     - minor (documentation)
+     - A row gives ``done_q``, the core port gate and the internal reset
+       into ``u_tap.dr_q[0]``, with their one-period bounds.
+     - the sign-off's ``crossings`` check, whose entry names the same three
+   * - G13
+     - ``make eco3-probes`` runs ``tap_update`` on release 1.3's text, which
+       ``pfv8``'s TAP does not have, so that run passes and the target
+       fails.
+     - minor (test)
+     - Open.
+     - ``make eco3-probes``, not yet run
+   * - G14
+     - ECO 3's targets and frozen table checked neither cell sizes nor the
+       grid on M8 and M9, so an upsized start cell or a changed strap would
+       pass.
+     - minor (test)
+     - The sign-off configuration has a ``cells_resized`` goal of 0, and the
+       frozen table keeps every wire and via on V7 to M9. The keep-out below
+       M8 is not checked by the frozen table or by any other ECO 3 check.
+     - the sign-off's ``frozen`` check and goals. Neither was seen to fail on
+       a deliberately changed database.
+   * - G15
+     - The statements of ``mbist_open``, ``tap_update``, ``reset_short`` and
+       the run with no group can be read more than one way.
+     - minor (documentation)
+     - The interface now says that a run with no group sets done after the
+       stop and the fixed steps, not at once. The Tests table is open.
+     - none run
+   * - G16
+     - The ECO stage text moved a clock pin to the net of a register
+       already on the falling edge, which a falling-edge cell on the true
+       ``tck`` net satisfies without moving a rising-edge master's edge.
+     - minor (documentation)
+     - The specification now says what ``flow/eco_clocks.py`` does. It
+       matches the source and the inverter polarity of the clock net, and
+       stops when no routed register has that polarity.
+     - the sign-off's ``equiv`` check against the copy, and ``tap_update``
+   * - G17
+     - The specification gave the TAP ports half of the 10 ns shift period,
+       the interface 10 ns, with ``tck`` at 20 ns in shift.
+     - minor (documentation)
+     - The specification (Port margins) now gives the TAP ports 10 ns in
+       shift, as the interface and the shift constraints do.
+     - the sign-off's timing check in ``shift``
 
 The review of the walker change also asked nine questions where the plan's
 text could be built more than one way. All were answered from the RTL, with

@@ -514,9 +514,15 @@ write to the same block comes only four bytes after the write's B19, so the
 master leaves at least 10 other bytes (idle bytes or frames for other blocks)
 between them, or retries when B11 comes back as 0x00.
 
-After ``ring_rst_n`` is released the master sends at least 20 idle bytes
-before the first frame, so that the tail of a cut frame is never taken as a
-new header.
+A ring reset can cut a frame, and the frame carries no check, so the chip
+asserts ``ring_rst_n`` of the ring master and of every copy on the ring
+together. From the assertion until at least 20 idle bytes after the release
+the master sends only idle bytes, and it does not finish a frame that the
+reset cut. Every copy then passes only idle bytes while it is in reset, so
+no byte of a cut frame is left on the ring to be taken for a header, and
+every parser has left reset before the next frame reaches it. A frame in
+flight at the assertion is either performed or lost, so the master sends it
+again. What a ring reset of one copy alone does is given under `Resets`_.
 
 Ring-to-core handshake
 ----------------------
@@ -551,9 +557,12 @@ Each side also sees the other's reset through a synchronizer.
   takes only requests raised after the answer. The ring side can raise its
   next request about six ``ring_clk`` cycles after ``rst_n`` rises (30 to 35
   ns), or up to about ten after a reset too short for the flag to be answered
-  during it. A write frame that completes while the core is not ready waits,
-  and is raised once the core is ready and ``ack`` is low. It is neither
-  dropped nor counted. A read in that state is not answered and not counted in
+  during it. A write frame that completes while the ring side sees the core
+  as not ready waits, and is raised once the core is ready and ``ack`` is
+  low. It is neither dropped nor counted. The ring side sees a core reset
+  only through its synchronizers, so a write that completes just after
+  ``rst_n`` falls can still be raised and abandoned (see `Where requests
+  meet`_). A read in that state is not answered and not counted in
   ``frames_dropped``.
 * Ring reset. The ring side's request is cleared. While the core side sees
   the ring in reset it drops ``ack`` and disarms, and it discards a request
@@ -816,7 +825,9 @@ A run is started and read through the TAP.
    in the table below.
 6. Done is set and MBIST active clears. Poll MBIST_STATUS until done reads 1.
 7. The ring master rewrites the DFA rows and the table and sets
-   ``CONTROL.enable``. Only then does ``fs_ready`` rise for the waiting beat.
+   ``CONTROL.enable``. ``fs_ready`` rises for the waiting beat only once
+   enable is 1, which a ``CONTROL`` write that waited through the run also
+   sets (see `Where requests meet`_).
 
 .. list-table:: MBIST run time
    :header-rows: 1
@@ -854,13 +865,14 @@ cycles each). How long the block takes to become quiet depends on the open
 packet and on ``vd_ready``. Release 1.1 marches the solid words only, and a
 group takes 10N + 9 cycles.
 
-A run with no group selected still stops the stream, clears
-``CONTROL.enable`` and reports done at once. A rising edge of start during a
-run is ignored and leaves no trace in MBIST_STATUS, which does not show the
-groups that ran, so the TAP writes a new start only after it has read done
-as 1. A start bit that is still 1 when a core reset ends starts no run, so
-the TAP writes 0 and then 1. Step 3 waits on the stream and on
-``vd_ready``, so the run does not begin while a packet stays open.
+A run with no group selected still stops the stream, waits for the block to
+become quiet and clears ``CONTROL.enable``, and then sets done after the fixed
+steps alone. A rising edge of start during a run is ignored and leaves no
+trace in MBIST_STATUS, which does not show the groups that ran, so the TAP
+writes a new start only after it has read done as 1. A start bit that is still
+1 when a core reset ends starts no run, so the TAP writes 0 and then 1. Step 3
+waits on the stream and on ``vd_ready``, so the run does not begin while a
+packet stays open.
 
 Where requests meet
 ===================
@@ -899,14 +911,18 @@ Where requests meet
        including one opened by a beat with ``fs_sop`` that arrives while a
        packet is still open. The next packet's first beat waits outside the
        block until the run ends and ``CONTROL.enable`` is set again, and its
-       verdict uses the reloaded tables. No stream or verdict transfer
-       happens during the run.
+       verdict uses the tables as they stand then. These are the reloaded
+       tables unless a ``CONTROL`` write waited through the run (next row).
+       No stream or verdict transfer happens during the run.
    * - ring write during an MBIST run
      - The write waits, without holding up the run, and is performed when the
        run ends. Frames for this block that follow it are dropped until then.
        Reads are answered during the run while no write waits. A waiting write
-       to ``CONTROL`` takes effect at the end of the run as well, so the master
-       sets enable only after it has reloaded the tables.
+       to ``CONTROL`` is performed at the end of the run as well, enable bit
+       included, over the tables that the run cleared. The master cannot see
+       a start from the TAP, so the tester starts a run only while the ring
+       master is quiet, or the master clears enable and reloads the tables
+       after every run.
    * - frame arriving while a request is pending
      - Dropped and counted in ``frames_dropped``. A dropped read passes
        unchanged. Reads of 0x0020 and 0x0021 are never dropped.
@@ -915,20 +931,27 @@ Where requests meet
        request is still pending ahead of it (a write that waits for the
        core, for example), which drops it and counts it in
        ``frames_dropped``. The same holds after the reset until the ring side
-       has answered the core's reset flag.
+       sees the core ready again (see `Ring-to-core handshake`_).
    * - write frame arriving while the core is in reset
      - The write waits and is performed once the core is ready again. It is
        neither dropped nor counted. Frames for this block that follow it are
-       dropped until then.
+       dropped until then. A write whose B19 is taken on the first
+       ``ring_clk`` edge after ``rst_n`` falls can still be raised before the
+       ring side sees the reset. It is then abandoned, counted in
+       ``writes_abandoned`` and not performed.
    * - core reset during a ring write
      - The write is performed once before the reset takes hold, or not at
        all. The ring side abandons it and counts it in ``writes_abandoned``.
    * - core reset during a ring read
      - The read is answered with the register's value from before the reset,
-       or not at all, and is never counted.
+       or not at all, and is never counted. The core side's read data has no
+       reset and loads only when a read is taken, so once the core has
+       acknowledged a read, a core reset leaves the answer in place until the
+       ring side has used it.
    * - ring reset during a pending request
      - The request is performed if its target had already accepted it,
-       otherwise never.
+       otherwise never. This includes a request raised just after
+       ``ring_rst_n`` falls (see `Resets`_).
    * - ``CONTROL.enable`` cleared during traffic
      - ``fs_ready`` falls in the next cycle. A packet left open stays open
        and resumes when enable is set, unless an MBIST start finishes it
@@ -952,11 +975,21 @@ Where requests meet
    * - TAP reset during an MBIST run
      - The run completes, and its result stays readable through
        MBIST_STATUS.
+   * - TAP reset just after an MBIST start
+     - ``trst_n`` clears MBIST_CTRL at once, while the start takes three or
+       four ``clk`` cycles to reach the engine, which only then samples the
+       groups. A ``trst_n`` within about five ``clk`` cycles after the
+       falling ``tck`` edge in Update-DR that writes a start can therefore
+       give a run with no group or with only part of the groups, or no run.
+       Any run clears ``CONTROL.enable``, so after such a reset the ring
+       master reloads the tables and sets enable again.
 
 Resets
 ======
 
-A reset of one domain leaves the other two running. A port in reset takes no
+A reset of one domain leaves the other two running. The one exception is a
+``trst_n`` just after an MBIST start, which can leave the start in effect
+with fewer groups (see `Where requests meet`_). A port in reset takes no
 transfer from the moment its reset pin asserts, before any clock edge, until
 the fourth edge of its clock after the pin rises, by which time the registers
 behind it hold their reset values.
@@ -977,9 +1010,21 @@ behind it hold their reset values.
        unchanged.
    * - ``ring_rst_n``
      - ``ring_out`` is 0x00, so the ring is cut at this block. The stream and
-       verdicts go on.
+       verdicts go on. The ring side's registers are reset only from the
+       third ``ring_clk`` edge after the pin falls. A write whose B19 is
+       taken after the pin falls is never performed, but a write request
+       due on the first edge after the fall (B19 taken two edges earlier,
+       or a write that waited for the core) is still raised. It is performed
+       if the core side takes it before it sees the ring reset.
      - Bytes are forwarded again from about the fifth ``ring_clk`` edge after
        the release. The master sends 20 idle bytes before the next frame.
+       If this copy alone was reset, the copies after it received the bytes
+       of the frames in flight as 0x00, and they perform such a frame with
+       those zeros as data if its header got through. A cut header, or a
+       short pulse while frame bytes still reach this copy from upstream,
+       can make a parser take data bytes for a header and perform a write
+       that was never sent. For this reason the chip resets the whole ring
+       together (see `Dropped frames`_).
    * - ``trst_n``
      - ``tdo_en`` low at once, with or without ``tck``. The TAP is in
        Test-Logic-Reset.
@@ -1023,7 +1068,8 @@ behind it hold their reset values.
      - idle
      - unchanged
    * - handshake, core side
-     - idle, reset flag set until answered, waits for ``req`` low
+     - idle, reset flag set until answered, waits for ``req`` low, read
+       data kept
      - idle, waits for ``req`` low
      - unchanged
    * - TAP controller and instruction

@@ -113,8 +113,12 @@ pulse, even a short one or one that comes while the clock is stopped, the
 internal reset acts on the third and fourth edges after the pin rises, so the
 ports stay closed until the registers behind them hold their reset values. The
 asynchronous assertion reaches only the port gates and never a flop's D input.
-Every other flop in these two domains is reset synchronously from the internal
-reset, because the ASAP7 scan flop has no asynchronous reset.
+Every other flop in these two domains that needs a reset value is reset
+synchronously from the internal reset, because the ASAP7 scan flop has no
+asynchronous reset. Data registers that are read only under a qualifier have
+no reset, such as the ring's frame bytes and request fields. One of them
+matters at a reset: the core side's read data in the ring node holds through
+a core reset (`Ring node`_).
 
 The TAP is reset by ``trst_n`` directly. Its flops are cleared asynchronously,
 as IEEE 1149.1 asks, so the reset takes effect with ``tck`` stopped. Only the reset
@@ -162,7 +166,7 @@ Modes
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
      - ``clk`` and ``ring_clk`` at 10 ns from the tester, ``tck`` 20 ns
-     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``test_mode`` = 1 (release 1.3 and earlier also hold ``scan_en`` = 1)
    * - ``mbist``
      - as ``func``
      - ``scan_en`` = 0, ``test_mode`` = 0, the SRAM wrappers' test select
@@ -170,7 +174,9 @@ Modes
 
 Every mode's constraints define all three clocks. In ``mbist`` the test
 select is held so that the at-speed paths through the SRAM test ports are
-timed instead of the functional ones.
+timed instead of the functional ones. From release 1.4 on, the shift mode
+leaves ``scan_en`` free so that its budget is timed (`Scan enable
+timing`_).
 
 Clock-domain crossings
 ----------------------
@@ -196,6 +202,12 @@ Clock-domain crossings
    * - ``clk`` to ``tck``
      - MBIST done and fail bits
      - synchronized done, fail bits qualified by it
+   * - ``clk`` to ``tck``
+     - ``u_mbist.done_q``, the core port gate and ``u_rst_core.out_q``
+       into bit 0 of MBIST_STATUS (release 1.3 on)
+     - read through logic into ``u_tap.dr_q[0]`` with no synchronizer, each
+       path bounded to one core period (crossing arguments of ECO 2 and
+       ECO 3)
    * - pins
      - ``rst_n``, ``ring_rst_n``, ``trst_n``
      - reset synchronizers (core, ring), asynchronous clear (TAP)
@@ -489,9 +501,16 @@ side, having seen it through its synchronizer and given up any request without
 an acknowledge, answers it. The core side re-arms only once the flag, the
 answer and ``req`` are low, so even a core reset far shorter than a
 ``ring_clk`` period makes the ring side give the request up, and a request cut
-by either reset is never performed late. A write frame that arrives while the
-core is in reset waits and is performed once the core is ready again. The
-frame format and the handshake rules are in the interface specification.
+by either reset is never performed late. A write frame that completes while
+the ring side sees the core in reset waits and is performed once the core is
+ready again.
+
+The core side's read data has no reset. It loads through a clock gate only in
+the DECODE cycle of a read of space 0, and the core side takes no new request
+until ``req`` is low, so after the acknowledge it holds the answer until the
+ring side has used it, through a core reset as well. A read answered across a
+core reset therefore carries the value from before the reset. The frame
+format and the handshake rules are in the interface specification.
 
 MBIST
 -----
@@ -534,8 +553,10 @@ shift simulation allow for inversions. Chains 0 to 6 hold the core flops,
 balanced by length, and chain 7 holds the ring flops, so no chain mixes
 clocks. TAP flops, reset synchronizers and synchronizer stages are not
 scanned, and no chain ends on a synchronizer. ``scan_out`` is tied low in the
-RTL and connected when the chains are stitched after placement. Clock gates
-are ``ICGx1`` cells through ``pfv_icg``, with their SE pin on ``test_mode``.
+RTL and connected when the chains are stitched after placement, through an
+AND that holds it low in functional use. The AND's enable is ``scan_en`` up
+to release 1.3 and ``test_mode`` from release 1.4 on. Clock gates are
+``ICGx1`` cells through ``pfv_icg``, with their SE pin on ``test_mode``.
 
 Sizes and margins
 =================
@@ -800,8 +821,9 @@ margins carry one register and the wire to its edge.
 
 ``tdo`` and ``tdo_en`` launch on the falling edge of ``tck``, so their output
 delay is written against the falling edge, which leaves the block and the
-chip half a period each. In ``shift`` the scan ports and every other port get
-half of the 10 ns shift period.
+chip half a period each. In ``shift`` the ports on ``clk`` and ``ring_clk``,
+the scan ports among them, get half of the 10 ns shift period. ``tck`` stays
+at 20 ns there, so the TAP ports keep their 10 ns.
 
 Field-buffer port load and lane step rate
 -----------------------------------------
@@ -1014,20 +1036,37 @@ which stays set until the ring side has answered it, so even a reset far
 shorter than a ``ring_clk`` period is seen. It abandons a request that has no
 acknowledge yet and counts it if it was a write. A write frame that arrives
 during the reset waits and is performed once the core is ready again, while a
-read of a core register is not answered.
+read of a core register is not answered. A write that completes in the
+first ``ring_clk`` cycle of the reset can still be raised before the ring
+side sees it, and is then abandoned and counted.
 
 **Ring.** ``ring_out`` carries the idle byte as soon as ``ring_rst_n`` falls,
-so the ring is cut at this block and frames in flight are lost. The parser,
-the forward register, the request side of the handshake and the ring-domain
-counters are cleared. The core side sees the ring reset, drops its
+so the ring is cut at this block. The parser, the forward register, the
+request side of the handshake and the ring-domain counters are cleared from
+the third ``ring_clk`` edge after the fall. A write request that was due on
+the first edge is still raised then, and the core side performs it if it
+takes it before it sees the ring reset. The core side then drops its
 acknowledge and performs no request that it had not started. The stream,
-the verdicts and the tables are unaffected. After the release the ring master
-sends at least 20 idle bytes before the next frame.
+the verdicts and the tables are unaffected.
+
+The frame carries no check, so the chip resets the ring of the master and of
+every copy together, and the master keeps the ring idle from the assertion
+until after the release (*Sailfish-PFV interface*, Dropped frames). Every
+copy's ``ring_out`` is idle while it is in reset, so no byte of a cut frame
+survives, and a frame in flight is either performed as sent or lost. A ring
+reset of one copy alone would be different. The copies after it receive the
+bytes that pass meanwhile as 0x00, and perform a frame whose header got
+through with those zeros as data. A cut that covers a header, or a short
+pulse at a copy that frame bytes still reach from upstream, lets a parser
+take data bytes for a header and perform a write that the master never
+sent.
 
 **Test.** ``trst_n`` puts the TAP into Test-Logic-Reset at once, with or
 without ``tck``, selects IDCODE, clears the MBIST control register and drops
 ``tdo_en``. An MBIST run already started in the core domain runs to its end,
-and its result stays readable after the TAP reset.
+and its result stays readable after the TAP reset. A ``trst_n`` in the few
+``clk`` cycles that a start takes to reach the engine can still change the
+run, as the interface specification lists under Where requests meet.
 
 Floorplan
 =========
@@ -1526,8 +1565,8 @@ writes the edits, the script simulates the patched netlist against the copy
 at every endpoint.
 
 The spare flop is not needed, so no clock net gains a sink and the clock
-tree is unchanged. Spare group row 1, column 2 keeps one ``NAND2x1``, one
-``NOR2x1`` and its other cells for a later fix.
+tree is unchanged. Spare group row 1, column 2 keeps its other eight cells
+for a later fix, one ``NOR2x1`` among them but no ``NAND2x1``.
 
 Crossing argument
 -----------------
@@ -1545,35 +1584,35 @@ synchronizer, and only for bit 0 of MBIST_STATUS. They change as follows.
   run ends. A capture on the edge of the fall may take done either way, and
   with done at 1 it takes that run's fail bits, which do not change for
   another two ``clk`` periods.
-* After a pulse of any width the port gate stays low until the fourth edge
-  after ``rst_n`` rises, where the internal reset rises as well, and
-  ``done_q`` has cleared on the third. done therefore stays 0 from the
-  assertion until a new run ends, even after a pulse shorter than one
-  ``clk`` period.
+* A pulse shorter than one ``clk`` period lets the port gate rise again on
+  the second edge, the same edge on which the internal reset falls. The
+  internal reset reaches the capture register through its buffer tree, so
+  for up to about 0.8 ns after that edge done may read 1 again, with the
+  fail bits still those of the last run, which clear only on the third
+  edge. Such a capture shows the last result whole, which the interface
+  allows in the first three ``clk`` cycles after the assertion.
 * At a start, ``done_q`` falls on the same ``clk`` edge as the fail
-  registers clear. The start was written on the falling ``tck`` edge in
-  Update-DR of MBIST_CTRL, the engine sees it three or four ``clk`` cycles
-  later, and the TAP's next capture comes on the third rising ``tck`` edge
-  after the update at the earliest, two and a half ``tck`` periods later, so
-  no capture is near either change.
+  registers clear. The start was written by an UPDATE-DR of MBIST_CTRL, the
+  engine sees it three or four ``clk`` cycles later, and the TAP's next
+  capture is at least two ``tck`` edges after the update, so no capture is
+  near either change.
 * done rises on the second stage's ``tck`` edge, when ``done_q`` has been 1
   for two edges. It rises with ``done_q`` itself only if the synchronized
   copy is still 1 from the run before, that is, for a run with no group
-  selected that ends before the second rising ``tck`` edge after the
-  update. Its fail bits were cleared at the start, and the next capture is
-  again no earlier than the third rising ``tck`` edge after the update.
+  selected that ends within two ``tck`` edges of its start. Its fail bits
+  were cleared at the start, and the next capture is again at least two
+  ``tck`` edges after the update that started it.
 
 The changes of the done bit around a reset are the only ones that a capture
 can meet, and every value it can take then is a correct status. The argument
 needs done to be 0 at ``u_tap.dr_q[0]`` before a changed fail bit reaches
 its own register. ``constraints/pfv_eco2.sdc`` bounds the paths from
-``u_mbist.done_q`` and ``u_rst_core.out_q`` to ``tck`` to one core period,
-like the fail bits', ``constraints/pfv_eco3.sdc`` bounds the path from the
-port gate's flop (``u_rst_core.gate_q``) in the same way, and the paths from
-``rst_n`` to the port gate are already bounded to one period. The
-clear-to-output arc of the port gate's flop is a few tens of ps in its
-Liberty view and is not a timed path. So done is 0 at the capture register
-within about one period of the port gate's fall, and within one period of the second edge through the
+``u_mbist.done_q``, ``u_rst_core.port_q`` and ``u_rst_core.out_q`` to
+``tck`` to one core period, like the fail bits', and the paths from ``rst_n``
+to the port gate are already bounded to one period. The clear-to-output arc
+of the port gate's flop is a few tens of ps in its Liberty view and is not a
+timed path. So done is 0 at the capture register within about one period of
+the port gate's fall, and within one period of the second edge through the
 internal reset, while the fail bits cannot change there before the third
 edge plus their own clock-to-output and path. The internal reset's path is
 the longest of the three, through the reset's buffer tree; the record quotes
@@ -1585,7 +1624,8 @@ on every capture in every run: with done at 1 there must have been a run
 started after the last assertion of ``rst_n`` that has ended, and the fail
 bits must be that run's. Simulation has no delays, so the sub-nanosecond
 orderings above rest on the constraints and the timed paths, not on the
-bench.
+bench. ECO 3 changes the port gate and the TAP's update edge, and its own
+crossing argument says what that changes here.
 
 What the layout keeps
 ---------------------
@@ -1647,6 +1687,358 @@ output budgets are tight, and nothing can be resized to recover them, so the
 record compares the worst paths through every rerouted net before and after
 the change.
 
+ECO 3: short resets, cut writes, MBIST stop and TAP update
+==========================================================
+
+Directed simulation shows four faults in release 1.3, and ``pfv8`` shares
+each of them. A reset pulse with no clock edge inside opens the ports
+for one cycle over stale outputs. A ring write that a short core reset cuts
+can be performed after the ring side has counted it as abandoned. An MBIST
+start after ``CONTROL.enable`` was cleared with a packet open hangs the
+block. MBIST_CTRL and the instruction register take their value half a
+``tck`` period late. Release 1.3 also never times ``scan_en``. ECO 3 repairs
+the four faults and times ``scan_en`` in shift. The repairs need new
+registers, so unlike ECO 2 it adds cells on the routed ECO 2 database and is
+not a metal-only change. Once it is signed off it becomes release 1.4, and
+the hand-off set is made from it.
+
+Repairs
+-------
+
+**Port gate after a short reset.** In 1.3 the port gate was the second flop
+of ``pfv_rst_sync`` (``port_q``). It rose on the second edge after the pin
+rose, the edge on which the internal reset first fell, so after a pulse
+with no edge inside the ports were open for one cycle before the reset had
+acted on the registers behind them. ``fs_ready`` could take a beat that the
+reset then lost, ``vd_valid`` could send a verdict a second time, and
+``ring_out`` could carry the rest of a cut read answer. The gate is now a
+register of its own, ``gate_q``, which the pin clears and which loads
+``port_q & pipe_q``. It opens on the fourth edge, together with the
+internal reset (`Resets`_).
+
+**Write cut by a short core reset.** A core reset far shorter than a
+``ring_clk`` period could slip past the ring side's synchronizers of the
+port gate and the armed flag. The ring side then raised a request on a
+ready that the reset had already withdrawn, saw the reset late, and
+abandoned and counted a write that the core side had taken and would
+perform. A core reset now also sets ``reset_flag`` in ``pfv_ring_port``. It
+stays set until the ring side has seen it through ``u_flag_sync`` and
+answered with ``reset_answer``, and the core side re-arms only when the
+flag, the synchronized answer and ``req`` are all low (`Ring node`_, and
+*Sailfish-PFV interface*, Ring-to-core handshake).
+
+**MBIST start with enable low.** While an MBIST start stopped the stream,
+the walker took the open packet's beats only with ``CONTROL.enable`` at 1.
+If the master had cleared enable with a packet open, the engine waited for
+an end of packet that never came, and only a core reset freed the block.
+The stop now takes the open packet's beats with enable low as well
+(``fs_ready_next = (enable | stop_at_packet) & ...``, `Field walker`_).
+
+**TAP updates.** MBIST_CTRL and the instruction register loaded on the
+rising ``tck`` edge that leaves Update-DR and Update-IR, half a period
+after the falling edge on which IEEE 1149.1 updates them. ``ctrl_q`` and
+``ir_q`` now load on the falling edge, in ``pfv_tap`` and in ``pfv8_tap``
+(`TAP`_).
+
+The RTL and testbench changes are ``eco/pfv_eco3.patch``. ``make
+eco3-src`` applies it on top of ``eco/pfv_eco1.patch`` and
+``eco/pfv_eco2.patch`` in a copy of its own, ``build/eco3/src``, which is
+the source text of release 1.4. ``pfv8`` takes its shared units from that
+copy (`Source organization`_).
+
+Tests
+-----
+
+Each repair has a test in the bench. The sign-off takes at most twelve
+runs, so each test is carried by an existing run as an added plusarg
+(``+reset_short`` and so on). It starts after the carrying run's own test,
+from a fresh reset of the block, the TAP and the bench, and ``+test=NAME``
+still runs it alone.
+
+.. list-table:: Tests of ECO 3
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - test
+     - carried by
+     - holds
+   * - ``reset_short``
+     - ``reset_ring``
+     - ``rst_n`` pulses with no ``clk`` edge inside, in a cycle that takes a
+       beat and while a verdict waits on ``vd_ready``, and ``ring_rst_n``
+       pulses during a read answer. No beat may be lost, no verdict may come
+       twice, and after the release ``ring_out`` may carry only idle or
+       forwarded bytes.
+   * - ``write_cut``
+     - ``ring``
+     - 80 ``CONTROL`` writes, each cut by an ``rst_n`` pulse of 0.1 to 0.5
+       ns 3 to 14 ``clk`` cycles after the ``ring_clk`` edge that takes
+       B19, at phases that step through the ``ring_clk`` period. After each,
+       ``CONTROL`` must read 0 and ``fs_ready`` must have stayed low.
+   * - ``mbist_open``
+     - ``mbist``
+     - ``CONTROL.enable`` cleared after a packet's first beat, then an MBIST
+       start of the field-buffer group and of no group. done must come
+       within twice the run and the stop, the open packet gets its verdict,
+       and the ``CONTROL`` write that waited is performed after the run.
+   * - ``tap_update``
+     - ``reset_tap``
+     - Field-buffer runs started at ``tck`` periods of 20 and 80 ns. Each
+       must end within the run and the stop after the falling ``tck`` edge
+       in Update-DR, and the four ends may differ by at most two ``clk``
+       cycles. An update on the rising edge moves the end by 10 or 40 ns.
+
+``eco/probes_eco3/`` holds one probe patch for each repair, which undoes it
+in ECO 3's copy (``pfv8_tap_rising.patch`` in ``rtl8/pfv8_tap.sv``). ``make
+eco3-probes`` runs the four tests in both benches on release 1.3's text, and
+the test of each repair on its probe. It fails unless every one of these
+runs fails in the test it carries.
+
+ECO stage
+---------
+
+As in ECO 1, the frozen RTL and scripts stay as they are, ``make``
+synthesizes the copy, and the difference from the routed netlist becomes
+edits for the ECO stage. ECO 3 starts from the routed ECO 2 database, and
+four scripts make its edits:
+
+#. ``flow/eco_unused.py`` writes the routed ECO 2 netlist without the
+   unused spare cells of ECO 1, repeatedly, so that a group's tie goes with
+   its last spare. Their flops drive nothing and would otherwise read as
+   registers that the change removes. The three spares that ECO 2 wired
+   stay.
+#. ``flow/eco_patch.py`` compares that netlist with the copy's and writes
+   the edits, as in ECO 1, with the prefix ``eco3``. ``fs_ready``,
+   ``vd_valid`` and ``ring_out`` now read a new register, the port gate, and
+   each is rebuilt at the input of its own port buffer, so the buffer and
+   the pin stay where they are.
+#. ``flow/eco_clocks.py`` finds the registers whose clock changes polarity,
+   ``ctrl_q`` and ``ir_q`` of the TAP. It traces each register's clock net
+   back through buffers and inverters to its source, in the routed netlist
+   and in the copy's, and counts the inverters on the way. Each register
+   keeps its master (a rising-edge cell) and its name, and its clock pin
+   moves to a routed leaf net with the same source and polarity as in the
+   copy, here a net behind a ``tck`` inverter. The script stops if no
+   routed register is clocked with that polarity.
+#. ``flow/eco_scan_out.tcl``, appended to the edits, moves the enable of
+   the scan-out gates from ``scan_en`` to ``test_mode`` (`Scan enable
+   timing`_).
+
+``flow/eco.tcl`` then applies the edits as it does for ECO 1, with no spare
+groups. It places and legalizes the new cells with every start cell locked,
+clocks each new register from the nearest leaf net of its own source,
+repairs the new logic alone, routes the touched nets again incrementally,
+fills the gaps and writes the database, DEF and netlist. It reads the modes
+again once the patch has made the new registers, since
+``constraints/pfv_eco3.sdc`` names them. Read before the patch, those
+bounds would match nothing, and the new crossings would be timed as
+ordinary paths between unrelated clocks. The merged GDS follows as before. The
+equivalence check proves the routed netlist against the copy's synthesized
+netlist, and the RTL check against the patched RTL.
+
+Crossing argument
+-----------------
+
+ECO 3 adds five crossings. ``constraints/pfv_eco3.sdc`` bounds each to one
+core period, as every other crossing is bounded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - from
+     - to
+     - what
+   * - ``u_rst_core.gate_q``
+     - first stage of ``u_ring.u_core_reset_sync``
+     - core reset state, into the ring side
+   * - ``u_rst_ring.gate_q``
+     - first stage of ``u_ring.u_port.u_ring_reset_sync``
+     - ring reset state, into the core side
+   * - ``u_rst_core.gate_q``
+     - ``tck``
+     - the port gate's term of MBIST_STATUS bit 0
+   * - ``u_ring.u_port.reset_flag``
+     - first stage of ``u_ring.u_flag_sync``
+     - core reset flag
+   * - ``u_ring.reset_answer``
+     - first stage of ``u_ring.u_port.u_answer_sync``
+     - the ring side's answer
+
+The first three replace crossings that started at ``port_q`` in 1.3. In 1.4
+``port_q`` drives only the gate and the pipeline stage of its own
+synchronizer, and the bounds from it in the frozen constraints and in
+ECO 2's time no path into another domain. Because the gate stays low longer
+than ``port_q`` did, the other domain sees each reset for longer.
+
+The reset flag and its answer are the two levels of a four-phase
+handshake. Each is held until the other side's synchronizer has seen it.
+Neither can therefore be missed however short the reset, and neither
+qualifies data.
+At a core reset ``armed`` falls and the flag rises on the same ``clk`` edge,
+and either alone makes the ring side see the core as not ready, so the
+order in which the two arrive does not matter. On the way back the core
+side re-arms only once the synchronized answer is low again, and the ring
+side lowers its answer only after it has seen the flag low. The ring side
+therefore sees the flag low before ``armed`` can rise, through the
+synchronizers alone. The bounds only keep the latency near the figures that
+the interface gives.
+
+ECO 2's status argument still holds, with these changes:
+
+* At the assertion nothing changes. ``gate_q`` is cleared by the pin as
+  ``port_q`` was, so done falls as ``rst_n`` asserts, two ``clk`` edges
+  before the fail registers clear.
+* The window after a short pulse is gone. ``gate_q`` stays low until the
+  fourth edge after ``rst_n`` rises, where the internal reset rises too,
+  and ``done_q`` cleared on the third. With its path bounded to one
+  period, its 0 reaches the capture register before either reset term can
+  rise.
+  done therefore reads 0 from the assertion until a new run ends, after a
+  pulse of any width. Of the interface's allowance for the first three
+  ``clk`` cycles, the last result whole can now be seen only by a capture
+  on the edge of the assertion. done at 0 with the last run's fail bits can
+  still be seen anywhere in those three cycles, because the fail registers
+  clear only on the third edge and the synchronized done still passes
+  them, so the allowance stays as it is.
+* The start is written on the falling ``tck`` edge in Update-DR, half a
+  period earlier than in 1.3. The next capture comes on the third rising
+  edge after it at the earliest, two and a half ``tck`` periods later
+  instead of two, and the engine still sees the start three or four
+  ``clk`` cycles after the update.
+* A run with no group selected that ends before the second rising ``tck``
+  edge after the update raises done with ``done_q`` itself, as before, and
+  meets no capture before the third.
+
+Because bit 0's logic reads ``gate_q``, a new register, the ECO stage
+rebuilds it from the copy's netlist. The three spare cells that ECO 2 wired and the
+``AO32x1`` that they fed are removed. The paths from ``done_q``, ``gate_q``
+and ``out_q`` into ``u_tap.dr_q[0]`` keep their bounds of one core period,
+and the release record quotes each with its slack at SS and FF.
+
+``ctrl_q`` and ``ir_q`` now launch on the falling edge of ``tck``. Their
+crossings into ``clk`` keep the bounds of the frozen constraints, which name
+the cells whatever their edge. Inside the ``tck`` domain the paths from the
+shift registers into them, and from ``ir_q`` into the capture and shift
+logic, become half-period paths of 10 ns, which every mode times.
+
+Scan enable timing
+------------------
+
+Release 1.3 holds ``scan_en`` by case analysis in every mode, at 0 in
+``func`` and ``mbist`` and at 1 in ``shift``, so no path from it is timed
+and its budget is never checked. ECO 3's shift mode
+(``constraints/pfv_eco3_shift.sdc``) removes the case on ``scan_en`` and
+keeps ``test_mode`` at 1. The input delay of half the shift period then
+reaches the SE pin of every scan flop, and both the shift and the capture
+paths of the chains are timed at 100 MHz. The delay is given against
+``clk``, but ``constraints/pfv_common.sdc`` keeps paths between the clocks in
+the analysis (``set_clock_groups -asynchronous -allow_paths``), so the paths
+to the SE pins of chain 7 are timed as ``clk`` to ``ring_clk`` paths, both
+clocks at 10 ns in shift.
+
+With ``scan_en`` free, the AND that holds each ``scan_out`` low in
+functional use would give it a path to ``scan_out`` with 5 ns of input delay
+and 5 ns of output delay, the whole 10 ns period, and no time at all for
+the gate and its wires. The ECO stage therefore moves the eight gates'
+enable from ``scan_en`` to ``test_mode``. Each gate takes the nearest net of
+``test_mode``'s buffer tree that carries its true value, and the stage stops
+unless exactly eight inputs move. ``test_mode`` is constant in every mode,
+1 in ``shift`` and 0 in ``func`` and ``mbist``, so ``scan_out`` still reads
+0 in functional use. In test mode ``scan_out`` now shows the last flop of
+its chain whether ``scan_en`` is high or not, which a tester that compares
+only during shift never sees. ``pfv8`` builds its gates on ``test_mode``
+from the start.
+
+In ``func`` and ``mbist``, ``scan_en`` is still held at 0, so its 533 ps
+budget (half the ``clk`` period) applies to no path in those modes. The
+chip must hold ``scan_en`` at 0 outside shift. That budget is listed as
+unchecked, not as met.
+
+What the layout keeps
+---------------------
+
+The sign-off configuration ``signoff/pfv_eco3.toml`` keeps the ports, the
+pins and their order, the outline, the place of every start cell and the
+clock tree against the routed ECO 2 DEF. ``scripts/eco_frozen.py`` writes
+its frozen table from the patch (``make eco3-frozen-update``, and ``make
+eco3-frozen-check`` compares the committed table with the patch). The
+exceptions are the change's own:
+
+* 8 new registers join the clock tree as sinks on existing leaf nets: the
+  two port gates, the reset flag and its answer, and the two stages of each
+  new synchronizer.
+* 8 registers move to the falling-edge leaf net of ``tck``:
+  ``u_tap.ctrl_q[3:0]`` and ``u_tap.ir_q[3:0]``.
+* 99 gates that the patch leaves without a load are removed, ECO 2's three
+  spare cells among them.
+
+Since cells are added, the base layers change, and the table does not keep
+them. New signal wires stay on M2 to M7, so the table keeps every wire and
+via on V7 to M9, the grid above the signal layers. The keep-out below M8 is
+not checked by the frozen table, nor by any other check of ECO 3. Its
+placement and routing blockages come with the start database and hold the
+new cells and wires out of it. The macros and the scan chains do not move.
+No spare cells are placed. Group row 1, column 2 keeps eight cells
+and its tie, and the other 18 groups stay whole.
+
+The chains keep their 1.3 order and length, and the 8 new registers are off
+them. Six belong to synchronizers and reset synchronizers, which are never
+scanned, but the reset flag and its answer are functional registers whose
+stuck-at faults scan does not cover. Unlike ECO 1's logic, ECO 3's is not
+held off in test mode. The walker's ``fs_ready`` register and the ring
+port's armed flag capture a changed function, and the armed flag reads the
+unscanned reset flag. Scan patterns made for 1.3 therefore do not hold for
+1.4. The project makes
+no scan patterns, and no capture comparison like ``make eco-capture`` was
+run for ECO 3.
+
+ECO 3 targets
+-------------
+
+The bounds come from the patch that ``flow/eco_patch.py`` computes on the
+routed ECO 2 netlist (52 endpoints changed, 118 cells added, 8 of them
+registers, 99 removed, 206 nets touched) and from the first layout of
+ECO 3, in which 257 nets changed their pins and no start cell moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - figure
+     - bound
+     - derivation
+   * - ``cells_added``
+     - at most 200
+     - 118 patch cells and up to about 80 buffers from repair of the new
+       nets. The layout that gave the figures above took 18, and ECO 1's
+       repair added 58 for fifteen times as many patch cells. No spare cells
+       are placed, and fill does not count.
+   * - ``cells_removed``
+     - at most 110
+     - the 99 gates that the patch leaves without a load. Repair removes no
+       start cell, since every start cell is held.
+   * - ``cells_resized``
+     - 0
+     - every start cell keeps its master. Repair works on the new logic
+       alone, so a port buffer cannot be upsized to recover a budget.
+   * - ``cells_moved``
+     - 0
+     - every start cell is locked while the new cells are legalized and
+       through repair
+   * - ``nets_rerouted``
+     - at most 500
+     - 257 nets whose pins change (patch, clock and scan-out moves, repair),
+       and room for the neighbours that the detailed router rips up, about
+       a quarter more in ECO 1 (4,720 nets rerouted for about 3,700
+       touched)
+
+Timing after the ECO is held to the same targets as 1.3, in every mode at
+SS and FF, now with ``scan_en`` timed in shift. The new paths nearest a
+limit are the gated outputs. ``fs_ready`` and ``vd_valid`` take the port
+gate from ``gate_q`` through new logic at their port buffers, against
+output budgets of 480 and 430 ps.
+
 Eight-lane derivative pfv8
 ==========================
 
@@ -1666,7 +2058,7 @@ What changes
    :widths: 20 35 45
 
    * - item
-     - ``pfv`` (release 1.3)
+     - ``pfv`` (release 1.4)
      - ``pfv8``
    * - lanes
      - ``LANES`` = 6
@@ -1700,7 +2092,8 @@ What changes
      - placed by the layout flow after global placement, with ECO 1's
        group mix and pitch
    * - scan
-     - ECO 1's 11 registers off the chains
+     - ECO 1's 11 registers and ECO 3's reset flag and its answer off the
+       chains
      - every functional flop on a chain, the 13 checkerboard registers
        included
    * - IDCODE
@@ -1713,10 +2106,12 @@ What stays
 The ports, their names, widths, edges and order, the clocks, resets and
 modes, the port budgets, the ring's registers and the TAP's instructions are
 those of ``pfv``, as *Sailfish-PFV interface* gives them. The function is
-that of release 1.3: MBIST marches the checkerboard and then the solid
-background (ECO 1), and MBIST_STATUS follows the status rule after a core
-reset (ECO 2). MBIST_STATUS keeps its layout, and the fail bits of lanes 6
-and 7 are now live. The ring's ID register reads ``LANES`` = 8.
+that of release 1.4. MBIST marches the checkerboard and then the solid
+background (ECO 1), MBIST_STATUS follows the status rule after a core reset
+(ECO 2), and the port gates, the core reset flag, the MBIST stop with
+enable low and the TAP's falling-edge updates are those of ECO 3.
+MBIST_STATUS keeps its layout, and the fail bits of lanes 6 and 7 are now
+live. The ring's ID register reads ``LANES`` = 8.
 
 One difference in test mode is deliberate. ECO 1 held the checkerboard off
 while ``test_mode`` was high, only because its register was off the scan
@@ -1731,23 +2126,27 @@ Source organization
 synthesize it as it is and apply the ECO patches to copies of it, so its
 files never change. ``rtl8/`` holds the units of ``pfv8`` whose text
 differs: the top, the lane, the field buffer, the rule-group table, the
-three SRAM wrappers, the MBIST engine and the TAP. ECO 1 and ECO 2 are
+three SRAM wrappers, the MBIST engine and the TAP. ECO 1 to ECO 3 are
 merged into them as ordinary source. Each is named ``pfv8_*``, so a chip
 that simulates both blocks has no clash of module names. The walker,
 dispatch, merge, ring node, ring port, synchronizers and clock gate are
-shared from ``rtl/`` unchanged, because their text does not differ. A unit
-that a long-path fix changes later moves into ``rtl8/`` under its own name.
+shared with ``pfv`` in the text of release 1.4, which ``make eco3-src``
+writes to ``build/eco3/src/rtl`` from ``rtl/`` and the three ECO patches.
+``pfv8``'s synthesis, bench and sign-off read them there, and every
+``pfv8`` target that needs them makes that copy first. A unit that a
+long-path fix changes later moves into ``rtl8/`` under its own name.
 
 A define in ``rtl/`` would change the text that the released synthesis
-reads and that the ECO patches apply to, and a stack of patches is no
-source that a chip team can read or take. Copying every unit would give the
-team eight identical units to track twice.
+reads and that the ECO patches apply to. Copying the shared units into
+``rtl8/`` would give the team each of them twice to track, and they would
+drift from the released text.
 
 The bench is ``tb/pfv8_tb.sv``, started from the bench of release 1.3, with
-release 1.3's SRAM models (the copy that ``make eco2-src`` patches) and the
+release 1.4's SRAM models (the copy that ``make eco3-src`` patches) and the
 lane harnesses of ``tests/harness``, which the bench points at ``pfv8``'s
-lanes. The constraints ``constraints/pfv8_*.sdc`` source release 1.3's of
-each mode, ECO 2's crossing bounds included. The sign-off configuration is
+lanes. The constraints ``constraints/pfv8_*.sdc`` source release 1.4's of
+each mode, with the crossing bounds of ECO 2 and ECO 3 and ``scan_en`` free
+in ``shift``. The sign-off configuration is
 ``signoff/pfv8.toml`` with ``design_pfv8.json``, and the make targets
 ``pfv8-*`` build into ``build/pfv8``. None of these is read by the released
 builds, and any flow script that both read keeps its old behaviour unless a
@@ -1808,7 +2207,9 @@ engine and of the 12 wrappers included. The flops that stay off are the TAP
 (clocked by ``tck``, and tested through its own protocol), the reset
 synchronizers (a scanned reset stage would reset the block during shift) and
 the synchronizer stages of the crossings (a chain must not end on a first
-stage). The flow writes the list with each flop's reason.
+stage). The flow writes the list with each flop's reason. The scan-out
+gates take ``test_mode`` as their enable from the start, as ECO 3 makes them
+in ``pfv`` (`Scan enable timing`_).
 
 Verification of pfv8
 --------------------
@@ -1821,7 +2222,8 @@ must give at least 239 Gb/s. The status sequence and its monitor, the bridge
 plants in every lane and the lane-pair plants carry over, with lanes 6 and
 7 added. Coverage and mutants are held to the same bars as ``pfv``.
 
-Beyond release 1.3's runs, ``pfv8``'s bench has these. The ``backpressure``
+The bench carries the four tests of ECO 3 as ``pfv``'s does (`Tests`_).
+Beyond release 1.4's bench, ``pfv8``'s has these. The ``backpressure``
 run takes the case ``backpressure8``: random stalls over all eight lanes,
 then 176 records of 255 bytes on permutation rows beside every lane's DFA,
 in an order of 11 lanes that hands the record opening each field-buffer
@@ -1880,11 +2282,11 @@ derivative would therefore need runs of its own for short records and
 mixed traffic; its 239 Gb/s peak workload of 31-byte records rests on the
 derivation with the support of both lane counts.
 
-The MBIST status reads the engine's done and both stages of the core reset
-through logic, as in release 1.3. The one-period bounds on those paths and
-their crossing entry carry over into ``pfv8``'s constraints and sign-off
-configuration, and the ``reset_core`` run keeps the status sequence and its
-monitor.
+The MBIST status reads the engine's done, the port gate's register and the
+internal core reset through logic, as in release 1.4. The one-period bounds
+on those paths, ECO 2's and ECO 3's, and their crossing entry carry over into
+``pfv8``'s constraints and sign-off configuration, and the ``reset_core``
+run keeps the status sequence and its monitor.
 
 A chip that holds both blocks compiles the shared units once. Their text is
 the same in both, and every unit that differs has its own name. Loading one
@@ -2086,7 +2488,8 @@ flags another lane fails a run. Every run must report exactly its planted
 lanes and banks. ``eco/probes/plants.py`` checks these rules (``make
 eco-plants``), and ``make eco-probes`` runs the ECO testbench against the
 frozen RTL and against four broken copies of the ECO RTL, each of which must
-fail a run.
+fail a run. ECO 3 adds four tests, each carried by one of the runs above
+(`Tests`_).
 
 The testbench sees the ports alone, so in the sign-off's runs, on the RTL and
 on netlists alike, the workload run reports its lane steps as not counted.
