@@ -30,7 +30,11 @@ def macro_boxes(def_path, lef_paths):
         boxes.append((x, y, x + width, y + height))
     if not boxes:
         raise SystemExit("spare_report: no macro of the LEFs in " + def_path)
-    return boxes, units
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise SystemExit("spare_report: no COMPONENTS section in " + def_path)
+    names = set(re.findall(r"^\s*-\s+(\S+)", section.group(1), re.M))
+    return boxes, units, names
 
 
 def main():
@@ -43,8 +47,9 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    macros, units = macro_boxes(arguments.def_path, arguments.lef)
+    macros, units, present = macro_boxes(arguments.def_path, arguments.lef)
     groups = defaultdict(list)
+    removed = []
     with open(arguments.cells) as handle:
         for line in handle:
             fields = line.split()
@@ -52,6 +57,10 @@ def main():
                 if len(fields) != 5:
                     raise SystemExit("spare_report: cannot read the line: " + line.strip())
                 name, x, y, master = fields[1], int(fields[2]) / units, int(fields[3]) / units, fields[4]
+                # a later ECO may have taken a used spare out again
+                if name not in present:
+                    removed.append(name)
+                    continue
                 groups[name.rsplit("_", 1)[0]].append((name, x, y, master))
     if not groups:
         raise SystemExit("spare_report: no spare cell in " + arguments.cells)
@@ -108,7 +117,10 @@ def main():
         distance, point = reach[kind]
         lines.append("  %-22s %6.1f um at (%.0f, %.0f)" % (kind, distance, point[0], point[1]))
     lines.append("")
-    lines.append("groups %d, cells %d, used %d" % (len(groups), sum(len(c) for c in groups.values()), len(used)))
+    if removed:
+        lines.append("Removed by a later ECO: %s" % ", ".join(sorted(removed)))
+    lines.append("groups %d, cells %d, used %d, removed %d"
+                 % (len(groups), sum(len(c) for c in groups.values()), len(used), len(removed)))
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
