@@ -1263,6 +1263,62 @@ $(addprefix eco2-probe-,$(ECO2_PROBES)): eco2-probe-%: eco/probes_eco2/%.patch $
 	@patch -s -d $(ECO2_PROBE_DIR)/$* -p1 < $<
 	$(call eco2_probe_run,$*,$(addprefix $(ECO2_PROBE_DIR)/$*/,$(RTL)))
 
+# The four runs of ECO 3 ride on other bench runs (+reset_short, +write_cut,
+# +mbist_open and +tap_update) and start after the carrier's own test. Each
+# must fail on the release 1.3 RTL, and each broken copy of the repair in
+# eco/probes_eco3/ must fail the run that covers it, in the ECO 3 testbench
+# and in pfv8's (tb/pfv8.mk). A carried run counts as failed only by an error
+# that names it, since the carrier's own test may fail on the old RTL too.
+ECO3_PROBE_DIR = $(ECO3_BUILD)/probes
+ECO3_PROBES = $(filter-out pfv8_%,$(basename $(notdir $(wildcard eco/probes_eco3/*.patch))))
+ECO3_CARRIED = reset_short write_cut mbist_open tap_update
+ECO3_MODELS = $(foreach m,$(MACROS),$(ECO3_SRC)/sim/macros/$(m).sv)
+
+# the carried run that each probe must fail
+ECO3_PROBE_RUN_port_gate = reset_short
+ECO3_PROBE_RUN_reset_flag = write_cut
+ECO3_PROBE_RUN_stop_enable = mbist_open
+ECO3_PROBE_RUN_tap_rising = tap_update
+ECO3_PROBE_RUN_pfv8_tap_rising = tap_update
+
+# $(call eco3_carried_runs,NAME,DESIGN,TOP,FILE LIST,RUNS): for each of RUNS, the
+# one bench run of DESIGN that carries it, which must fail in the carried run
+define eco3_carried_runs
+	@test -n "$(5)" || { echo "eco3 probe $(1): no carried run to judge"; exit 1; }
+	@failed=0; for carried in $(5); do \
+	    run="$$($(PYTHON) -c 'import json, sys; print("\n".join(r for r in json.load(open(sys.argv[1]))["bench"]["plusargs"] if "+" + sys.argv[2] in r.split()))' $(2) $$carried)"; \
+	    if [ -z "$$run" ] || [ "$$(printf '%s\n' "$$run" | wc -l)" -ne 1 ]; then \
+	        echo "eco3 probe $(1): exactly one run of $(2) must carry +$$carried"; failed=1; continue; \
+	    fi; \
+	    log=$(dir $(4))$$carried.log; \
+	    $(call sim,$$log,$(4),$(3),$$run +period_ns=1.0667); \
+	    if grep -q "^ERROR .* \[$$carried\] " $$log; then \
+	        echo "eco3 probe $(1) $$carried: fails, as it must: $$(grep -m1 "^ERROR .* \[$$carried\] " $$log)"; \
+	    elif grep -qx 'BENCH PASS' $$log; then \
+	        echo "eco3 probe $(1) $$carried: passes, so the testbench misses this bug"; failed=1; \
+	    else \
+	        echo "eco3 probe $(1) $$carried: ended with no error of its own, see $$log"; failed=1; \
+	    fi; \
+	done; exit $$failed
+endef
+
+.PHONY: eco3-probes eco3-probe-release13 $(addprefix eco3-probe-,$(ECO3_PROBES))
+eco3-probes: eco3-probe-release13 $(addprefix eco3-probe-,$(ECO3_PROBES)) pfv8-eco3-probes
+
+eco3-probe-release13: $(ECO2_SRC)/.patched $(ECO3_SRC)/.patched
+	@rm -rf $(ECO3_PROBE_DIR)/release13 && mkdir -p $(ECO3_PROBE_DIR)/release13
+	@printf '%s\n' $(ECO2_RTL) $(wildcard sim/cells/*.sv) $(ECO3_MODELS) $(ECO3_SRC)/tb/pfv_tb.sv \
+	    > $(ECO3_PROBE_DIR)/release13/files.f
+	$(call eco3_carried_runs,release13,eco/design_eco3.json,pfv_tb,$(ECO3_PROBE_DIR)/release13/files.f,$(ECO3_CARRIED))
+
+$(addprefix eco3-probe-,$(ECO3_PROBES)): eco3-probe-%: eco/probes_eco3/%.patch $(ECO3_SRC)/.patched
+	@rm -rf $(ECO3_PROBE_DIR)/$* && mkdir -p $(ECO3_PROBE_DIR)/$*
+	@cp -r $(ECO3_SRC)/rtl $(ECO3_PROBE_DIR)/$*/rtl
+	@patch -s -d $(ECO3_PROBE_DIR)/$* -p1 < $<
+	@printf '%s\n' $(addprefix $(ECO3_PROBE_DIR)/$*/,$(RTL)) $(wildcard sim/cells/*.sv) $(ECO3_MODELS) $(ECO3_SRC)/tb/pfv_tb.sv \
+	    > $(ECO3_PROBE_DIR)/$*/files.f
+	$(call eco3_carried_runs,$*,eco/design_eco3.json,pfv_tb,$(ECO3_PROBE_DIR)/$*/files.f,$(ECO3_PROBE_RUN_$*))
+
 # ----------------------------------------------------------------------------
 # Prerequisites of make signoff and make handoff, checked before the first
 # stage: tools, Python modules, the kit and the sign-off command's SDC helper
@@ -1367,10 +1423,11 @@ ci-function: | $(BUILD)/.exists
 	signoff run signoff/$(ECO).toml --only $(CI_ECO_CHECKS) --out $(CI_DIR)/eco -j $(THREADS)
 	$(MAKE) --no-print-directory eco2-src
 	signoff run signoff/$(ECO2).toml --only $(CI_ECO_CHECKS) --out $(CI_DIR)/eco2 -j $(THREADS)
+	$(MAKE) --no-print-directory eco3-src
+	signoff run signoff/$(ECO3).toml --only $(CI_ECO_CHECKS) --out $(CI_DIR)/eco3 -j $(THREADS)
 	$(MAKE) --no-print-directory walker-bounds
 	$(MAKE) --no-print-directory lane-steps
 	$(MAKE) --no-print-directory lane-reads
-	$(MAKE) --no-print-directory eco3-src
 	signoff run signoff/pfv8.toml --only $(CI_PFV8_CHECKS) --out $(CI_DIR)/pfv8 -j $(THREADS)
 	$(MAKE) --no-print-directory pfv8-together
 

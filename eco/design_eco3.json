@@ -72,10 +72,10 @@
    "+test=order",
    "+test=mix199",
    "+test=reset_core +status_reset +ram_stuck1=128:31:g_lane[4].u_lane.u_dfa.u_ram,100:41:u_rgt.g_bank[0].u_bank.u_ram +ram_stuck0=63:8:g_lane[3].u_lane.u_dfa.u_ram,37:50:u_rgt.g_bank[1].u_bank.u_ram +ram_bridge_and=37:6:g_lane[2].u_lane.u_dfa.u_ram +ram_bridge_or=210:126:g_lane[1].u_lane.u_dfa.u_ram",
-   "+test=reset_ring +ram_stuck1=99:100:g_lane[1].u_lane.u_dfa.u_ram +ram_stuck0=181:3:g_lane[0].u_lane.u_dfa.u_ram +ram_bridge_and=12:63:g_lane[5].u_lane.u_dfa.u_ram,20:44:u_rgt.g_bank[1].u_bank.u_ram +ram_bridge_or=233:7:g_lane[4].u_lane.u_dfa.u_ram,77:33:u_rgt.g_bank[0].u_bank.u_ram",
-   "+test=reset_tap +ram_stuck1=255:127:g_lane[5].u_lane.u_dfa.u_ram,100:41:u_rgt.g_bank[0].u_bank.u_ram +ram_stuck0=85:50:g_lane[4].u_lane.u_dfa.u_ram,37:207:u_fbuf.g_bank[1].u_bank.u_ram +ram_bridge_and=0:0:g_lane[3].u_lane.u_dfa.u_ram +ram_bridge_or=170:77:g_lane[2].u_lane.u_dfa.u_ram",
-   "+test=ring",
-   "+test=mbist +ram_stuck1=129:64:g_lane[0].u_lane.u_dfa.u_ram,37:207:u_fbuf.g_bank[0].u_bank.u_ram +ram_stuck0=42:99:g_lane[5].u_lane.u_dfa.u_ram,100:41:u_rgt.g_bank[1].u_bank.u_ram +ram_bridge_and=211:13:g_lane[4].u_lane.u_dfa.u_ram +ram_bridge_or=255:0:g_lane[3].u_lane.u_dfa.u_ram",
+   "+test=reset_ring +ram_stuck1=99:100:g_lane[1].u_lane.u_dfa.u_ram +ram_stuck0=181:3:g_lane[0].u_lane.u_dfa.u_ram +ram_bridge_and=12:63:g_lane[5].u_lane.u_dfa.u_ram,20:44:u_rgt.g_bank[1].u_bank.u_ram +ram_bridge_or=233:7:g_lane[4].u_lane.u_dfa.u_ram,77:33:u_rgt.g_bank[0].u_bank.u_ram +reset_short",
+   "+test=reset_tap +ram_stuck1=255:127:g_lane[5].u_lane.u_dfa.u_ram,100:41:u_rgt.g_bank[0].u_bank.u_ram +ram_stuck0=85:50:g_lane[4].u_lane.u_dfa.u_ram,37:207:u_fbuf.g_bank[1].u_bank.u_ram +ram_bridge_and=0:0:g_lane[3].u_lane.u_dfa.u_ram +ram_bridge_or=170:77:g_lane[2].u_lane.u_dfa.u_ram +tap_update",
+   "+test=ring +write_cut",
+   "+test=mbist +ram_stuck1=129:64:g_lane[0].u_lane.u_dfa.u_ram,37:207:u_fbuf.g_bank[0].u_bank.u_ram +ram_stuck0=42:99:g_lane[5].u_lane.u_dfa.u_ram,100:41:u_rgt.g_bank[1].u_bank.u_ram +ram_bridge_and=211:13:g_lane[4].u_lane.u_dfa.u_ram +ram_bridge_or=255:0:g_lane[3].u_lane.u_dfa.u_ram +mbist_open",
    "+test=stale +ram_stuck1=150:90:g_lane[2].u_lane.u_dfa.u_ram +ram_stuck0=77:17:g_lane[1].u_lane.u_dfa.u_ram +ram_bridge_and=190:40:g_lane[0].u_lane.u_dfa.u_ram,60:200:u_fbuf.g_bank[0].u_bank.u_ram,33:57:u_rgt.g_bank[1].u_bank.u_ram +ram_bridge_or=1:111:g_lane[5].u_lane.u_dfa.u_ram,20:13:u_fbuf.g_bank[1].u_bank.u_ram,90:40:u_rgt.g_bank[0].u_bank.u_ram"
   ]
  },

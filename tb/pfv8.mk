@@ -105,3 +105,35 @@ pfv8-together: $(ECO3_SRC)/.patched
 	@grep -qw pfv $(PFV8_TOGETHER_DIR)/tops.txt && grep -qw pfv8 $(PFV8_TOGETHER_DIR)/tops.txt \
 	    || { echo "pfv8-together: a top is missing from the compile"; exit 1; }
 	@echo "pfv8-together: pfv (release 1.4) and pfv8 elaborate together; $(words $(PFV8_SHARED)) shared units, each release 1.4's text, compiled once"
+
+# ECO 3's carried runs in this bench, on release 1.3's shared units and on each
+# probe of eco/probes_eco3/ that changes a unit pfv8 compiles (pfv's own TAP
+# is not one). pfv8 came after release 1.3 and its TAP took the repair with
+# ECO 3, so its 1.3 TAP is the one that pfv8_tap_rising.patch leaves, with
+# MBIST_CTRL on the rising edge. eco3-probes runs these as well.
+PFV8_ECO3_PROBE_DIR = $(PFV8_SIM_DIR)/eco3_probes
+PFV8_ECO3_PROBES = port_gate reset_flag stop_enable pfv8_tap_rising
+
+# $(call pfv8_probe_files,DIR): the bench's file list with the shared units from
+# DIR/rtl and pfv8's own from DIR/rtl8
+define pfv8_probe_files
+	@printf '%s\n' $(foreach file,$(PFV8_BENCH_RTL),$(if $(filter rtl8/%,$(file)),$(1)/$(file),$(1)/rtl/$(notdir $(file)))) \
+	    $(wildcard sim/cells/*.sv) $(PFV8_MODELS) $(PFV8_BENCH_TB) > $(1)/files.f
+endef
+
+.PHONY: pfv8-eco3-probes pfv8-eco3-probe-release13 $(addprefix pfv8-eco3-probe-,$(PFV8_ECO3_PROBES))
+pfv8-eco3-probes: pfv8-eco3-probe-release13 $(addprefix pfv8-eco3-probe-,$(PFV8_ECO3_PROBES))
+
+pfv8-eco3-probe-release13: $(ECO2_SRC)/.patched $(ECO3_SRC)/.patched
+	@rm -rf $(PFV8_ECO3_PROBE_DIR)/release13 && mkdir -p $(PFV8_ECO3_PROBE_DIR)/release13
+	@cp -r $(ECO2_SRC)/rtl rtl8 $(PFV8_ECO3_PROBE_DIR)/release13/
+	@patch -s -d $(PFV8_ECO3_PROBE_DIR)/release13 -p1 < eco/probes_eco3/pfv8_tap_rising.patch
+	$(call pfv8_probe_files,$(PFV8_ECO3_PROBE_DIR)/release13)
+	$(call eco3_carried_runs,pfv8 release13,$(PFV8_DESIGN),pfv8_tb,$(PFV8_ECO3_PROBE_DIR)/release13/files.f,$(ECO3_CARRIED))
+
+$(addprefix pfv8-eco3-probe-,$(PFV8_ECO3_PROBES)): pfv8-eco3-probe-%: eco/probes_eco3/%.patch $(ECO3_SRC)/.patched
+	@rm -rf $(PFV8_ECO3_PROBE_DIR)/$* && mkdir -p $(PFV8_ECO3_PROBE_DIR)/$*
+	@cp -r $(ECO3_SRC)/rtl rtl8 $(PFV8_ECO3_PROBE_DIR)/$*/
+	@patch -s -d $(PFV8_ECO3_PROBE_DIR)/$* -p1 < $<
+	$(call pfv8_probe_files,$(PFV8_ECO3_PROBE_DIR)/$*)
+	$(call eco3_carried_runs,pfv8 $*,$(PFV8_DESIGN),pfv8_tb,$(PFV8_ECO3_PROBE_DIR)/$*/files.f,$(ECO3_PROBE_RUN_$*))
