@@ -594,10 +594,12 @@ listed in the specification (*Sailfish-PFV specification*, Verification).
      - ``write_cut`` requires ``fs_ready`` to stay low, which fails on a
        correct design when the pulse comes after the write was performed.
      - minor (test)
-     - Open. The check must allow ``fs_ready`` high between the write and
-       the pulse, and require it low from the pulse until the next
-       ``CONTROL`` write, with ``CONTROL`` reading 0.
-     - not yet run
+     - No fault in the bench. It counts ``fs_ready`` only from the fall of
+       ``rst_n``, so a write performed before the pulse may raise it, and it
+       requires ``CONTROL`` to read 0 afterwards. The Tests table now says
+       so.
+     - ``write_cut`` (carried by ``ring``) on release 1.4, and failing on
+       1.3 and on the reset flag's probe (``make eco3-probes``)
    * - G6
      - ``scan_en`` is constrained against ``clk`` but drives chain 7 on
        ``ring_clk``, so a slow path there might pass untimed.
@@ -668,8 +670,11 @@ listed in the specification (*Sailfish-PFV specification*, Verification).
        ``pfv8``'s TAP does not have, so that run passes and the target
        fails.
      - minor (test)
-     - Open.
-     - ``make eco3-probes``, not yet run
+     - ``pfv8``'s release 1.3 run takes the shared units of 1.3 with
+       ``pfv8``'s own units, its TAP changed back by
+       ``pfv8_tap_rising.patch``, which stands for a TAP that ``pfv8`` never
+       had at 1.3.
+     - ``make eco3-probes``, in which every carried test fails on that copy
    * - G14
      - ECO 3's targets and frozen table checked neither cell sizes nor the
        grid on M8 and M9, so an upsized start cell or a changed strap would
@@ -685,8 +690,9 @@ listed in the specification (*Sailfish-PFV specification*, Verification).
        the run with no group can be read more than one way.
      - minor (documentation)
      - The interface now says that a run with no group sets done after the
-       stop and the fixed steps, not at once. The Tests table is open.
-     - none run
+       stop and the fixed steps, not at once. The Tests table gives each
+       test's bound and the port or register at which it is seen.
+     - the four tests as the table states them
    * - G16
      - The ECO stage text moved a clock pin to the net of a register
        already on the falling edge, which a falling-edge cell on the true

@@ -1766,27 +1766,38 @@ still runs it alone.
      - ``reset_ring``
      - ``rst_n`` pulses with no ``clk`` edge inside, in a cycle that takes a
        beat and while a verdict waits on ``vd_ready``, and ``ring_rst_n``
-       pulses during a read answer. No beat may be lost, no verdict may come
-       twice, and after the release ``ring_out`` may carry only idle or
-       forwarded bytes.
+       pulses during a read answer. From the fall of ``rst_n`` until
+       ``CONTROL.enable`` is written again no beat may be taken and no
+       verdict given, so no verdict comes twice. After the release
+       ``ring_out`` must carry the idle byte or the byte that ``ring_in``
+       carried one ``ring_clk`` cycle earlier.
    * - ``write_cut``
      - ``ring``
      - 80 ``CONTROL`` writes, each cut by an ``rst_n`` pulse of 0.1 to 0.5
        ns 3 to 14 ``clk`` cycles after the ``ring_clk`` edge that takes
-       B19, at phases that step through the ``ring_clk`` period. After each,
-       ``CONTROL`` must read 0 and ``fs_ready`` must have stayed low.
+       B19, at phases that step through the ``ring_clk`` period. Each write
+       sets enable to 1. A write performed before the pulse may raise
+       ``fs_ready`` until the pulse, but from the fall of ``rst_n`` on
+       ``fs_ready`` must stay low, and ``CONTROL`` must read 0 300 ``clk``
+       cycles later.
    * - ``mbist_open``
      - ``mbist``
      - ``CONTROL.enable`` cleared after a packet's first beat, then an MBIST
-       start of the field-buffer group and of no group. done must come
-       within twice the run and the stop, the open packet gets its verdict,
-       and the ``CONTROL`` write that waited is performed after the run.
+       start of the field-buffer group and of no group, then the packet's
+       ``fs_eop`` beat and a ``CONTROL`` write of enable = 1, which waits
+       through the run. MBIST_STATUS must show done within twice the group's
+       cycles and the 12 fixed cycles, counted from the falling ``tck`` edge
+       in Update-DR. By then the open packet must have its verdict, and
+       ``fs_ready`` must rise within 1,000 cycles, when the waiting write is
+       performed.
    * - ``tap_update``
      - ``reset_tap``
-     - Field-buffer runs started at ``tck`` periods of 20 and 80 ns. Each
-       must end within the run and the stop after the falling ``tck`` edge
-       in Update-DR, and the four ends may differ by at most two ``clk``
-       cycles. An update on the rising edge moves the end by 10 or 40 ns.
+     - Four field-buffer runs, at ``tck`` periods of 20, 80, 20 and 80 ns,
+       each with a ``CONTROL`` write waiting. A run's end is the rise of
+       ``fs_ready`` when that write is performed, counted in ``clk`` cycles
+       from the falling ``tck`` edge in Update-DR. The four counts may
+       differ by at most two cycles. An update on the rising edge moves the
+       end by half a ``tck`` period, 28 cycles between the two periods.
 
 ``eco/probes_eco3/`` holds one probe patch for each repair, which undoes it
 in ECO 3's copy (``pfv8_tap_rising.patch`` in ``rtl8/pfv8_tap.sv``). ``make
