@@ -580,8 +580,8 @@ ECO3_DB = $(ECO3_ROUTE_DIR)/$(TOP)_routed.odb
 ECO3_DEF = $(ECO3_ROUTE_DIR)/$(TOP)_routed.def
 ECO3_GDS_DIR = $(ECO3_BUILD)/gds
 ECO3_GDS = $(ECO3_GDS_DIR)/$(TOP).gds
-ECO3_SDC_SOURCES = constraints/pfv_eco3_func.sdc constraints/pfv_eco3.sdc constraints/pfv_eco2.sdc $(SDC_SOURCES)
-ECO3_SDCS = $(foreach mode,func shift mbist,constraints/pfv_eco3_$(mode).sdc) constraints/pfv_eco3.sdc $(ECO2_SDCS)
+ECO3_SDC_SOURCES = constraints/pfv_eco3_func.sdc constraints/pfv_eco3_common.sdc constraints/pfv_eco3.sdc constraints/pfv_eco2.sdc $(SDC_SOURCES)
+ECO3_SDCS = $(foreach mode,func shift mbist,constraints/pfv_eco3_$(mode).sdc) constraints/pfv_eco3_common.sdc constraints/pfv_eco3.sdc $(ECO2_SDCS)
 
 .PHONY: eco3-src eco3-synth eco3-route eco3-gds eco3
 eco3-src: $(ECO3_SRC)/.patched
@@ -696,22 +696,22 @@ VIEWS_UPF = $(VIEWS_DIR)/$(notdir $(UPF))
 VIEWS_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEWS_SDC = $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/sdc/$(TOP)_$(set).sdc)
 VIEWS_LIB = $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/$(TOP)_$(set).lib)
-# The hand-off comes from the database of ECO 2, with its constraints
-HANDOFF_ROUTE_DIR = $(ECO2_ROUTE_DIR)
-HANDOFF_DB = $(ECO2_DB)
-HANDOFF_GDS = $(ECO2_GDS)
-HANDOFF_CONFIG = signoff/$(ECO2).toml
-HANDOFF_SOURCE = ECO 2 ($(ECO2)), metal-only, on the routed database of release 1.2
-HANDOFF_SDC_func = constraints/pfv_eco2_func.sdc
-HANDOFF_SDC_shift = constraints/pfv_eco2_shift.sdc
-HANDOFF_SDC_mbist = constraints/pfv_eco2_mbist.sdc
+# The hand-off comes from the database of ECO 3, with its constraints
+HANDOFF_ROUTE_DIR = $(ECO3_ROUTE_DIR)
+HANDOFF_DB = $(ECO3_DB)
+HANDOFF_GDS = $(ECO3_GDS)
+HANDOFF_CONFIG = signoff/$(ECO3).toml
+HANDOFF_SOURCE = ECO 3 ($(ECO3)), on the routed database of release 1.3
+HANDOFF_SDC_func = constraints/pfv_eco3_func.sdc
+HANDOFF_SDC_shift = constraints/pfv_eco3_shift.sdc
+HANDOFF_SDC_mbist = constraints/pfv_eco3_mbist.sdc
 VIEWS = $(VIEWS_ABSTRACT) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_logic.v $(VIEWS_DIR)/$(TOP).gds \
     $(VIEWS_UPF) $(VIEWS_DIR)/$(notdir $(UPF_SRAMS)) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIB)
 
 views: $(VIEWS_ABSTRACT) $(VIEWS_UPF) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIB)
 
 $(VIEWS_WORK)/views.md5: force $(HANDOFF_DB)
-	$(call stamp,$(HANDOFF_ROUTE_DIR)/inputs.md5 $(MODE_SDCS) $(ECO2_SDCS) flow/views.tcl flow/sdc_flatten.tcl flow/lef_keepout.py,$(VIEW_SETS))
+	$(call stamp,$(HANDOFF_ROUTE_DIR)/inputs.md5 $(MODE_SDCS) $(ECO3_SDCS) flow/views.tcl flow/sdc_flatten.tcl flow/lef_keepout.py,$(VIEW_SETS))
 
 # The hand-off power intent loads its SRAM list from its own folder, whatever
 # the folder that a tool runs in, so neither file may hold a path into the
@@ -796,11 +796,12 @@ $(TIMING_SUMMARY): $(VIEWS_WORK)/timing.md5
 # in HANDOFF_SIGNOFF_IR when that run judged the files as they are now; otherwise the
 # sign-off command runs its power and drop checks alone, in HANDOFF_IR_DIR.
 HANDOFF_IR_DIR = $(BUILD)/handoff_ir
-HANDOFF_SIGNOFF_IR ?= $(BUILD)/signoff/$(ECO2)/ir
+HANDOFF_SIGNOFF_IR ?= $(BUILD)/signoff/$(ECO3)/ir
 HANDOFF_IR_SOURCE = $(HANDOFF_IR_DIR).source
 HANDOFF_IR_INPUTS = $(HANDOFF_ROUTE_DIR)/inputs.md5 $(MODE_SDCS) $(HANDOFF_CONFIG) $(wildcard signoff/$(TOP).*.toml) \
     $(wildcard signoff/$(ECO).*.toml) $(ECO_SRC)/inputs.md5 eco/design.json \
     $(wildcard signoff/$(ECO2).*.toml) $(ECO2_SRC)/inputs.md5 eco/design_eco2.json $(ECO2_SDCS) \
+    $(wildcard signoff/$(ECO3).*.toml) $(ECO3_SRC)/inputs.md5 eco/design_eco3.json $(ECO3_SDCS) \
     $(wildcard signoff/pending) design.json tb/pfv_tb.sv $(MACRO_MODELS) $(sort $(wildcard tests/cases/*))
 HANDOFF_IR_MAPS = $(VIEWS_DIR)/ir/summary.txt
 
@@ -832,10 +833,10 @@ $(HANDOFF_IR_MAPS): $(VIEWS_WORK)/ir.md5
 	    status=$$?; [ $$status -le 1 ] && test -s $@ && test -s $(VIEWS_DIR)/ir/worst.txt
 
 # Spare cells of the ECO, by group, with their reach
-$(VIEWS_DIR)/spares.txt: $(ECO2_DB) scripts/spare_report.py
+$(VIEWS_DIR)/spares.txt: $(ECO3_DB) scripts/spare_report.py
 	@mkdir -p $(VIEWS_DIR)
-	@$(PYTHON) scripts/spare_report.py --cells $(ECO_ROUTE_DIR)/eco_cells.txt --def $(ECO2_DEF) \
-	    --lef $(MACRO_LEFS) --plan $(FLOOR_DIR)/plan.json --used $(ECO2_MAP_DIR)/summary.json --out $@.new
+	@$(PYTHON) scripts/spare_report.py --cells $(ECO_ROUTE_DIR)/eco_cells.txt --def $(ECO3_DEF) \
+	    --lef $(MACRO_LEFS) --plan $(FLOOR_DIR)/plan.json --out $@.new
 	@mv $@.new $@
 
 # The ECO keeps the pins: the hand-off abstract's pins must equal those of an
@@ -1356,6 +1357,10 @@ ECO2_CHECK_VARS = SIM_DIR=$(ECO2_BUILD)/sim BENCH_RTL="$(ECO2_RTL)" BENCH_TB=$(E
     BENCH_DESIGN=eco/design_eco2.json MACRO_MODELS="$(foreach m,$(MACROS),$(ECO2_SRC)/sim/macros/$(m).sv)" \
     RESET_NETLIST=$(ECO2_NETLIST) FINAL_NETLIST=$(ECO2_ROUTE_DIR)/$(TOP)_routed.v FINAL_STAGE=$(ECO2_DB) \
     IR_DIR=$(BUILD)/signoff/$(ECO2)/ir IR_MAPS_DIR=$(ECO2_BUILD)/ir_maps
+ECO3_CHECK_VARS = SIM_DIR=$(ECO3_BUILD)/sim BENCH_RTL="$(ECO3_RTL)" BENCH_TB=$(ECO3_SRC)/tb/pfv_tb.sv \
+    BENCH_DESIGN=eco/design_eco3.json MACRO_MODELS="$(foreach m,$(MACROS),$(ECO3_SRC)/sim/macros/$(m).sv)" \
+    RESET_NETLIST=$(ECO3_NETLIST) FINAL_NETLIST=$(ECO3_ROUTE_DIR)/$(TOP)_routed.v FINAL_STAGE=$(ECO3_DB) \
+    IR_DIR=$(BUILD)/signoff/$(ECO3)/ir IR_MAPS_DIR=$(ECO3_BUILD)/ir_maps
 SIGNOFF_SCRIPTS = scan-sim reset-sim ir-maps targets lane-reads
 
 # The three configurations are judged SIGNOFF_PARALLEL at a time, each on
@@ -1370,14 +1375,14 @@ SIGNOFF_PARALLEL ?= 2
 signoff: prerequisites-signoff
 	@$(MAKE) --no-print-directory signoff-run
 
-signoff-run: gds eco-gds eco2-gds views eco-frozen-check eco2-frozen-check
+signoff-run: gds eco-gds eco2-gds eco3-gds views eco-frozen-check eco2-frozen-check eco3-frozen-check
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	printf '%s\n' $(SIGNOFF_CONFIG) signoff/$(ECO).toml signoff/$(ECO2).toml \
+	printf '%s\n' $(SIGNOFF_CONFIG) signoff/$(ECO).toml signoff/$(ECO2).toml signoff/$(ECO3).toml \
 	    | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG sh -c \
 	        'signoff run CONFIG -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff/$$(basename CONFIG .toml).log 2>&1' \
 	    || status=1; \
-	for config in $(SIGNOFF_CONFIG) signoff/$(ECO).toml signoff/$(ECO2).toml; do \
+	for config in $(SIGNOFF_CONFIG) signoff/$(ECO).toml signoff/$(ECO2).toml signoff/$(ECO3).toml; do \
 	    cat $(BUILD)/signoff/$$(basename $$config .toml).log; \
 	done; \
 	for check in $(SIGNOFF_SCRIPTS); do \
@@ -1397,6 +1402,11 @@ signoff-run: gds eco-gds eco2-gds views eco-frozen-check eco2-frozen-check
 	$(MAKE) --no-print-directory eco2-probes || status=1; \
 	$(MAKE) --no-print-directory eco2-wires || status=1; \
 	$(MAKE) --no-print-directory eco2-paths || status=1; \
+	for check in $(SIGNOFF_SCRIPTS); do \
+	    echo "$$check on ECO 3"; \
+	    $(MAKE) --no-print-directory $$check $(ECO3_CHECK_VARS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco3-probes || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
