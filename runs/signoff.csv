@@ -34,19 +34,19 @@ pfv8,bench_w5_three_starts_beats_per_cycle,0.2
 pfv8,bench_w5_two_starts_beats_per_cycle,0.333
 pfv8,bench_window_end_ns,15376.9
 pfv8,bench_window_start_ns,12645.4
-pfv8,cell_area_um2,16681.7
+pfv8,cell_area_um2,16664
 pfv8,core_area_um2,53327.8
 pfv8,die_area_um2,53327.8
-pfv8,excepted_endpoints,2487
-pfv8,exceptions,41
-pfv8,hold_slack_ns,0.008491
+pfv8,excepted_endpoints,2984
+pfv8,exceptions,51
+pfv8,hold_slack_ns,0.008314
 pfv8,max_delays_ns,36.0667
 pfv8,period_ns,1.0667
-pfv8,power_mw,78.2629
-pfv8,setup_slack_ns,0.139947
-pfv8,synth_cells,74078
-pfv8,timed_endpoints,171743
-pfv8,wire_length_um,761087
+pfv8,power_mw,77.7442
+pfv8,setup_slack_ns,0.0839
+pfv8,synth_cells,74114
+pfv8,timed_endpoints,199206
+pfv8,wire_length_um,752608
 pfv_eco1,bench_lane_bytes_offered_per_cycle,6
 pfv_eco1,bench_r3_other_lanes_pkt_per_cycle,0.196
 pfv_eco1,bench_r3_same_lane_pkt_per_cycle,0.066
