@@ -16,14 +16,29 @@ clone, run record *Release 1.0*). It gave SIGNOFF PASS. Release 1.2 is ECO 1
 on the routed database of release 1.1, whose layout equals 1.0's. The ECO
 adds a checkerboard background to the memory test and groups of spare cells,
 and leaves the outline, pins, grid, macros, clock tree and every other cell
-in place. The hand-off views are written from the routed layout of the
-latest ECO, ECO 2 from release 1.3 on, and the figures that ECO 1 changes
-are given under `Memory BIST`_, `Spare
-cells`_ and in the run record *Release 1.2*. Release 1.3 is ECO 2, a
-metal-only change on the spare cells of release 1.2 that keeps every cell,
-fill included, and every wire on M8 and M9. It fixes the status that the TAP
-reads after a core reset (`Memory BIST`_), and its figures are in the run
-record *Release 1.3*.
+in place. Its figures are given under `Memory BIST`_, `Spare cells`_ and in
+the run record *Release 1.2*. Release 1.3 is ECO 2, a metal-only change on
+the spare cells of release 1.2 that keeps every cell, fill included, and
+every wire on M8 and M9. It fixes the status that the TAP reads after a core
+reset (`Memory BIST`_), and its figures are in the run record *Release 1.3*.
+
+Release 1.4 is ECO 3 on the routed database of release 1.3. It adds and
+removes cells, and keeps the outline, pins, macros, grid, clock tree and the
+place of every other cell. In 1.4 the ports stay closed after a reset pulse
+of any width until the logic behind them has been reset, a ring write that a
+short core reset cuts is never performed
+after it was counted as abandoned (`Resets`_), an MBIST start finishes a
+packet that was left open with ``CONTROL.enable`` low (`Memory BIST`_), and
+MBIST_CTRL and the instruction take their value on the falling ``tck`` edge
+(`TAP`_). ``scan_out`` is gated by ``test_mode`` instead of ``scan_en``, so
+that ``scan_en`` can be timed in shift (`Port budgets`_, `Scan`_). The
+hand-off views are written from the routed layout of the latest ECO, ECO 3
+from release 1.4 on, and the figures of 1.4 are in the run record *Release
+1.4*. The hand-off of release 1.4 passed its read-back from a copy (41
+files, 12 of 12 worst slacks equal) and its pin check (421 of 421 pins of
+the 1.1 abstract). The tables below that name ``make handoff`` of release
+1.3 still give that run's figures, since the test top's figures of 1.4 were
+not copied into these notes.
 
 Outline and pins
 ================
@@ -383,8 +398,11 @@ directly.
      - after the release
    * - ``rst_n``
      - ``fs_ready`` and ``vd_valid`` fall at once, and a verdict at the port
-       is lost. Ring reads of core registers go unanswered. A ring write
-       already raised is abandoned, and one that arrives waits for the core.
+       is lost. Ring reads of core registers go unanswered, except a read whose
+       acknowledge still reaches the ring side, which carries the value from
+       before the reset. A ring write already raised is abandoned and
+       counted in ``writes_abandoned``, and one that arrives waits for the
+       core.
      - ``fs_ready`` stays low until the ring sets ``CONTROL.enable``.
        Packets in flight get no verdict. The tables are kept.
    * - ``ring_rst_n``
@@ -394,13 +412,38 @@ directly.
        ring master sends at least 20 idle bytes before the next frame.
    * - ``trst_n``
      - The TAP enters Test-Logic-Reset and ``tdo_en`` falls, with or without
-       ``tck``. An MBIST run already started completes.
+       ``tck``. An MBIST run already started completes. Just after a start
+       is written, the run can instead lose some or all of its groups, or
+       not start (*Sailfish-PFV interface*, Where requests meet).
      - IDCODE is selected. The chip holds ``tms`` high while it releases
        ``trst_n``.
 
 A write cut by a core or a ring reset is performed once, before the reset
 takes hold, or not at all. The outcome of the other collisions is listed in
 *Sailfish-PFV interface*, Where requests meet.
+
+The ring frame carries no check, so the chip resets a ring whole. It drives
+``ring_rst_n`` of the ring master and of every copy on the ring from one
+reset, so that they assert together. From the assertion until at least 20
+idle bytes after the release the master sends only idle bytes, and it does
+not finish a frame that the reset cut. It then sends again every frame that
+was in flight, which was either performed as sent or lost.
+
+A ring reset of one copy alone is not safe. While that copy is in reset the
+bytes that pass it become 0x00, and the copies after it perform frames in
+flight with those zeros as data. A cut that covers a header, or a short
+pulse at a copy that frame bytes still reach from upstream, can also make a
+copy take data bytes for a header and perform a write that the master never
+sent. Rewriting every frame sent from 28 byte times before the assertion (a
+frame and the ring's eight stages) until the release repairs the zeroed
+frames but not such a false write. A chip that resets one copy's ring alone
+must therefore reload the tables and ``CONTROL`` of that copy and of every
+copy after it.
+
+Release 1.3 and earlier differ in two ways. After a pulse with no clock edge
+inside, they open the ports for one cycle before the reset has acted. A core
+reset far shorter than a ``ring_clk`` period can make the ring side count a
+write as abandoned that the core side then performs after the reset.
 
 Port budgets
 ------------
@@ -440,12 +483,18 @@ with 10 fF, and the chip must stay within both.
      - 50%, 10 ns
 
 In ``shift`` the tester drives ``clk`` and ``ring_clk`` at 100 MHz, and
-every port on those clocks gets half of that period. In ``func`` and
-``mbist``, ``scan_en`` and ``test_mode`` are held at 0. The reset pins are
-asynchronous. Inside the block an assertion reaches the port gates within one
-period of the pin's clock, and the release of ``rst_n`` and
-``ring_rst_n`` is timed by their synchronizers, so the chip can drive these
-two at any phase. ``ring_id`` is tied at the chip and must not change while
+every port on those clocks gets half of that period. From release 1.4 on
+``scan_en`` is timed against its 5 ns there. ``test_mode`` is held by case
+analysis in every mode (1 in ``shift``, 0 in ``func`` and ``mbist``), and
+``scan_en`` is held at 0 in ``func`` and ``mbist``. Their 533 ps budget
+therefore applies to no path in those two modes, and ``test_mode``'s budget
+to none in any mode, so no figure checks either. The chip must hold
+``test_mode`` steady in each mode and ``scan_en`` at 0 outside shift.
+
+The reset pins are asynchronous. Inside the block an assertion reaches the
+port gates within one period of the pin's clock, and the release of
+``rst_n`` and ``ring_rst_n`` is timed by their synchronizers, so the chip
+can drive these two at any phase. ``ring_id`` is tied at the chip and must not change while
 ``ring_rst_n`` is high.
 
 The chip's constraints for each copy must match those in ``sdc/``, which
@@ -458,7 +507,7 @@ corner folded in: added to each input delay and taken from each output
 delay. The figures folded in are the router's, measured on the hand-off
 SPEF.
 
-.. list-table:: Mean register arrival folded into the hand-off SDC (ps)
+.. list-table:: Mean register arrival folded into the hand-off SDC (ps, ``make handoff`` of release 1.3)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -477,12 +526,12 @@ SPEF.
 
 The project's own constraints, which the sign-off reads, instead refer each
 budget to the register nearest the mean (``at_mean_arrival``), whose late
-arrival carries the 5% OCV. On this layout that reads up to 12.8 ps less
-slack on a port path than the hand-off SDC (``func`` at FF, setup into
-``scan_in[6]``); the hand-off SDC gives the budget exactly as the
-specification states it.
+arrival carries the 5% OCV. On the layout of release 1.3 that reads up to
+12.8 ps less slack on a port path than the
+hand-off SDC (``func`` at FF, setup into ``scan_in[6]``). The hand-off SDC
+gives the budget exactly as the specification states it.
 
-.. list-table:: Worst slack of ECO 2 in the sign-off run of release 1.3 (5% OCV, extracted parasitics)
+.. list-table:: Worst slack of ECO 3 in the sign-off run of release 1.4 (5% OCV, extracted parasitics, release 1.3 in parentheses)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -491,18 +540,23 @@ specification states it.
      - hold at FF
      - worst output port
    * - ``func``
-     - +71.8 ps (1.0: +86.6)
-     - +7.0 ps (1.0: +6.9)
-     - setup +262.6 ps (``fs_ready``, SS), hold +65.2 ps (``vd_match[8]``, FF)
+     - +71.6 ps (+71.8 ps)
+     - +7.0 ps (+7.0 ps)
+     - setup +145.5 ps on ``fs_ready`` at SS, hold +65.9 ps on ``vd_match[8]`` at FF (setup +262.6 ps on ``fs_ready`` at SS, hold
+       +65.2 ps on ``vd_match[8]`` at FF)
    * - ``mbist``
-     - +71.8 ps
-     - +7.0 ps
-     - as ``func``
+     - +71.6 ps (+71.8 ps)
+     - +7.0 ps (+7.0 ps)
+     - as ``func`` (as ``func``)
    * - ``shift``
-     - +298.6 ps (1.0: +605.5), on ECO 2's bounded path from the internal
-       core reset into the TAP's status capture
-     - +7.0 ps
-     - setup +4.25 ns (``scan_out[4]``, SS)
+     - +597.8 ps, on the ring port's acknowledge from the request's read flag (+298.6 ps, on ECO 2's bounded path from the
+       internal core reset into the TAP's status capture)
+     - +7.0 ps (+7.0 ps)
+     - setup +4.25 ns on ``scan_out[4]`` at SS (setup +4.25 ns on ``scan_out[4]`` at SS)
+   * - ``shift``, paths from ``scan_en``
+     - +3.75 ns against 5 ns, into the SE pins of lane 5 (not timed)
+     - +11.3 ps, into an SE pin of the walker (not timed)
+     - \-
 
 Bring-up and table load
 =======================
@@ -544,6 +598,10 @@ Shift-IR and Shift-DR, so copies can share a ``tdo`` line. Data shift in at
 the same IDCODE, so the chip tells copies apart by their place in its TAP
 chain.
 
+The instruction register and MBIST_CTRL load on the falling edge of ``tck``
+in Update-IR and Update-DR, as IEEE 1149.1 gives. Release 1.3 and earlier
+load them on the rising edge that leaves those states, half a period later.
+
 .. list-table:: Instructions
    :header-rows: 1
    :widths: 14 22 14 50
@@ -580,8 +638,9 @@ Scan
 The block has eight scan chains of ``SDFH`` flops. Chains 0 to 6 hold the
 flops on ``clk``, balanced by length, and chain 7 the flops on ``ring_clk``.
 The TAP, the synchronizers and the reset synchronizers (72 flops) are not
-scanned. Shift needs ``scan_en`` = 1 and ``test_mode`` = 1, which opens all
-clock gates, with ``clk`` and ``ring_clk`` at 100 MHz from the tester.
+scanned, nor are the 8 registers that ECO 3 adds. Shift needs ``scan_en`` =
+1 and ``test_mode`` = 1, which opens all clock gates, with ``clk`` and
+``ring_clk`` at 100 MHz from the tester.
 
 .. list-table:: Scan chains (chain record of the release build, placement stage)
    :header-rows: 1
@@ -636,16 +695,24 @@ clock gates, with ``clk`` and ``ring_clk`` at 100 MHz from the tester.
 The ``SDFH`` flop has only an inverting output, so a value shifted in reaches
 ``scan_out`` inverted when the chain's inversion count is odd. The longest
 chain takes 3,129 shift cycles, 31.3 us at 100 MHz. Each ``scan_out`` is
-gated with ``scan_en``, so it reads 0 while ``scan_en`` is 0. The routed
-layout keeps the chain order of placement, and the scan shift simulation of
-the release run passed all eight chains on the routed netlist. Only shift is
-a timed test mode, and the project generates no scan patterns. The 11
-registers that ECO 1 adds (``u_mbist.checker_q`` and each SRAM wrapper's
-``test_checker_q``) are not on the chains. The ECO's logic acts only while
-``test_mode`` is 0, so with ``test_mode`` = 1 every scanned flop captures as
-in release 1.1 and patterns made for 1.1 still hold (``make eco-capture``,
-by simulation). The stuck-at faults of the 11 registers are not covered by
-scan.
+gated with ``test_mode``, so it reads 0 in functional use, and in test mode
+it shows the last flop of its chain whether ``scan_en`` is high or not.
+Release 1.3 and earlier gate it with ``scan_en``. The routed layout keeps
+the chain order of placement. The scan shift simulation passed all eight
+chains on the routed netlist of release 1.3, and all of
+eight on that of release 1.4. Only shift is a timed test mode, and the
+project generates no scan patterns.
+
+The 11 registers that ECO 1 adds (``u_mbist.checker_q`` and each SRAM
+wrapper's ``test_checker_q``) are not on the chains. Their logic acts only
+while ``test_mode`` is 0, so with ``test_mode`` = 1 every scanned flop of
+releases 1.2 and 1.3 captures as in release 1.1 (``make eco-capture``, by
+simulation). ECO 3's logic is not held off in test mode. In release 1.4 the
+walker's ``fs_ready`` register and the ring port's armed flag capture a
+changed function, and the armed flag reads the core's reset flag, which is
+off the chains with the ring side's answer. Patterns made for earlier
+releases therefore do not hold for 1.4. The stuck-at faults of ECO 1's 11
+registers and of the reset flag and its answer are not covered by scan.
 
 Memory BIST
 -----------
@@ -661,12 +728,22 @@ word is found. It is started and read through the TAP.
 2. The block stops the stream at a packet boundary, waits until every
    verdict has been taken and no ring request is in progress, and clears
    ``CONTROL.enable``. Ring writes wait and ring reads are still answered.
+   A packet left open with ``CONTROL.enable`` at 0 is taken to its end
+   first. Release 1.3 and earlier wait for that packet's end without taking
+   its beats, so on those releases a start must not follow a clear of
+   enable in mid-packet.
 3. The groups are tested in turn: the DFA SRAMs of all lanes together, the
    field-buffer banks, then the table banks, each with both backgrounds.
 4. Poll MBIST_STATUS until done reads 1, and read the fail bits.
 5. Reload the DFA rows and the table over the ring, since the solid pass
    leaves them cleared, and set ``CONTROL.enable``. A start written before
    done reads 1 is ignored.
+
+A ring write to ``CONTROL`` that waits through a run is performed at its
+end, enable bit included, over the cleared tables, and the ring master
+cannot see a start from the TAP. The tester therefore starts a run only
+while the master is quiet, or the master clears enable and reloads the
+tables after every run.
 
 From release 1.3 on, a core reset or a start hides the last result: done
 reads 0 from three ``clk`` cycles after the assertion of ``rst_n`` until a
@@ -730,36 +807,14 @@ at the west edge of the keep-out (run record *Release 1.2*).
      - 112.54, 153.63
      - 172.37, 154.44 (column 4 left out)
 
-ECO 2 (release 1.3) uses three cells of group row 1, column 2 and leaves
-every other group whole, so 225 spare cells stay free: 18 groups of 11,
-and in group row 1, column 2 two ``INVx2``, one ``NAND2x1``, one
-``NOR2x1``, the ``AO22x1``, ``OAI22x1``, ``XOR2x2``, ``BUFx4`` and
-``DFFHQNx1``. The tie of that group still holds the free cells' inputs.
-``spares.txt`` marks the used cells, counts the free ones of each group and
-gives the farthest distance from a free cell of each kind.
-
-.. list-table:: Spare cells used by ECO 2 (release 1.3 run)
-   :header-rows: 1
-   :widths: 24 16 34 26
-
-   * - instance
-     - master
-     - inputs
-     - output and load
-   * - ``eco1_spare_1_2_3``
-     - ``NAND2x1``
-     - the capture select net ``_058735_``, the engine's done (``_061357_``)
-     - ``eco2_net_0``, to the NOR2
-   * - ``eco1_spare_1_2_4``
-     - ``NAND2x1``
-     - the internal core reset (``net2869``), the core port gate
-       (``_024206_``)
-     - ``eco2_net_1``, to the NOR2
-   * - ``eco1_spare_1_2_5``
-     - ``NOR2x1``
-     - ``eco2_net_0``, ``eco2_net_1``
-     - ``eco2_net_2``, to input A2 of ``_097424_``, which forms bit 0 of
-       MBIST_STATUS
+ECO 2 (release 1.3) wired three cells of group row 1, column 2, both
+``NAND2x1`` and one ``NOR2x1``, into bit 0 of MBIST_STATUS. ECO 3 (release
+1.4) rebuilds that logic from new cells and removes the three. In release
+1.4 every spare cell is free: 18 whole groups, and in group row 1, column 2
+two ``INVx2``, one ``NOR2x1``, the ``AO22x1``, ``OAI22x1``, ``XOR2x2``,
+``BUFx4`` and ``DFFHQNx1``, 206 cells and 19 ties in all. ``spares.txt``
+counts the free cells of each group and gives the farthest distance from a
+free cell of each kind.
 
 Estimates
 =========
@@ -782,10 +837,12 @@ Hand-off set
 ============
 
 ``make handoff`` builds the set into ``build/handoff`` from the routed
-database of the release, which from release 1.3 on is that of ECO 2. The
-pins of the abstract are those of 1.1, since both ECOs keep the pin shapes.
-The SDC of each mode holds the bounds that ECO 2 adds on the paths from the
-core's done and reset to ``tck``.
+database of the release, which from release 1.4 on is that of ECO 3. The
+pins of the abstract are those of 1.1, since every ECO keeps the pin shapes.
+The SDC of each mode holds the crossing bounds that ECO 2 and ECO 3 add,
+on the paths from the core's done, port gate and internal reset to ``tck``
+and on the core's reset flag and its answer, and the ``shift`` SDC leaves
+``scan_en`` free.
 
 .. list-table::
    :header-rows: 1
@@ -849,9 +906,10 @@ It reads the kit's sequential views from run-time copies in which an ASAP7
 clock gate held open by case analysis still passes its rising edge. The
 kit's condition on that arc disables the gate in the timer, which would leave
 every register behind it untimed in ``shift``. OpenSTA's own ``sta`` reads
-the same files 7.2 ps more optimistically than the router's timer that wrote
-the summary (``func`` at SS, setup +75.6 against +68.4 ps), because their
-delay calculators differ on the worst path's cells.
+the same files 7.2 ps more optimistically
+than the router's timer that wrote the summary (``func`` at SS, setup +75.6
+against +68.4 ps, ``make handoff`` of release
+1.3), because their delay calculators differ on the worst path's cells.
 
 Reading the views in a top
 ==========================
@@ -920,26 +978,29 @@ its registers' clock has no OCV.
      - 1.9
      - 441.2 / 8.4
 
-The largest difference on one port path is 4.1 ps, on ``scan_out[0]`` in
-``shift`` at FF, where the model is the more pessimistic. The model never
-read more than 2.6 ps more slack than flat timing, so the chip should hold
-3 ps of margin against the model on every path through a port of the block.
+The largest difference on one port path is 4.1 ps
+, on ``scan_out[0]`` in ``shift`` at FF, where
+the model is the more pessimistic. The model never read more than 2.6 ps
+ more slack than flat timing, so the chip should
+hold 3 ps of margin against the model on every
+path through a port of the block.
 The Liberty models hold no OCV of their own, so the chip applies its 5%
 derates to their arcs once.
 
-Flat timing in the top read the block's internal hold at FF as +8.4 ps in
-every mode, the same as the block's own hand-off timing on the hand-off
-SPEF (``make handoff`` of release 1.3). Sign-off, with its own extraction,
-reads +7.0 ps on its worst hold path, into the address of lane 0's DFA
-SRAM. In release 1.1 the hand-off SPEF read that path as +9.3 ps, where
-sign-off read +6.9 ps. A chip that times the copies flat with the hand-off SPEF should
-therefore allow for internal hold paths that read up to 2.4 ps better than
-sign-off's.
+Flat timing in the top read the block's internal hold at FF as +8.4 ps
+ in every mode, the same as the block's own
+hand-off timing on the hand-off SPEF (``make handoff`` of release 1.3).
+Sign-off, with its own extraction, reads +7.0 ps in releases 1.3 and 1.4 on its
+worst hold path, into the address of lane 0's DFA SRAM. In release 1.1 the
+hand-off SPEF read that path as +9.3 ps, where sign-off read +6.9 ps. A chip
+that times the copies flat with the hand-off SPEF should therefore allow
+for internal hold paths that read up to 2.4 ps
+better than sign-off's.
 
 The model cannot carry the reset pins' bound. A Liberty arc counts from the
 clock, while the bound leaves clock latency out, so the model reads the
-bound up to 223.4 ps more optimistically than flat timing (test top of
-release 1.3). The chip must
+bound up to 223.4 ps more optimistically
+than flat timing (test top of release 1.3). The chip must
 instead time each reset pin against the latest arrival at the pin that the
 flat run found, counted from the clock at the chip's launching register
 without its latency.
