@@ -978,17 +978,16 @@ its registers' clock has no OCV.
      - 1.9
      - 441.2 / 8.4
 
-The largest difference on one port path is 4.1 ps
-, on ``scan_out[0]`` in ``shift`` at FF, where
+The largest difference on one port path is 4.1 ps, on ``scan_out[0]`` in ``shift`` at FF, where
 the model is the more pessimistic. The model never read more than 2.6 ps
- more slack than flat timing, so the chip should
+more slack than flat timing, so the chip should
 hold 3 ps of margin against the model on every
 path through a port of the block.
 The Liberty models hold no OCV of their own, so the chip applies its 5%
 derates to their arcs once.
 
 Flat timing in the top read the block's internal hold at FF as +8.4 ps
- in every mode, the same as the block's own
+in every mode, the same as the block's own
 hand-off timing on the hand-off SPEF (``make handoff`` of release 1.3).
 Sign-off, with its own extraction, reads +7.0 ps in releases 1.3 and 1.4 on its
 worst hold path, into the address of lane 0's DFA SRAM. In release 1.1 the
