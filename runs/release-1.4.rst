@@ -11,8 +11,9 @@ the 1.1 database, ECO 1 and ECO 2 from the frozen RTL, scripts and patches,
 with routed DEFs byte for byte those of 1.1, 1.2 and 1.3 (MD5 928ae008,
 147bb804 and ec5f9917), and then made ECO 3. ``signoff run
 signoff/pfv_eco3.toml -j 8 --record`` started at a576ab0. When this release
-landed, 24 of its checks had passed and none had failed; ``gatesim``,
-``mutants``, ``drc``, ``ir``, ``goals`` and ``record`` were still running,
+landed, 27 of its checks had passed (``ir``, ``drc`` and ``gatesim`` among
+them) and none had failed; ``mutants``, ``goals`` and ``record`` were still
+running,
 so there is no verdict yet and ``runs/signoff.csv`` has no row of
 ``pfv_eco3``.
 

@@ -192,7 +192,7 @@ not measure it.
      - pfv8-first-pass.rst
    * - release 1.4, ECO 3: layout from an empty build and ``signoff run signoff/pfv_eco3.toml --record`` at a576ab0
      - 855450e, ``eco/pfv_eco1.patch`` to ``eco/pfv_eco3.patch``
-     - ECO with new cells on the routed 1.3 database, routed GDS, sign-off of ``pfv_eco3`` running at landing (24 checks passed, none failed)
+     - ECO with new cells on the routed 1.3 database, routed GDS, sign-off of ``pfv_eco3`` running at landing (27 checks passed, none failed)
      - +71.6
      - 0
      - +7.0
