@@ -34,11 +34,10 @@ MBIST_CTRL and the instruction take their value on the falling ``tck`` edge
 that ``scan_en`` can be timed in shift (`Port budgets`_, `Scan`_). The
 hand-off views are written from the routed layout of the latest ECO, ECO 3
 from release 1.4 on, and the figures of 1.4 are in the run record *Release
-1.4*. The hand-off of release 1.4 passed its read-back from a copy (41
+1.4*. The hand-off of release 1.4 passed its read-back from a copy (42
 files, 12 of 12 worst slacks equal) and its pin check (421 of 421 pins of
 the 1.1 abstract). The tables below that name ``make handoff`` of release
-1.3 still give that run's figures, since the test top's figures of 1.4 were
-not copied into these notes.
+1.4 give the figures of that run.
 
 Outline and pins
 ================
@@ -507,7 +506,7 @@ corner folded in: added to each input delay and taken from each output
 delay. The figures folded in are the router's, measured on the hand-off
 SPEF.
 
-.. list-table:: Mean register arrival folded into the hand-off SDC (ps, ``make handoff`` of release 1.3)
+.. list-table:: Mean register arrival folded into the hand-off SDC (ps, ``make handoff`` of release 1.4)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -516,13 +515,13 @@ SPEF.
      - ``ring_clk``
      - ``tck``
    * - SS
-     - 258.0
-     - 192.5
-     - 94.1
+     - 258.8
+     - 194.0
+     - 93.8
    * - FF
-     - 162.4
-     - 121.2
-     - 61.7
+     - 162.8
+     - 122.1
+     - 61.5
 
 The project's own constraints, which the sign-off reads, instead refer each
 budget to the register nearest the mean (``at_mean_arrival``), whose late
@@ -905,11 +904,13 @@ environment::
 It reads the kit's sequential views from run-time copies in which an ASAP7
 clock gate held open by case analysis still passes its rising edge. The
 kit's condition on that arc disables the gate in the timer, which would leave
-every register behind it untimed in ``shift``. OpenSTA's own ``sta`` reads
-the same files 7.2 ps more optimistically
-than the router's timer that wrote the summary (``func`` at SS, setup +75.6
-against +68.4 ps, ``make handoff`` of release
-1.3), because their delay calculators differ on the worst path's cells.
+every register behind it untimed in ``shift``. OpenSTA's own ``sta``, run
+on the folder of ``make handoff`` of release 1.4 in ``func`` at SS, read
+setup +53.4 ps and hold +26.1 ps, where the router's timer that wrote the
+summary read +53.3 and +26.0. The two timers' delay calculators can differ
+more on other cells: on release 1.3, whose worst setup path was another,
+``sta`` read 7.2 ps more slack than the summary (+75.6 against +68.4 ps).
+Only ``func`` at SS was run in ``sta``.
 
 Reading the views in a top
 ==========================
@@ -924,7 +925,7 @@ routed netlist and SPEF and its own constraints under the instance.
 ``top/summary.txt`` gives every figure. The top has no wires of its own, and
 its registers' clock has no OCV.
 
-.. list-table:: Model against flat timing in the test top (ps, from ``make handoff`` of release 1.3)
+.. list-table:: Model against flat timing in the test top (ps, from ``make handoff`` of release 1.4)
    :header-rows: 1
    :widths: 14 10 14 14 14 14 20
 
@@ -937,46 +938,46 @@ its registers' clock has no OCV.
      - internal setup / hold, flat
    * - ``func``
      - SS
-     - 577.4 / 576.6
+     - 577.3 / 576.5
      - 73.2 / 72.3
-     - -2.8
+     - -2.7
      - 1.7
-     - 53.5 / 25.9
+     - 53.3 / 26.0
    * - ``func``
      - FF
      - 801.6 / 800.6
      - 28.8 / 27.8
      - -2.7
-     - 1.9
-     - 432.7 / 8.4
+     - 1.8
+     - 432.7 / 8.5
    * - ``shift``
      - SS
-     - 9236.4 / 9239.2
+     - 8645.9 / 8645.2
      - 73.2 / 72.3
      - -3.7
      - 2.5
-     - 294.9 / 25.9
+     - 592.3 / 26.0
    * - ``shift``
      - FF
-     - 9613.2 / 9615.6
+     - 9296.0 / 9295.2
      - 28.8 / 27.8
      - -4.1
      - 2.6
-     - 670.7 / 8.4
+     - 840.4 / 8.5
    * - ``mbist``
      - SS
-     - 577.4 / 576.6
+     - 577.3 / 576.5
      - 73.2 / 72.3
-     - -2.8
+     - -2.7
      - 1.7
-     - 53.5 / 25.9
+     - 53.3 / 26.0
    * - ``mbist``
      - FF
      - 801.6 / 800.6
      - 28.8 / 27.8
      - -2.7
-     - 1.9
-     - 441.2 / 8.4
+     - 1.8
+     - 441.1 / 8.5
 
 The largest difference on one port path is 4.1 ps, on ``scan_out[0]`` in ``shift`` at FF, where
 the model is the more pessimistic. The model never read more than 2.6 ps
@@ -986,9 +987,9 @@ path through a port of the block.
 The Liberty models hold no OCV of their own, so the chip applies its 5%
 derates to their arcs once.
 
-Flat timing in the top read the block's internal hold at FF as +8.4 ps
+Flat timing in the top read the block's internal hold at FF as +8.5 ps
 in every mode, the same as the block's own
-hand-off timing on the hand-off SPEF (``make handoff`` of release 1.3).
+hand-off timing on the hand-off SPEF (``make handoff`` of release 1.4).
 Sign-off, with its own extraction, reads +7.0 ps in releases 1.3 and 1.4 on its
 worst hold path, into the address of lane 0's DFA SRAM. In release 1.1 the
 hand-off SPEF read that path as +9.3 ps, where sign-off read +6.9 ps. A chip
@@ -998,13 +999,13 @@ better than sign-off's.
 
 The model cannot carry the reset pins' bound. A Liberty arc counts from the
 clock, while the bound leaves clock latency out, so the model reads the
-bound up to 223.4 ps more optimistically
-than flat timing (test top of release 1.3). The chip must
+bound up to 223.5 ps more optimistically
+than flat timing (test top of release 1.4). The chip must
 instead time each reset pin against the latest arrival at the pin that the
 flat run found, counted from the clock at the chip's launching register
 without its latency.
 
-.. list-table:: Latest arrival of a reset at the block's pin (ps, ``func`` and ``mbist``, test top of release 1.3)
+.. list-table:: Latest arrival of a reset at the block's pin (ps, ``func`` and ``mbist``, test top of release 1.4)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -1014,16 +1015,16 @@ without its latency.
      - FF
    * - ``rst_n``
      - 1,066.7
-     - 922.0
-     - 998.7
+     - 904.7
+     - 990.5
    * - ``ring_rst_n``
      - 5,000
-     - 4,984.1
-     - 4,993.0
+     - 4,967.3
+     - 4,986.7
    * - ``trst_n``
      - 20,000
-     - 19,699.2
-     - 19,850.1
+     - 19,698.2
+     - 19,849.7
 
 The test top also reads the abstract into a floorplan with two copies side
 by side at 300 um. Both lie inside the die without overlap and on the

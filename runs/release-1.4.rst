@@ -210,12 +210,15 @@ What was not run
 * ``pfv``, ``pfv_eco1`` and ``pfv_eco2`` were not judged again in this
   build. Their routed DEFs are byte for byte those that gave SIGNOFF PASS in
   the 1.3 release run, and again before ECO 3's layout was made.
-* ``make handoff`` ran on ECO 3's database at a576ab0 and passed: 41
+* ``make handoff`` ran on ECO 3's database at a576ab0 and passed: 42
   files read back from a copy, 12 of 12 worst slacks equal, 421 of 421
   abstract pins equal to the 1.1 abstract's, and the test top. It used its
-  own power and drop run, since the release run's had not finished. Its
-  figures were not copied into the integration notes, whose tables still
-  name release 1.3's run.
+  own power and drop run, since the release run's had not finished. The
+  integration notes give its test-top figures. OpenSTA's ``sta`` ran the
+  hand-off's ``timing/session.tcl`` in ``func`` at SS on that folder (after
+  landing, at the same build) and read setup +53.4 ps and hold +26.1 ps,
+  against +53.3 and +26.0 in ``timing/summary.txt``; the other modes and
+  corners were not run in ``sta``.
 * ``signoff run --release`` was not run on ``pfv_eco3``, and its whole run
   had no verdict when this release landed.
 * No review row from G2 to G8 has a bench run. G1 rests on reading the RTL.
