@@ -682,6 +682,14 @@ eco3-frozen-check: $(ECO3_EDITS)
 eco3-frozen-update: $(ECO3_EDITS)
 	@$(call eco3_frozen,$(ECO3_FROZEN))
 
+# ECO 3's wiring against release 1.3's: nothing changed on V7 to M9, no
+# changed wire reaches into the keep-out, and no cell lies in it. The cells
+# themselves are the frozen check's.
+.PHONY: eco3-wires
+eco3-wires: $(ECO3_DB)
+	@$(PYTHON) scripts/eco_wires.py --start $(ECO2_DEF) --def $(ECO3_DEF) --held V7 M8 V8 M9 \
+	    --keepout $(KEEPOUT) --cells-may-change --out $(ECO3_ROUTE_DIR)/rerouted.txt
+
 # Hand-off views: abstract, netlists, SPEF at each corner, and each mode's
 # self-contained SDC and Liberty model at each corner, the power intent and
 # the GDS. The abstract leaves the keep-out open below M8, where the chip
@@ -1407,6 +1415,7 @@ signoff-run: gds eco-gds eco2-gds eco3-gds views eco-frozen-check eco2-frozen-ch
 	    $(MAKE) --no-print-directory $$check $(ECO3_CHECK_VARS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco3-probes || status=1; \
+	$(MAKE) --no-print-directory eco3-wires || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -228,6 +228,10 @@ What was not run
 * The bench's runs take 47 s on ``pfv_eco3`` and 68 s on ``pfv8`` in the
   sign-off's simulator, over the 40 s that keeps gate simulation and mutants
   quick.
-* The frozen check and the ECO 3 goals were not seen to fail on a
-  deliberately changed database, and nothing of ECO 3 checks the keep-out
-  below M8.
+* ``make eco3-wires`` (added after landing, at the same build) read 374
+  nets whose wiring differs from 1.3's DEF, no wire or via changed on V7 to
+  M9 and none reaching into the keep-out, and no cell with its origin in the
+  keep-out. With the keep-out moved to (100, 60)-(160, 120) um it failed
+  (15,315 cells, 4,271 changed wires). ``make eco3-frozen-check`` failed on a
+  copy of the generated table with one register left out. Neither was run on
+  a deliberately changed database.

@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
-"""Wiring of a metal-only ECO against its start DEF.
+"""Wiring of an ECO against its start DEF.
 
-Compares the two DEFs net by net and fails if a cell, a supply shape or
-fill differs, if a wire or via changes on a held layer, or if a changed
-wire lies inside the keep-out. Prints the nets whose wiring changed.
+Compares the two DEFs net by net and fails if a supply shape differs, if a
+wire or via changes on a held layer, or if a changed wire reaches into the
+keep-out (a segment whose span overlaps it, or a via inside it). For a
+metal-only ECO it also fails if a cell or fill differs. With --cells-may-change
+(an ECO that adds and removes cells) it instead fails if the origin of any
+cell of the final DEF lies inside the keep-out. Prints the nets whose wiring
+changed.
 """
 
 import argparse
@@ -69,12 +73,23 @@ def points(text):
     return found
 
 
+def reaches(box, found):
+    """True if a via point lies inside the box, or a segment's span overlaps it."""
+    spans = list(zip(found, found[1:])) or [(point, point) for point in found]
+    for (x0, y0), (x1, y1) in spans:
+        if min(x0, x1) < box[2] and max(x0, x1) > box[0] and min(y0, y1) < box[3] and max(y0, y1) > box[1]:
+            return True
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True)
     parser.add_argument("--def", dest="final", required=True)
     parser.add_argument("--held", nargs="+", default=["M8", "M9"], help="layers that must not change")
     parser.add_argument("--keepout", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"), help="um")
+    parser.add_argument("--cells-may-change", action="store_true",
+                        help="cells may differ; none may have its origin inside the keep-out")
     parser.add_argument("--dbu", type=int, default=1000)
     parser.add_argument("--out", required=True, help="list of the nets whose wiring changed")
     arguments = parser.parse_args()
@@ -82,14 +97,21 @@ def main():
     start_components, start_special, start_nets = sections(arguments.start)
     final_components, final_special, final_nets = sections(arguments.final)
     failures = []
-    if start_components != final_components:
+    box = [round(value * arguments.dbu) for value in arguments.keepout] if arguments.keepout else None
+    if arguments.cells_may_change:
+        if not box:
+            parser.error("--cells-may-change needs --keepout")
+        inside = [line for line in final_components for x, y in points(line)[:1]
+                  if box[0] <= x < box[2] and box[1] <= y < box[3]]
+        if inside:
+            failures.append("%d cells lie in the keep-out, e.g. %s" % (len(inside), inside[:2]))
+    elif start_components != final_components:
         changed = set(start_components) ^ set(final_components)
         failures.append("%d component lines differ, e.g. %s" % (len(changed), sorted(changed)[:2]))
     if start_special != final_special:
         failures.append("the special nets (supplies) differ")
 
     held = set(arguments.held)
-    box = [round(value * arguments.dbu) for value in arguments.keepout] if arguments.keepout else None
     changed_nets = []
     held_changes = []
     keepout_changes = []
@@ -105,7 +127,7 @@ def main():
             # a via joins the held layers if its name says 7-8 or 8-9
             if layer in held or re.search(r"(?i)\bvia_?(7_?8|8_?9)", text):
                 held_changes.append("%s: %s" % (name, text[:100]))
-            if box and any(box[0] < x < box[2] and box[1] < y < box[3] for x, y in points(text)):
+            if box and reaches(box, points(text)):
                 keepout_changes.append("%s: %s" % (name, text[:100]))
     if held_changes:
         failures.append("%d wires or vias changed on %s, e.g. %s" % (len(held_changes), "/".join(sorted(held)),
