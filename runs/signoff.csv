@@ -95,3 +95,27 @@ pfv_eco2,setup_slack_ns,0.071816
 pfv_eco2,synth_cells,61879
 pfv_eco2,timed_endpoints,140272
 pfv_eco2,wire_length_um,655463
+pfv_eco3,bench_lane_bytes_offered_per_cycle,6
+pfv_eco3,bench_r3_other_lanes_pkt_per_cycle,0.196
+pfv_eco3,bench_r3_same_lane_pkt_per_cycle,0.066
+pfv_eco3,bench_stream_gbps,239.93
+pfv_eco3,bench_w3_one_lane_beats_per_cycle,0.5
+pfv_eco3,bench_w3_turning_lanes_beats_per_cycle,1
+pfv_eco3,bench_w3_turning_lanes_verdict_cycles,15
+pfv_eco3,bench_w5_three_starts_beats_per_cycle,0.2
+pfv_eco3,bench_w5_two_starts_beats_per_cycle,0.333
+pfv_eco3,bench_window_end_ns,13376.3
+pfv_eco3,bench_window_start_ns,10644.8
+pfv_eco3,cell_area_um2,13718.5
+pfv_eco3,core_area_um2,43614
+pfv_eco3,die_area_um2,43614
+pfv_eco3,excepted_endpoints,2965
+pfv_eco3,exceptions,46
+pfv_eco3,hold_slack_ns,0.006995
+pfv_eco3,max_delays_ns,36.0667
+pfv_eco3,period_ns,1.0667
+pfv_eco3,power_mw,65.1363
+pfv_eco3,setup_slack_ns,0.071645
+pfv_eco3,synth_cells,61834
+pfv_eco3,timed_endpoints,162654
+pfv_eco3,wire_length_um,658270
