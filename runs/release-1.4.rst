@@ -10,12 +10,13 @@ The build began from an empty build folder, on 10 to 12 threads. It rebuilt
 the 1.1 database, ECO 1 and ECO 2 from the frozen RTL, scripts and patches,
 with routed DEFs byte for byte those of 1.1, 1.2 and 1.3 (MD5 928ae008,
 147bb804 and ec5f9917), and then made ECO 3. ``signoff run
-signoff/pfv_eco3.toml -j 8 --record`` started at a576ab0. When this release
-landed, 27 of its checks had passed (``ir``, ``drc`` and ``gatesim`` among
-them) and none had failed; ``mutants``, ``goals`` and ``record`` were still
-running,
-so there is no verdict yet and ``runs/signoff.csv`` has no row of
-``pfv_eco3``.
+signoff/pfv_eco3.toml -j 8 --record`` started at a576ab0 had passed 27
+checks and failed none when release 1.4 first landed, with ``mutants``,
+``goals`` and ``record`` still running. The same command, run again at
+57ecb2b on the same build (its inputs unchanged since a576ab0), gave
+SIGNOFF PASS in 72 minutes on 15 cores, with ``pfv8``'s run beside it, and
+wrote ``pfv_eco3``'s rows of ``runs/signoff.csv``. That run is the 1.4
+release run.
 
 The change
 ----------
@@ -145,8 +146,7 @@ Before and after
 ----------------
 
 The 1.3 column is the 1.3 release record. Slack is the sign-off's ``slack``
-check of the 1.4 run, in ps, with 5% OCV. Power, drop and the goals were not
-yet judged when this release landed. ``fs_ready`` loses 117 ps of its
+check of the 1.4 run, in ps, with 5% OCV. ``fs_ready`` loses 117 ps of its
 output budget to the walker's new enable term, and ``shift`` setup gains
 since ECO 2's path from the internal reset no longer reaches the status
 capture.
@@ -166,23 +166,39 @@ capture.
    setup mbist FF (ps)          +376.4       +346.1
    hold  mbist FF (ps)            +7.0         +7.0
    output fs_ready setup SS     +262.6       +145.5
-   synthesized cells             61879        61844
+   synthesized cells             61879        61834
    placed cells                  73988        74025
-   frozen cells_added                0          118 (ECO stage count)
-   frozen cells_removed              0           99 (ECO stage count)
+   goal cells_added                  0          136 (118 patch cells, 18 repair buffers)
+   goal cells_removed                0           99
+   goal nets_rerouted                8          374
+   power TT workload (mW)        65.13        65.14
+   drop VDD / VSS at 1x (%)  1.91/2.08    1.91/2.08
+   mutants all, control        30/30, 18/20  30/30, 18/20
 
 Sign-off excerpts
 -----------------
 
 .. code-block:: text
 
+   signoff 1.6d: pfv_eco3 (block, asap7), the 1.4 release run
    PASS  lock, placement, size, structure, grid, design, frozen (11 of 11), lvs, equiv,
-         parasitics, electrical (19 of 19), corners, slack (63 of 63), crossings (16 of 16),
-         routing, rtl, coverage, bench (17 of 17), macros, exceptions (3 of 3), constrained,
-         clocks, sdc, power
-   note: the runs took 47 s in all; over 40 s makes gatesim and mutants slow
+         crossings (16 of 16), bench (17 of 17), electrical (19 of 19), parasitics,
+         slack (63 of 63), corners, routing, rtl, coverage, macros, power, ir,
+         exceptions (3 of 3), constrained (26 of 26), clocks (33 of 33), sdc (31 of 31),
+         drc, gatesim (24 of 24), mutants, goals (8 of 8)
+   N/A   rebuilt, antenna, levels, faults, record
+   ir        drop/VDD  1.9087 % (at most 2.4), 13.4 mV at u_rgt.g_bank[0].u_bank.u_ram (55.232, 67.296)
+   ir        drop/VSS  2.0759 % (at most 2.4), 14.5 mV at u_walker.release_queue[3][3]$_DFFE_PP_ (35.613, 135)
+   power     total     65.14 mW on the run test=workload, mode func, corner TT
+   mutants   all       100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+   mutants   control   90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+   goals     cells_added 136 (at most 200), cells_removed 99 (at most 110), cells_resized 0,
+             cells_moved 0, nets_rerouted 374 (at most 500), bench_stream_gbps 239.93 (at least 239)
+   coverage  lines 1231 of 1231, branches 553 of 553
    note: placement: frozen.except allows 99 changes
    note: clock_tree: frozen.except allows 16 changes
+   note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow
+   SIGNOFF PASS pfv_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    (second layout's run) FAIL exceptions: 4 of 51 exceptions match no path in any mode
 
 pfv8
@@ -219,13 +235,12 @@ What was not run
   landing, at the same build) and read setup +53.4 ps and hold +26.1 ps,
   against +53.3 and +26.0 in ``timing/summary.txt``; the other modes and
   corners were not run in ``sta``.
-* ``signoff run --release`` was not run on ``pfv_eco3``, and its whole run
-  had no verdict when this release landed.
+* ``signoff run --release`` was not run on ``pfv_eco3``.
 * No review row from G2 to G8 has a bench run. G1 rests on reading the RTL.
 * No capture comparison like ``make eco-capture`` ran for ECO 3, whose
   logic is not held off in test mode, and scan patterns made for 1.3 do not
   hold for 1.4. The reset flag and its answer are off the scan chains.
-* The bench's runs take 47 s on ``pfv_eco3`` and 68 s on ``pfv8`` in the
+* The bench's runs take 49 s on ``pfv_eco3`` and 68 s on ``pfv8`` in the
   sign-off's simulator, over the 40 s that keeps gate simulation and mutants
   quick.
 * ``make eco3-wires`` (added after landing, at the same build) read 374

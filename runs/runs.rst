@@ -190,15 +190,15 @@ not measure it.
      - 0 router, 0 deck
      - 73,997 by unit (74,078 flat), 13,158
      - pfv8-first-pass.rst
-   * - release 1.4, ECO 3: layout from an empty build and ``signoff run signoff/pfv_eco3.toml --record`` at a576ab0
+   * - release 1.4, ECO 3: layout from an empty build at a576ab0 and ``signoff run signoff/pfv_eco3.toml --record`` at 57ecb2b (inputs of a576ab0)
      - 855450e, ``eco/pfv_eco1.patch`` to ``eco/pfv_eco3.patch``
-     - ECO with new cells on the routed 1.3 database, routed GDS, sign-off of ``pfv_eco3`` running at landing (27 checks passed, none failed)
+     - ECO with new cells on the routed 1.3 database, routed GDS, whole sign-off of ``pfv_eco3``, SIGNOFF PASS
      - +71.6
      - 0
      - +7.0
      - 0
-     - 0 router, deck not yet judged
-     - 61,844 synthesized (74,025 placed), -
+     - 0 router, 0 deck
+     - 61,834 synthesized (74,025 placed), 13,719
      - release-1.4.rst
    * - ``pfv8`` on release 1.4's shared units: layout at 1e507f9 and ``signoff run signoff/pfv8.toml --record`` at 9d5ce5a
      - b4755bf (``rtl8/``) with ECO 3's repairs
