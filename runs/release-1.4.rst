@@ -178,6 +178,20 @@ capture.
 Sign-off excerpts
 -----------------
 
+The released configurations were judged again on this build (after the
+first landing, with signoff 1.6d), each by ``signoff run
+signoff/NAME.toml --record``; their routed DEFs are byte for byte those of
+the 1.3 release run, and the figures they wrote to ``runs/signoff.csv``
+equal that run's:
+
+.. code-block:: text
+
+   SIGNOFF PASS pfv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pfv_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pfv_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+ECO 3's release run:
+
 .. code-block:: text
 
    signoff 1.6d: pfv_eco3 (block, asap7), the 1.4 release run
@@ -209,13 +223,37 @@ THREADS=6``), with its scan-out gates on ``test_mode`` from the start. The
 placement check first failed ``scan_out[0] gate scan_out_gate_0 not enabled
 by test_mode``, since it traced the enable only to the ports it knew; it now
 takes the named enable as a source, and still fails that placement when
-asked for ``scan_en``. ``signoff run signoff/pfv8.toml -j 6 --record`` at 9d5ce5a gave
-SIGNOFF FAIL with 27 checks passed and one failed, ``exceptions``, on the
-same four bounds from ``port_q`` as ECO 3's second layout: setup +83.9 ps at
-SS, hold +8.3 ps at FF, 77.74 mW, drop 1.71% (VDD) and 1.40% (VSS) against
-2.4%, lines and branches 100%, mutants 30 of 30 and 18 of 20 control,
-239.93 Gb/s. A partial run of ``exceptions`` and ``constrained`` on the same pfv8 layout with the new constraints had not finished at landing. pfv8 has not been laid out and judged again with
-the new constraints, and ``signoff/pending`` lists the item.
+asked for ``scan_en``. ``signoff run signoff/pfv8.toml -j 6 --record`` at
+9d5ce5a, on that layout with the constraints that ECO 3's copy then
+sourced, gave SIGNOFF FAIL with 27 checks passed and one failed,
+``exceptions``, on the same four bounds from ``port_q`` as ECO 3's second
+layout, and ``signoff/pending`` listed the item.
+
+``pfv8`` was then laid out again with ECO 3's own constraints (``make
+pfv8-gds THREADS=6`` at 57ecb2b, 25 minutes from synthesis to GDS, routed
+DEF MD5 e5d38b5b, router setup +71.0 ps at SS and hold +8.9 ps at FF, no
+overflow, no router violation) and judged by the same command, beside
+``pfv_eco3``'s release run:
+
+.. code-block:: text
+
+   signoff 1.6d: pfv8 (block, asap7)
+   PASS  lock, design, size, placement, structure, grid, lvs, equiv, crossings, electrical,
+         parasitics, slack, corners, macros, power, bench, coverage, ir, rtl, routing,
+         constrained, clocks, sdc, gatesim, drc, mutants, goals
+   FAIL  exceptions   3 of 4 items passed
+         fail pending/*: nothing fails under the pending row pfv8:exceptions: remove the row
+   exceptions paths   0 of 46 exceptions match no path in any mode
+   ir        drop/VDD 1.7113 % (at most 2.4); drop/VSS 1.4037 % (at most 2.4)
+   power     total    77.74 mW on the run test=workload, mode func, corner TT
+   mutants   all 30 of 30 caught; control 18 of 20 caught
+   note: the runs took 67 s in all; over 40 s makes gatesim and mutants slow
+   SIGNOFF FAIL pfv8 (not signed off): 27 passed; failed: exceptions; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal the earlier run's to the digits recorded (setup +83.9 ps
+at SS, hold +8.3 ps at FF, 77.74 mW, 239.93 Gb/s, lines and branches 100%),
+with 46 exceptions in place of 51. The pending row was removed, and a
+whole run without it was still running when these lines were written.
 
 .. image:: images/pfv8_release14_routed.png
    :width: 500
@@ -223,9 +261,9 @@ the new constraints, and ``signoff/pending`` lists the item.
 What was not run
 ----------------
 
-* ``pfv``, ``pfv_eco1`` and ``pfv_eco2`` were not judged again in this
-  build. Their routed DEFs are byte for byte those that gave SIGNOFF PASS in
-  the 1.3 release run, and again before ECO 3's layout was made.
+* ``make signoff`` was not run as one command. Its parts ran one by one on
+  this build: the whole sign-off run of each of the four configurations, the
+  ECO 3 scripts, ``make eco3-probes`` and ``make eco3-wires``.
 * ``make handoff`` ran on ECO 3's database at a576ab0 and passed: 42
   files read back from a copy, 12 of 12 worst slacks equal, 421 of 421
   abstract pins equal to the 1.1 abstract's, and the test top. It used its
@@ -240,7 +278,7 @@ What was not run
 * No capture comparison like ``make eco-capture`` ran for ECO 3, whose
   logic is not held off in test mode, and scan patterns made for 1.3 do not
   hold for 1.4. The reset flag and its answer are off the scan chains.
-* The bench's runs take 49 s on ``pfv_eco3`` and 68 s on ``pfv8`` in the
+* The bench's runs take 49 s on ``pfv_eco3`` and 67 s on ``pfv8`` in the
   sign-off's simulator, over the 40 s that keeps gate simulation and mutants
   quick.
 * ``make eco3-wires`` (added after landing, at the same build) read 374

@@ -210,3 +210,13 @@ not measure it.
      - 0 router, 0 deck
      - 74,114 synthesized, 16,664
      - release-1.4.rst
+   * - ``pfv8`` laid out again with ECO 3's own constraints at 57ecb2b and ``signoff run signoff/pfv8.toml --record``
+     - b4755bf (``rtl8/``) with ECO 3's repairs
+     - routed GDS, whole sign-off of ``pfv8``: 27 checks passed, ``exceptions`` failed only on its pending row, which was then removed
+     - +83.9
+     - 0
+     - +8.3
+     - 0
+     - 0 router, 0 deck
+     - 74,114 synthesized, 16,664
+     - release-1.4.rst

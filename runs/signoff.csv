@@ -38,7 +38,7 @@ pfv8,cell_area_um2,16664
 pfv8,core_area_um2,53327.8
 pfv8,die_area_um2,53327.8
 pfv8,excepted_endpoints,2984
-pfv8,exceptions,51
+pfv8,exceptions,46
 pfv8,hold_slack_ns,0.008314
 pfv8,max_delays_ns,36.0667
 pfv8,period_ns,1.0667
