@@ -252,8 +252,17 @@ overflow, no router violation) and judged by the same command, beside
 
 Its figures equal the earlier run's to the digits recorded (setup +83.9 ps
 at SS, hold +8.3 ps at FF, 77.74 mW, 239.93 Gb/s, lines and branches 100%),
-with 46 exceptions in place of 51. The pending row was removed, and a
-whole run without it was still running when these lines were written.
+with 46 exceptions in place of 51. The pending row was removed, and the
+same command on the same layout then gave SIGNOFF PASS, with the same
+figures written to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, design, grid, crossings, bench, rtl, parasitics,
+         electrical, lvs, corners, slack, equiv, coverage, macros, routing, exceptions,
+         clocks, constrained, sdc, power, drc, ir, gatesim, mutants, goals
+   note: the runs took 55 s in all; over 40 s makes gatesim and mutants slow
+   SIGNOFF PASS pfv8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. image:: images/pfv8_release14_routed.png
    :width: 500
@@ -278,7 +287,7 @@ What was not run
 * No capture comparison like ``make eco-capture`` ran for ECO 3, whose
   logic is not held off in test mode, and scan patterns made for 1.3 do not
   hold for 1.4. The reset flag and its answer are off the scan chains.
-* The bench's runs take 49 s on ``pfv_eco3`` and 67 s on ``pfv8`` in the
+* The bench's runs take 49 s on ``pfv_eco3`` and 55 to 68 s on ``pfv8`` in the
   sign-off's simulator, over the 40 s that keeps gate simulation and mutants
   quick.
 * ``make eco3-wires`` (added after landing, at the same build) read 374

@@ -212,7 +212,7 @@ not measure it.
      - release-1.4.rst
    * - ``pfv8`` laid out again with ECO 3's own constraints at 57ecb2b and ``signoff run signoff/pfv8.toml --record``
      - b4755bf (``rtl8/``) with ECO 3's repairs
-     - routed GDS, whole sign-off of ``pfv8``: 27 checks passed, ``exceptions`` failed only on its pending row, which was then removed
+     - routed GDS, whole sign-off of ``pfv8``: 27 checks passed, ``exceptions`` failed only on its pending row; with the row removed, the same run gave SIGNOFF PASS
      - +83.9
      - 0
      - +8.3
