@@ -13,6 +13,13 @@ THREADS ?= 8
 # Lane count as the RTL sets it; reported only, never passed to synthesis
 LANES := $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/pfv.sv)
 PYTHON = python3
+# The pictures and IR maps need the packages of requirements.txt. The build
+# makes its own Python environment for them in the build folder, from PyPI,
+# and makes it again when requirements.txt changes. PLOT_PYTHON set to a
+# Python that already has the packages skips the environment.
+PLOT_ENV = $(BUILD)/python
+PLOT_PYTHON ?= $(PLOT_ENV)/bin/python
+PLOT_ENV_STAMP = $(if $(filter $(PLOT_ENV)/bin/python,$(PLOT_PYTHON)),$(PLOT_ENV)/requirements.md5)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -90,6 +97,16 @@ all: place
 $(BUILD)/.exists:
 	@if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p $(BUILD); fi
 	@touch $@
+
+# The Python environment of the pictures and IR maps
+$(PLOT_ENV)/requirements.md5: requirements.txt | $(BUILD)/.exists
+	@echo "Python environment $(PLOT_ENV) with the packages of requirements.txt"
+	@rm -rf $(PLOT_ENV)
+	@python3 -m venv $(PLOT_ENV)
+	@$(PLOT_ENV)/bin/python -m pip install --quiet --disable-pip-version-check -r requirements.txt \
+	    || { echo "the packages of requirements.txt did not install into $(PLOT_ENV) (PyPI is needed;"\
+	        "or set PLOT_PYTHON to a Python that has them)"; rm -rf $(PLOT_ENV); exit 1; }
+	@md5sum requirements.txt > $@
 
 # A stage reruns when the content of its inputs changes. Each stamp holds the
 # sums of its inputs and settings, and is rewritten only when they differ.
@@ -348,14 +365,14 @@ $(ECO_ROUTE_DIR)/inputs.md5: force $(ECO_EDITS)
 	$(call stamp,$(ECO_PATCH_DIR)/inputs.md5 $(ECO_EDITS) $(MODE_SDCS) tools/tools.mk \
 	    flow/eco.tcl flow/timing.tcl flow/supply.tcl flow/clock_report.tcl,$(ECO_SPARE_COLUMNS) $(ECO_SPARE_ROWS) $(ECO_SPARE_MASTERS))
 
-$(ECO_DB): $(ECO_ROUTE_DIR)/inputs.md5 $(MENDED_LIBS)
+$(ECO_DB): $(ECO_ROUTE_DIR)/inputs.md5 $(MENDED_LIBS) | $(PLOT_ENV_STAMP)
 	@echo "ECO stage on $(ROUTE_DB)"
 	@ECO_DIR=$(ECO_ROUTE_DIR) ECO_START_DB=$(ROUTE_DB) ECO_PATCH=$(ECO_EDITS) ECO_PREFIX=$(ECO_PREFIX) \
 	    ECO_SPARE_COLUMNS=$(ECO_SPARE_COLUMNS) ECO_SPARE_ROWS=$(ECO_SPARE_ROWS) ECO_SPARE_MASTERS="$(ECO_SPARE_MASTERS)" \
 	    $(call pnr,$(ECO_ROUTE_DIR)/eco.log,flow/eco.tcl) || { tail -20 $(ECO_ROUTE_DIR)/eco.log; exit 1; }
 	@PICTURE_DEF=$(ECO_DEF) PICTURE_PNG=$(ECO_ROUTE_DIR)/$(TOP)_routed.png \
 	    $(call picture,$(ECO_ROUTE_DIR)/picture.log,flow/picture.tcl)
-	@$(PYTHON) scripts/eco_picture.py --def $(ECO_DEF) --lef $(MACRO_LEFS) --cells $(ECO_ROUTE_DIR)/eco_cells.txt \
+	@$(PLOT_PYTHON) scripts/eco_picture.py --def $(ECO_DEF) --lef $(MACRO_LEFS) --cells $(ECO_ROUTE_DIR)/eco_cells.txt \
 	    --title "$(ECO): cells of the ECO on the routed 1.1 layout" --out $(ECO_ROUTE_DIR)/$(TOP)_eco.png
 	@cat $(ECO_ROUTE_DIR)/reports/summary.txt
 
@@ -494,8 +511,8 @@ $(ECO2_DB): $(ECO2_ROUTE_DIR)/inputs.md5 $(MENDED_LIBS)
 
 # Picture of ECO 2: the spares used and the rerouted nets
 .PHONY: eco2-picture
-eco2-picture: $(ECO2_DB)
-	@$(PYTHON) scripts/eco2_picture.py --def $(ECO2_DEF) --lef $(MACRO_LEFS) --nets $(ECO2_ROUTE_DIR)/rerouted.txt \
+eco2-picture: $(ECO2_DB) | $(PLOT_ENV_STAMP)
+	@$(PLOT_PYTHON) scripts/eco2_picture.py --def $(ECO2_DEF) --lef $(MACRO_LEFS) --nets $(ECO2_ROUTE_DIR)/rerouted.txt \
 	    --used $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO2_MAP_DIR)/summary.json"))["spares_used"]))') \
 	    --title "$(ECO2): spare cells used and rerouted nets on the routed 1.2 layout" --out $(ECO2_ROUTE_DIR)/$(TOP)_eco2.png
 
@@ -641,7 +658,7 @@ $(ECO3_ROUTE_DIR)/inputs.md5: force $(ECO3_EDITS)
 	$(call stamp,$(ECO3_PATCH_DIR)/inputs.md5 $(ECO3_EDITS) $(MODE_SDCS) $(ECO3_SDCS) tools/tools.mk \
 	    flow/eco.tcl flow/timing.tcl flow/supply.tcl flow/clock_report.tcl,)
 
-$(ECO3_DB): $(ECO3_ROUTE_DIR)/inputs.md5 $(MENDED_LIBS)
+$(ECO3_DB): $(ECO3_ROUTE_DIR)/inputs.md5 $(MENDED_LIBS) | $(PLOT_ENV_STAMP)
 	@echo "ECO 3 stage on $(ECO2_DB)"
 	@ECO_DIR=$(ECO3_ROUTE_DIR) ECO_START_DB=$(ECO2_DB) ECO_PATCH=$(ECO3_EDITS) ECO_PREFIX=$(ECO3_PREFIX) \
 	    ECO_SPARE_COLUMNS=0 ECO_SPARE_ROWS=0 ECO_SPARE_MASTERS= ECO_READ_MODES_AGAIN=1 \
@@ -649,7 +666,7 @@ $(ECO3_DB): $(ECO3_ROUTE_DIR)/inputs.md5 $(MENDED_LIBS)
 	    $(call pnr,$(ECO3_ROUTE_DIR)/eco.log,flow/eco.tcl) || { tail -20 $(ECO3_ROUTE_DIR)/eco.log; exit 1; }
 	@PICTURE_DEF=$(ECO3_DEF) PICTURE_PNG=$(ECO3_ROUTE_DIR)/$(TOP)_routed.png \
 	    $(call picture,$(ECO3_ROUTE_DIR)/picture.log,flow/picture.tcl)
-	@$(PYTHON) scripts/eco_picture.py --def $(ECO3_DEF) --lef $(MACRO_LEFS) --cells $(ECO3_ROUTE_DIR)/eco_cells.txt \
+	@$(PLOT_PYTHON) scripts/eco_picture.py --def $(ECO3_DEF) --lef $(MACRO_LEFS) --cells $(ECO3_ROUTE_DIR)/eco_cells.txt \
 	    --title "$(ECO3): cells of the ECO on the routed 1.3 layout" --out $(ECO3_ROUTE_DIR)/$(TOP)_eco3.png
 	@cat $(ECO3_ROUTE_DIR)/reports/summary.txt
 
@@ -816,15 +833,15 @@ HANDOFF_IR_MAPS = $(VIEWS_DIR)/ir/summary.txt
 $(HANDOFF_IR_DIR).md5: force $(HANDOFF_DB)
 	$(call stamp,$(HANDOFF_IR_INPUTS),$(HANDOFF_SIGNOFF_IR))
 
-$(HANDOFF_IR_SOURCE): $(HANDOFF_IR_DIR).md5
-	@if $(PYTHON) scripts/ir_maps.py --current $(HANDOFF_SIGNOFF_IR); then \
+$(HANDOFF_IR_SOURCE): $(HANDOFF_IR_DIR).md5 | $(PLOT_ENV_STAMP)
+	@if $(PLOT_PYTHON) scripts/ir_maps.py --current $(HANDOFF_SIGNOFF_IR); then \
 	    echo $(HANDOFF_SIGNOFF_IR) > $@; \
 	else \
 	    echo "signoff run --only power,ir on the ECO's routed layout, in $(HANDOFF_IR_DIR)"; \
 	    signoff run $(HANDOFF_CONFIG) --only power,ir --out $(HANDOFF_IR_DIR) -j $(THREADS) \
 	        > $(HANDOFF_IR_DIR).log 2>&1 || { tail -20 $(HANDOFF_IR_DIR).log; exit 1; }; \
 	    grep -E '^(PASS|FAIL|OPEN) +(power|ir) ' $(HANDOFF_IR_DIR).log; \
-	    $(PYTHON) scripts/ir_maps.py --current $(HANDOFF_IR_DIR)/ir && echo $(HANDOFF_IR_DIR)/ir > $@; \
+	    $(PLOT_PYTHON) scripts/ir_maps.py --current $(HANDOFF_IR_DIR)/ir && echo $(HANDOFF_IR_DIR)/ir > $@; \
 	fi
 
 $(VIEWS_WORK)/ir.md5: force $(HANDOFF_IR_SOURCE)
@@ -833,9 +850,9 @@ $(VIEWS_WORK)/ir.md5: force $(HANDOFF_IR_SOURCE)
 
 # A drop over the limit is drawn and tabulated like any other, and stands in
 # the summary; only a run that cannot read its inputs stops the hand-off.
-$(HANDOFF_IR_MAPS): $(VIEWS_WORK)/ir.md5
+$(HANDOFF_IR_MAPS): $(VIEWS_WORK)/ir.md5 | $(PLOT_ENV_STAMP)
 	@echo "hand-off IR maps from $$(cat $(HANDOFF_IR_SOURCE))"
-	@$(PYTHON) scripts/ir_maps.py --ir $$(cat $(HANDOFF_IR_SOURCE)) --label "the sign-off command's ir check" \
+	@$(PLOT_PYTHON) scripts/ir_maps.py --ir $$(cat $(HANDOFF_IR_SOURCE)) --label "the sign-off command's ir check" \
 	    --plan $(FLOOR_DIR)/plan.json \
 	    --sources $(FLOOR_DIR)/power_sources.toml --worst 20 --out $(VIEWS_DIR)/ir; \
 	    status=$$?; [ $$status -le 1 ] && test -s $@ && test -s $(VIEWS_DIR)/ir/worst.txt
@@ -1168,8 +1185,8 @@ lane-reads: | $(BUILD)/.exists
 IR_DIR ?= $(BUILD)/signoff/$(TOP)/ir
 IR_MAPS_DIR ?= $(BUILD)/ir_maps
 
-ir-maps:
-	@$(PYTHON) scripts/ir_maps.py --ir $(IR_DIR) --plan $(FLOOR_DIR)/plan.json \
+ir-maps: | $(PLOT_ENV_STAMP)
+	@$(PLOT_PYTHON) scripts/ir_maps.py --ir $(IR_DIR) --plan $(FLOOR_DIR)/plan.json \
 	    --sources $(FLOOR_DIR)/power_sources.toml --out $(IR_MAPS_DIR)
 
 # Targets from the final netlist and the lanes' counted steps
@@ -1341,16 +1358,18 @@ PREREQ_KIT_signoff = $(PREREQ_KIT) $(CELL_MODELS)
 PREREQ_KIT_handoff = $(PREREQ_KIT)
 
 .PHONY: prerequisites-signoff prerequisites-handoff
-prerequisites-signoff prerequisites-handoff: prerequisites-%:
+prerequisites-signoff prerequisites-handoff: prerequisites-%: | $(PLOT_ENV_STAMP)
 	@$(PYTHON) scripts/prerequisites.py --target $* --commands $(PREREQ_COMMANDS_$*) \
-	    --python-modules $(shell sed 's/[<>=~!].*//' requirements.txt) --klayout-python $(STREAM_PYTHON) \
+	    --python-modules $(shell sed 's/[<>=~!].*//' requirements.txt) --modules-python $(PLOT_PYTHON) \
+	    --klayout-python $(STREAM_PYTHON) \
 	    --kit-files $(PREREQ_KIT_$*) --kit-hint "the ASAP7 platform of OpenROAD-flow-scripts under FLOW_HOME ($(FLOW_HOME))" \
 	    --signoff-files $(SIGNOFF_HELPER)
 
 # ----------------------------------------------------------------------------
-# Whole sign-off: the layout to GDS, the ECO and the hand-off views, the
-# sign-off command on every check of both configurations with their figures
-# recorded in runs/signoff.csv, then the project's own scripts on each. Every
+# Whole sign-off: the layouts to GDS (pfv, its three ECOs and pfv8) and the
+# hand-off views, the sign-off command on every check of the five
+# configurations with their figures recorded in runs/signoff.csv, then the
+# project's own scripts on each. Every
 # step runs, and the target fails if any of them failed. The scan shift runs
 # on the routed netlists with the chain record of placement, since the clock
 # tree, routing and the ECO keep the chain order.
@@ -1371,8 +1390,9 @@ ECO3_CHECK_VARS = SIM_DIR=$(ECO3_BUILD)/sim BENCH_RTL="$(ECO3_RTL)" BENCH_TB=$(E
     IR_DIR=$(BUILD)/signoff/$(ECO3)/ir IR_MAPS_DIR=$(ECO3_BUILD)/ir_maps
 SIGNOFF_SCRIPTS = scan-sim reset-sim ir-maps targets lane-reads
 
-# The three configurations are judged SIGNOFF_PARALLEL at a time, each on
-# SIGNOFF_JOBS threads, and the project's scripts follow one after another.
+# The five configurations are judged SIGNOFF_PARALLEL at a time, each on
+# SIGNOFF_JOBS threads, pfv8's first since its run is the longest, and the
+# project's scripts follow one after another.
 # Three at once on 4 threads each took all 47 GB of a 15-core machine, and the
 # kernel stopped one of the runs, so two run at once by default.
 SIGNOFF_JOBS ?= 6
@@ -1383,14 +1403,16 @@ SIGNOFF_PARALLEL ?= 2
 signoff: prerequisites-signoff
 	@$(MAKE) --no-print-directory signoff-run
 
-signoff-run: gds eco-gds eco2-gds eco3-gds views eco-frozen-check eco2-frozen-check eco3-frozen-check
+SIGNOFF_CONFIGS = signoff/pfv8.toml $(SIGNOFF_CONFIG) signoff/$(ECO).toml signoff/$(ECO2).toml signoff/$(ECO3).toml
+
+signoff-run: gds eco-gds eco2-gds eco3-gds pfv8-gds views eco-frozen-check eco2-frozen-check eco3-frozen-check
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	printf '%s\n' $(SIGNOFF_CONFIG) signoff/$(ECO).toml signoff/$(ECO2).toml signoff/$(ECO3).toml \
+	printf '%s\n' $(SIGNOFF_CONFIGS) \
 	    | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG sh -c \
 	        'signoff run CONFIG -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff/$$(basename CONFIG .toml).log 2>&1' \
 	    || status=1; \
-	for config in $(SIGNOFF_CONFIG) signoff/$(ECO).toml signoff/$(ECO2).toml signoff/$(ECO3).toml; do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	    cat $(BUILD)/signoff/$$(basename $$config .toml).log; \
 	done; \
 	for check in $(SIGNOFF_SCRIPTS); do \
@@ -1416,6 +1438,8 @@ signoff-run: gds eco-gds eco2-gds eco3-gds views eco-frozen-check eco2-frozen-ch
 	done; \
 	$(MAKE) --no-print-directory eco3-probes || status=1; \
 	$(MAKE) --no-print-directory eco3-wires || status=1; \
+	$(MAKE) --no-print-directory pfv8-targets || status=1; \
+	$(MAKE) --no-print-directory pfv8-lane-reads || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

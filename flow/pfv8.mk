@@ -79,9 +79,9 @@ pfv8-ci-layout:
 # (runs/images/pfv8_first_pass_*.png came from this target)
 PFV8_RECORD_PICTURES ?= runs/images/pfv8_first_pass
 .PHONY: pfv8-record-pictures
-pfv8-record-pictures: pfv8-route
-	$(PYTHON) scripts/record_picture.py $(PFV8_BUILD)/place/pfv8_placed.png $(PFV8_RECORD_PICTURES)_placed.png
-	$(PYTHON) scripts/record_picture.py $(PFV8_BUILD)/route/pfv8_routed.png $(PFV8_RECORD_PICTURES)_routed.png
+pfv8-record-pictures: pfv8-route | $(PLOT_ENV_STAMP)
+	$(PLOT_PYTHON) scripts/record_picture.py $(PFV8_BUILD)/place/pfv8_placed.png $(PFV8_RECORD_PICTURES)_placed.png
+	$(PLOT_PYTHON) scripts/record_picture.py $(PFV8_BUILD)/route/pfv8_routed.png $(PFV8_RECORD_PICTURES)_routed.png
 
 # Settings and steps that only the make of pfv8 takes
 ifeq ($(TOP),pfv8)

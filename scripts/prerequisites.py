@@ -25,9 +25,24 @@ def missing_commands(entries):
     return missing
 
 
-def missing_modules(names):
-    return [f"Python module {name} for {sys.executable}: {sys.executable} -m pip install -r requirements.txt"
-            for name in names if importlib.util.find_spec(name) is None]
+def missing_modules(names, python):
+    """The packages of requirements.txt, by their distribution names, as PYTHON sees them."""
+    if not names:
+        return []
+    if shutil.which(python) is None and not Path(python).is_file():
+        return [f"Python {python} for the pictures and IR maps, which needs {' '.join(names)}: "
+                "unset PLOT_PYTHON to let the build make its own environment, or name a Python that has them"]
+    probe = ("import importlib.metadata, sys\n"
+             "for name in sys.argv[1:]:\n"
+             "    try:\n"
+             "        importlib.metadata.distribution(name)\n"
+             "    except importlib.metadata.PackageNotFoundError:\n"
+             "        print(name)\n")
+    result = subprocess.run([python, "-c", probe, *names], capture_output=True, text=True)
+    if result.returncode:
+        return [f"Python {python} did not answer which packages it has: {result.stderr.strip()[-200:]}"]
+    return [f"Python package {name} for {python}: {python} -m pip install -r requirements.txt"
+            for name in result.stdout.split()]
 
 
 def missing_klayout(python):
@@ -48,14 +63,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--target", required=True)
     parser.add_argument("--commands", nargs="*", default=[], help="ROLE:COMMAND for each command")
-    parser.add_argument("--python-modules", nargs="*", default=[])
+    parser.add_argument("--python-modules", nargs="*", default=[], help="distribution names, as requirements.txt gives them")
+    parser.add_argument("--modules-python", default=sys.executable, help="the Python that must have them")
     parser.add_argument("--klayout-python")
     parser.add_argument("--kit-files", nargs="*", default=[])
     parser.add_argument("--kit-hint", default="the ASAP7 platform of OpenROAD-flow-scripts")
     parser.add_argument("--signoff-files", nargs="*", default=[])
     args = parser.parse_args()
 
-    missing = missing_commands(args.commands) + missing_modules(args.python_modules)
+    missing = missing_commands(args.commands) + missing_modules(args.python_modules, args.modules_python)
     if args.klayout_python:
         missing += missing_klayout(args.klayout_python)
     missing += missing_files(args.kit_files, args.kit_hint)
