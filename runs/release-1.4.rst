@@ -270,9 +270,11 @@ figures written to ``runs/signoff.csv``:
 What was not run
 ----------------
 
-* ``make signoff`` was not run as one command. Its parts ran one by one on
-  this build: the whole sign-off run of each of the four configurations, the
-  ECO 3 scripts, ``make eco3-probes`` and ``make eco3-wires``.
+* ``make signoff`` was not run as one command in this record. Its parts ran
+  one by one on this build: the whole sign-off run of each of the four
+  configurations, the ECO 3 scripts, ``make eco3-probes`` and ``make
+  eco3-wires``. It ran as one command later, on all five configurations,
+  from a clean clone of 5fe454d (``make-signoff-1.4.rst``).
 * ``make handoff`` ran on ECO 3's database at a576ab0 and passed: 42
   files read back from a copy, 12 of 12 worst slacks equal, 421 of 421
   abstract pins equal to the 1.1 abstract's, and the test top. It used its

@@ -220,3 +220,13 @@ not measure it.
      - 0 router, 0 deck
      - 74,114 synthesized, 16,664
      - release-1.4.rst
+   * - ``make -j2 signoff THREADS=7 SIGNOFF_JOBS=7`` in a clean clone of 5fe454d, ``python3`` without ``matplotlib``
+     - 855450e with ECO 1 to 3; ``rtl8/`` for ``pfv8``
+     - routed GDS of all five configurations, whole sign-off of each: SIGNOFF PASS on ``pfv``, ``pfv_eco1``, ``pfv_eco2``, ``pfv_eco3`` and ``pfv8``, every project script passed, exit 0 in 2 h 06 min
+     - +71.6 (``pfv_eco3``)
+     - 0
+     - +7.0 (``pfv_eco3``)
+     - 0
+     - 0 router, 0 deck
+     - 61,834 synthesized, 13,718.5 (``pfv_eco3``)
+     - make-signoff-1.4.rst
