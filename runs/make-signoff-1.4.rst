@@ -111,11 +111,22 @@ The project's scripts, each of which passed (excerpts of the output):
 The layouts are byte for byte those of the release 1.4 record, whose
 pictures are committed with it (``release-1.4.rst``).
 
+After it
+--------
+
+* ``make handoff THREADS=6`` ran next on the same clone and build, also
+  with an empty ``HOME``, and exited 0 in about 1.5 minutes: 55
+  prerequisites found, ``manifest: 41 files``, ``paths: 42 files read, 0
+  with a path outside the folder or a fault``, ``compare: 12 of 12 equal``,
+  ``handoff-check: PASS``, the IR maps from ``pfv_eco3``'s sign-off run
+  (VDD 2.39%, VSS 2.59% at 1.25 times) and every abstract check of the test
+  top passed.
+* ``.ci/run`` in a clean clone of d403897, with ``env -i`` and an empty
+  ``HOME``, at ``THREADS=6``, exited 0 in about 15 minutes.
+
 Not run
 -------
 
 * ``signoff run --release`` on any configuration.
-* ``make handoff`` (its views were built as part of ``make signoff``; the
-  hand-off set, its read-back and the test top were not).
 * ``scan-sim``, ``reset-sim`` and ``ir-maps`` have no ``pfv8`` form, so
   ``make signoff`` does not run them on ``pfv8``.
